@@ -1,0 +1,374 @@
+Martin-BLE specification
+========================
+
+Martin-BLE is the bit-loading and precoder-selection engine of a G.hn MIMO
+powerline modem. It takes one noise-whitened 2x2 channel estimate per carrier
+from the channel estimator, chooses a unitary precoder for each group of eight
+carriers, smooths the per-stream SNR over successive estimates, loads bits by
+Levin-Campello tightening and sends the grouped tone map to the MAC. The block
+is one flat level, ``martin_ble``, in sky130hd with nine kit SRAMs. It runs at
+80 MHz on ``clk_core``, and its register port runs on ``clk_reg`` at 50 MHz.
+
+Ports, registers, the tone-map format and reset behaviour are specified in the
+interface document (doc/interface.rst). This document specifies the function
+bit by bit, the schedule, the memories, clocking and the floorplan. The
+reference model in ``model/`` implements exactly the arithmetic below, and the
+testbench compares the RTL with it word for word.
+
+Operation
+---------
+
+Processing is one map at a time, in three phases.
+
+1. Search. Carriers arrive on the channel stream. The front end forms the
+   Gram matrix and the determinant term of each carrier and fills one of three
+   group buffers. The search lanes try all 16 codebook entries on every
+   carrier of a group, the search control picks the entry with the best group
+   sum rate, and the winner is evaluated once more on each carrier of the
+   group to give both streams' SNR. The history unit smooths these against
+   the stored values and writes the smoothed SNR memory. The precoder index
+   of each group goes to the precoder memory.
+2. Loading. Once the last group is written, the bit loader runs an initial
+   allocation pass over all groups, then greedy steps that remove bits until
+   the power budget holds, a second candidate pass, and greedy steps that add
+   bits while the budget, the target margin and the PSD mask allow.
+3. Packing. The packer reads the precoder indices and the bit tables and sends
+   the tone map on the tone-map stream.
+
+``ch_ready`` is low from the acceptance of the last carrier of an estimate
+until the last tone-map word has been accepted. The configuration in use is
+the active copy, which is loaded from the pending copy when the first carrier
+of an estimate is accepted and the commit bit is set (see the interface
+document).
+
+Number formats
+--------------
+
+All arithmetic is on integers. ``>>>`` is an arithmetic shift right (a floor
+division by a power of two), ``clamp(x, lo, hi)`` limits x to the closed
+range, and ``round`` rounds half away from zero. Log values are in units of
+1/64 of a binary logarithm inside the search and 1/16 in the SNR memory and
+the loader.
+
+Channel estimate
+~~~~~~~~~~~~~~~~
+
+``ch_data`` holds h11, h12, h21 and h22, each as a 12-bit two's complement
+real part followed by a 12-bit imaginary part, with h11 real in bits [11:0]:
+
+====== ========== ====== ==========
+bits   field      bits   field
+====== ========== ====== ==========
+11:0   h11 real   59:48  h21 real
+23:12  h11 imag   71:60  h21 imag
+35:24  h12 real   83:72  h22 real
+47:36  h12 imag   95:84  h22 imag
+====== ========== ====== ==========
+
+The estimate is noise-whitened and scaled so that a Gram entry of 1024 stands
+for an SNR of 1 (0 dB).
+
+Gram matrix and determinant
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The front end forms G = H^H H exactly::
+
+  g11 = h11r^2 + h11i^2 + h21r^2 + h21i^2
+  g22 = h12r^2 + h12i^2 + h22r^2 + h22i^2
+  g12r = h11r*h12r + h11i*h12i + h21r*h22r + h21i*h22i
+  g12i = h11r*h12i - h11i*h12r + h21r*h22i - h21i*h22r
+
+and scales it by 1/64, so that the unit SNR is s = 16::
+
+  p11 = g11 >> 6            19 bits, unsigned
+  p22 = g22 >> 6            19 bits, unsigned
+  qr  = g12r >>> 6          20 bits, signed
+  qi  = g12i >>> 6          20 bits, signed
+  T   = p11 + p22           20 bits, unsigned
+  D   = max((16 + p11) * (16 + p22) - qr^2 - qi^2, 1)     38 bits, unsigned
+  Ldet = L(D)
+
+D is 256 det(I + G/1024). It is never below 1 for a real channel. The
+clamp only defines the result for every input.
+
+Logarithm
+~~~~~~~~~
+
+L(x) is the binary logarithm of a positive integer in 1/64 units, from a
+leading-one detector and a 64-entry table::
+
+  e    = position of the most significant 1 of x (0 for x = 1)
+  m    = ((x << 6) >> e) & 63          the six bits below the leading one
+  L(x) = 64*e + TLOG[m]
+  TLOG[m] = round(64 * log2(1 + (2*m + 1)/128))
+
+L(0) is 0. TLOG is:
+
+  1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14, 15, 16, 18, 19, 20,
+  21, 22, 23, 25, 26, 27, 28, 29, 30, 31, 32, 33, 34, 35, 36, 37,
+  38, 39, 40, 41, 42, 43, 43, 44, 45, 46, 47, 48, 49, 50, 50, 51,
+  52, 53, 54, 55, 55, 56, 57, 58, 58, 59, 60, 61, 61, 62, 63, 64
+
+For x below 64 the shift fills the low bits with zeros. L of a 38-bit value is
+at most 2,560, so every log value fits 12 bits.
+
+Codebook
+~~~~~~~~
+
+Entry i = 4t + p (t, p = 0 to 3) is the Givens rotation
+V = [[cos q, -sin q e^(-jf)], [sin q e^(jf), cos q]] with q = t pi/8 and
+f = p pi/4. For the first column of V the lane needs
+a = cos^2 q g11 + sin^2 q g22 + sin 2q Re(g12 e^(jf)), held as four
+coefficients in 1/1024 units:
+
+===== ==== ==== ===== ===== ===== ==== ==== ===== =====
+entry cc   ss   kr    ki    entry cc   ss   kr    ki
+===== ==== ==== ===== ===== ===== ==== ==== ===== =====
+0     1024 0    0     0     8     512  512  1024  0
+1     1024 0    0     0     9     512  512  724   724
+2     1024 0    0     0     10    512  512  0     1024
+3     1024 0    0     0     11    512  512  -724  724
+4     874  150  724   0     12    150  874  724   0
+5     874  150  512   512   13    150  874  512   512
+6     874  150  0     724   14    150  874  0     724
+7     874  150  -512  512   15    150  874  -512  512
+===== ==== ==== ===== ===== ===== ==== ==== ===== =====
+
+Entries 0 to 3 are all the identity, since the phase has no effect at q = 0.
+They tie, and a tie goes to the lowest index, so entry 0 stands for the
+identity.
+
+Lane
+~~~~
+
+For one carrier and one entry i::
+
+  A  = cc_i*p11 + ss_i*p22 + kr_i*qr - ki_i*qi        32 bits, signed
+  a  = clamp(A >>> 10, 0, T)
+  d  = T - a
+  la = L(16 + a)
+  ld = L(16 + d)
+  metric = la + ld                                   13 bits
+
+a and d are the diagonal of V^H G V. Since det(I + V^H G V) = det(I + G),
+the sum rate of the entry is 2 log2 det(I + G) - log2(1 + a) - log2(1 + d)
+in scaled units, so the best entry has the smallest metric.
+
+Group search
+~~~~~~~~~~~~
+
+The group sum of entry i is the sum of its metric over the eight carriers of
+the group (16 bits). The winner w of the group is the entry with the smallest
+sum, the lowest index on a tie.
+
+Re-evaluation
+~~~~~~~~~~~~~
+
+The winner is evaluated again on each carrier of the group. The stream SNRs
+are kept as 16 log2(1 + SINR), with the MMSE SINR of each stream::
+
+  r0 = Ldet - ld - 256          stream 0, the first column of V
+  r1 = Ldet - la - 256          stream 1
+  snr_k = clamp(r_k >>> 2, 0, 255)
+
+Here 256 is 64 log2(16), the scale of D against the two log terms. An SNR
+value v stands for 1 + SINR = 2^(v/16), so one step is about 0.19 dB and the
+range ends near 48 dB.
+
+History
+~~~~~~~
+
+Let old be the SNR memory's value for the same carrier and stream, and
+old_index the precoder index stored for the group by the previous map. The
+stored value is::
+
+  smooth = history_valid and old_index == w
+  new    = smooth ? old + ((snr - old) >>> k) : snr        k = SMOOTH_SHIFT
+
+with the difference taken as a 9-bit signed value. k = 0 stores the new
+value unchanged. ``history_valid`` is the value that the flag had when the
+first carrier of the estimate was accepted. The flag is set when a map's last
+group has been written without a framing error, and cleared by a
+``clk_core`` reset, by a framing error, and by a load of the active
+configuration that changes the carrier count. A group whose precoder changed
+is stored unsmoothed, because the stream SNRs of two precoders are not
+comparable.
+
+Bit loading
+~~~~~~~~~~~
+
+The loader reads the smoothed SNR v of each carrier c and stream k. With the
+active configuration (margin m, tables REQ and INC, mask levels, budget and
+step limit)::
+
+  x(b)    = REQ[b] + m - v                 b = 1 to 15, 11 bits signed
+  lim     = MASK[c >> 6]                   8 bits signed; -128 notches the carrier
+  b_init  = 0                              if the carrier is notched
+          = largest b in 1..15 with x(b) <= min(0, lim), else 0
+
+x(b) is the log2 of the power that b bits need on the stream, relative to the
+nominal power, in 1/16 units. The initial load is the largest that fits at
+the nominal power and under the PSD mask.
+
+Power is a linear sum in units of 1/256 of one stream's nominal power::
+
+  E(x)    = x' = clamp(x, -512, 127);  i = x' >>> 4;  f = x' & 15
+            i >= 0 ? EXP[f] << i : EXP[f] >> -i
+  EXP[f]  = round(256 * 2^(f/16))
+          = 256, 267, 279, 292, 304, 318, 332, 347,
+            362, 378, 395, 412, 431, 450, 470, 490
+  P       = sum of E(x(b_init)) over every stream with b_init >= 1     32 bits
+
+Each stream has two candidate keys, eight bits, where a smaller key is
+better and 255 means none:
+
+* removal, for a stream with b >= 1: the saving is
+  r = INC[b - 1] + m - v, and the key is clamp(128 - r, 0, 254);
+* adding, for a stream with b < 15 that is not notched and has
+  x(b + 1) <= lim: the cost is c = INC[b] + m - v, and the key is
+  clamp(c + 128, 0, 254).
+
+A group's candidate is its smallest key over its 16 streams, the lowest
+2 x carrier + stream on a tie. The winner of a step is the group with the
+smallest candidate key, the lowest group on a tie. Groups at or above N/8 have
+no candidate (key 255), including the unused groups of a partly filled last
+block.
+
+The loading phase runs:
+
+1. Initial pass: b_init for every stream, written to the bit tables, P, and
+   the removal candidate of every group.
+2. Removal: while P > BUDGET, take the winner. If its key is 255, stop.
+   Otherwise lower its load by one and set P = max(P - E(r), 0), where r is
+   computed from the stream's values and not from the clamped key.
+3. Add pass: the adding candidate of every group.
+4. Adding: while fewer than STEP_LIMIT adding steps have been taken, take the
+   winner. If its key is 255, stop. With c computed from the stream's values,
+   if P + E(c) > BUDGET, stop. Otherwise raise its load by one and add E(c)
+   to P.
+
+The removal phase is bounded by the number of loaded bits, and the step
+limit bounds only the adding phase, so the map never leaves over the budget
+unless every load is already zero. INC[b] is the log2 of the power that takes
+a stream from b to b + 1 bits, and REQ the log2 of the total power for b
+bits. The block does not check that the two tables agree.
+
+A removal step and an adding step both count as a step. The status registers
+record the steps, the cycles spent in steps and the longest step of the last
+map, whether bits were removed, and whether the step limit ended the adding.
+
+Tone-map grouping
+~~~~~~~~~~~~~~~~~
+
+With group size S (1 to 16) the map has ceil(N/S) entries. Entry j holds, for
+each stream, the smallest load over carriers jS to min(N, (j+1)S) - 1, so
+each group is loaded to its weakest carrier. The word format is in the
+interface document.
+
+Units
+-----
+
+===================== ====================================================
+module                function
+===================== ====================================================
+``martin_ble``        top level: units, memory port merge, scan ports
+``ble_frontend``      channel input, framing, Gram matrix and Ldet, three
+                      group buffers
+``ble_lane``          one codebook entry on one carrier per cycle
+``ble_search``        slot schedule, codebook, group sums, winner,
+                      re-evaluation of the winner
+``ble_history``       smoothing, SNR memory and precoder index writes
+``ble_loader``        initial pass, block minima, greedy step loop
+``ble_packer``        tone map from the precoder and bit-table memories
+``ble_regs``          pending and active configuration, status, counters
+``ble_regport``       request/acknowledge port on ``clk_reg``
+``ble_sram_snr``      wrapper of one smoothed-SNR macro
+``ble_sram_bits``     wrapper of one bit-table macro
+``ble_sram_prec``     wrapper of the precoder macro
+``ble_clock_gate``    wrapper of the clock gate cell
+``ble_sync``          two-flop synchronizer
+``ble_reset_sync``    reset synchronizer with test bypass
+===================== ====================================================
+
+Search schedule
+~~~~~~~~~~~~~~~
+
+With L lanes (the parameter ``LANES``, 1 to 3) a carrier takes
+S = ceil(16/L) search cycles, and in search slot j lane l evaluates entry
+jL + l where that is below 16. A group period is 8S search cycles for group
+g + 1 followed by the eight re-evaluation cycles of group g, one carrier each
+on lane 0. At two lanes this is 72 cycles, and a 4,096-carrier map needs 512
+periods. The first period has no re-evaluation and the last has no search, so
+the search of a map takes about 511 x 72 + 64 cycles plus the lane and winner
+latency of the last group and the fill of the first. The lane and winner
+latency must stay below 8S - 4 cycles, so that group g's winner is ready when
+its re-evaluation starts. The search waits at a period boundary when the next
+group is not yet complete in the front end.
+
+The front end holds three group buffers, used in turn for filling, searching
+and re-evaluating. It takes a carrier every cycle while a buffer is free, and
+its Gram and determinant pipeline may take several cycles, since the search
+needs a carrier only every S + 1 cycles on average.
+
+Greedy step
+~~~~~~~~~~~
+
+A loader step takes six cycles from the edge that latches its first read to
+the edge that latches the next step's first read. The addresses of the first
+reads go straight from the winner register to the macros, whose own input
+registers latch them.
+
+===== ==================================================================
+cycle work
+===== ==================================================================
+1     the macros latch SNR row g, bit-table word 2g and precoder word A
+2     bit-table word 2g + 1 and precoder word B; the first data is
+      registered at the wrappers
+3     the second data is registered; the chosen load moves by one bit and
+      its power term is formed
+4     the 16 candidate keys of the group with the table lookups; the
+      changed bit-table word is written; the power sum and its stop test
+5     the smallest of the 16 keys gives the group's new candidate
+6     block minimum of the new candidate and the block's other three;
+      compare with the masked tree; precoder word written; next winner
+      registered
+===== ==================================================================
+
+A block is four groups, the two precoder words A = 2(g >> 2) and B = A + 1.
+The loader keeps 128 block minima in registers. While a step runs, a
+pipelined tree finds the minimum over the other 127 blocks with the active
+block masked, since none of them can change during the step, and one compare
+at the end of the step gives the next winner. A step that picks the group
+just written reads it after the write, so no bypass is needed. No other unit
+uses the memories during loading, so the loop has no contention. The initial
+and add passes take two cycles a group, since each bit-table bank holds two
+carriers of a group and reads one word a cycle.
+
+Memories
+--------
+
+Every macro uses port 0 only. Port 1 is tied off (``csb1`` high, ``clk1`` and
+``addr1`` low) and its outputs are left open. A unit that drives a port
+request in a cycle sees the read data on the wrapper's output two cycles
+later, because the macro latches its inputs at the end of the request cycle,
+reads after the falling edge, and the wrapper registers ``dout0`` at the end
+of the next cycle. A unit that does not use a macro drives ``csb`` and ``web``
+high and every other request bit low, so the top level merges the requests of
+all units with AND and OR gates.
+
+============= ================================== ===== ===============================
+memory        macro                              count word
+============= ================================== ===== ===============================
+smoothed SNR  ``sky130_sram_2kbyte_1rw1r_32x512_8``  4  bank b, address g: carrier 8g+2b
+                                                         stream 0 [7:0], stream 1 [15:8];
+                                                         carrier 8g+2b+1 [23:16], [31:24]
+bit tables    ``sky130_sram_1kbyte_1rw1r_8x1024_8``  4  bank c mod 4, address c >> 2:
+                                                         stream 0 load [3:0], stream 1 [7:4]
+precoder      ``sky130_sram_1kbyte_1rw1r_32x256_8``  1  address g >> 1, group g even in
+                                                         [15:0], odd in [31:16]
+============= ================================== ===== ===============================
+
+A group's 16-bit precoder field holds the precoder index in [3:0], the
+candidate stream in [4], the candidate carrier in [7:5] and the candidate key
+in [15:8]. The search writes the index with a byte mask, and the loader
+rewrites the whole field. Memory contents are not reset.
