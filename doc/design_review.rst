@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and saw only the requirements and the plan. Each finding below was shown with
+a concrete failing case. A second round of cases, found by reading the plan
+and the requirements, follows as S1 to S4. The last column names the test or
+run that covers each case, and says where that is not in place yet.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Two bit-table reads per bank and an eight-level tree over 256 word
+       minima close the greedy loop in seven to nine cycles, against six.
+     - high
+     - 128 block minima in registers, a pipelined tree over the other 127
+       blocks with the active block masked, addresses straight from the
+       winner register to the macros, and the six-cycle step table of the
+       specification.
+     - workload run, ``FIGURE step_cycles`` with LOOP_CYCLES = 6 x STEPS;
+       placed timing of the loader at ss
+   * - R2
+     - The far SRAM clock pin and the tone-map registers lie about 4 mm from
+       the southwest clock entry, so a stock tree with two gate levels
+       reaches 3.8 to 4.2 ns of insertion delay.
+     - high
+     - One clock gate per flop with the unit enable folded in, and a trunk
+       budgeted at 2.0 ns with 1.5 ns below it.
+     - trial clock tree report at ss; the clock report script on every
+       routed run
+   * - R3
+     - A core reset in mid-estimate shifts every later map, and a reset in a
+       tone map leaves the MAC with a map that has no end.
+     - high
+     - An early or missing ``ch_last`` aborts the map and realigns, the first
+       beat after a core reset is carrier 0, and the header carries the
+       sequence number and word count.
+     - bench runs ``framing`` and ``reset_core``
+   * - R4
+     - Smoothing across a precoder change stores a stream SNR three bits too
+       high, and a larger carrier count smooths against memory never written.
+     - medium-high
+     - A group whose precoder index changed is stored unsmoothed, and
+       history-valid clears on a change of the carrier count and on a
+       framing error.
+     - bench run ``workload`` (maps 2 and 3)
+   * - R5
+     - Low cell estimates push the total near 44,000 at two lanes, so the
+       sizing rule picks one lane, whose search takes 69,632 cycles.
+     - medium
+     - The determinant moves to the front end, estimates are re-derived, and
+       ``LANES`` is 2 or 3 by the first synthesis.
+     - first synthesis per-unit count in runs/; ``FIGURE search_cycles``
+   * - R6
+     - At two lanes the first re-evaluation slot of a group comes before its
+       winner leaves the lane pipeline, which costs a stall per group.
+     - medium
+     - Each period searches group g + 1 first and re-evaluates group g
+       after it, and the lane and winner latency is bounded.
+     - ``FIGURE search_cycles`` at most 36,999
+   * - R7
+     - A 16-word table written through the slow port is half old and half
+       new when the next estimate starts.
+     - medium
+     - A commit bit, and the active copy loads only at the first carrier
+       after a commit.
+     - bench run ``commit``
+   * - R8
+     - A step limit below the number of removals needed leaves the map over
+       its power budget.
+     - medium
+     - Removal runs until the budget holds, and the step limit bounds only
+       the adding phase.
+     - bench run ``budget`` (limits 0 and 1, over-budget start)
+   * - R9
+     - Port-1 tie-off pins on the macros' outer edges cannot be reached with
+       the macros flush to the core edge.
+     - medium
+     - Both macro rows stand 20 um inside the core edge, in a strip that
+       holds no cells.
+     - floorplan check; routing without opens in sign-off (not run yet)
+   * - R10
+     - About 100 ``clk_reg`` flops cannot form a chain balanced with the
+       core chains without crossing domains.
+     - low
+     - The eight ``clk_core`` chains are balanced within 5%, and the
+       ``clk_reg`` chain is short.
+     - floorplan and scan check; scan shift simulation (not written yet)
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A map with N = 4,072 after one with N = 4,096 leaves stale candidates
+       of groups 509 to 511 in the precoder memory. A step in the last block
+       can pick one, remove a bit outside the map and subtract power that
+       the sum never held, so the map leaves over budget.
+     - high
+     - Groups at or above N/8 have no candidate (key 255), including the
+       unused groups of a partly filled last block, and unused blocks'
+       minima are 255.
+     - bench run ``workload`` (map 3 with N = 4,072 and a budget that forces
+       removal)
+   * - S2
+     - Configuration A is committed and, before the next estimate, half of
+       configuration B is written. The estimate then loads a mix of A and B.
+     - medium
+     - Any write to the pending copy clears the commit bit.
+     - bench runs ``commit`` and ``registers``
+   * - S3
+     - After a core reset in a map with group size 1, the next map with group
+       size 2 has exactly the remaining word count, so the MAC joins two maps.
+     - medium
+     - A ``tm_first`` output marks the header word.
+     - bench run ``reset_core``
+   * - S4
+     - A reset of one domain clears the held address and data while the other
+       domain samples them, so a wrong register is written or a read returns
+       false data.
+     - medium
+     - The held address, write flag, write data and read data registers have
+       no reset. Only the handshake control is reset.
+     - bench run ``reset_transfer``; crossing check in sign-off (not run yet)
