@@ -306,9 +306,13 @@ its re-evaluation starts. The search waits at a period boundary when the next
 group is not yet complete in the front end.
 
 The front end holds three group buffers, used in turn for filling, searching
-and re-evaluating. It takes a carrier every cycle while a buffer is free, and
-its Gram and determinant pipeline may take several cycles, since the search
-needs a carrier only every S + 1 cycles on average.
+and re-evaluating. It takes one carrier every four cycles while a buffer is
+free, which is faster than the search needs (one carrier every S + 1 cycles),
+and shares its multipliers over those four cycles. The Gram entries take four
+12 x 12 products a cycle, and D takes one 20 x 20 product a cycle in slices.
+The lanes need no general multiplier. The codebook has only the coefficients
+150, 512, 724, 874 and 1,024, so the search control forms their multiples of
+p22 - p11, qr and qi once per carrier and every lane selects and adds them.
 
 Greedy step
 ~~~~~~~~~~~
