@@ -376,3 +376,34 @@ A group's 16-bit precoder field holds the precoder index in [3:0], the
 candidate stream in [4], the candidate carrier in [7:5] and the candidate key
 in [15:8]. The search writes the index with a byte mask, and the loader
 rewrites the whole field. Memory contents are not reset.
+
+Clocks, resets and test
+-----------------------
+
+``clk_core`` runs every unit except the ``clk_reg`` half of the register port,
+which runs on ``clk_reg``. The two clocks are asynchronous. The only crossing
+is the register handshake. The request level crosses into ``clk_core``
+through a two-flop synchronizer, and the acknowledge level crosses back the
+same way. The address, write flag, write data and read data are held
+registers, sampled only while the synchronized handshake says they are
+stable, and they have no reset, so a reset of one side never changes them
+while the other side samples them.
+
+Clock gates (``ble_clock_gate``, the kit's ``sdlclkp``) sit on every wide
+register bank with an enable. A unit's busy enable is folded into each bank's
+enable, so every flop sees at most one gate and the clock tree has a single
+gate level. The test enable of every gate is ``scan_en``. The SRAM clock pins
+hang on the same tree as the flops.
+
+Both resets are asserted asynchronously and released through
+``ble_reset_sync`` in their own domain. ``test_mode`` bypasses the reset
+synchronizers so that scan controls the reset directly. Full scan uses nine
+chains, stitched by location after the first global placement, with no chain
+crossing a domain and no lockup latch. Chains 0 to 7 are on ``clk_core`` and
+balanced within 5%. Chain 8 holds the ``clk_reg`` flops and is short. No chain
+ends on a synchronizer's first stage. In the functional mode ``scan_en`` and
+``test_mode`` are held at 0. In the shift mode ``test_mode`` is 1 and
+``scan_en`` is free and timed, so shift and capture are both timed at 20 MHz.
+
+The block is flat, so there is no timing across a hierarchy to check and the
+IR-drop limit is not shared with another level.
