@@ -325,25 +325,35 @@ registers latch them.
 ===== ==================================================================
 cycle work
 ===== ==================================================================
-1     the macros latch SNR row g, bit-table word 2g and precoder word A
-2     bit-table word 2g + 1 and precoder word B; the first data is
-      registered at the wrappers
-3     the second data is registered; the chosen load moves by one bit and
-      its power term is formed
-4     the 16 candidate keys of the group with the table lookups; the
-      changed bit-table word is written; the power sum and its stop test
-5     the smallest of the 16 keys gives the group's new candidate
-6     block minimum of the new candidate and the block's other three;
-      compare with the masked tree; precoder word written; next winner
-      registered
+1     the macros latch SNR row g, bit-table word 2g and precoder word A;
+      the exit test of the phase; the mask level of the group; first
+      quarter of the masked tree
+2     bit-table word 2g + 1 and precoder word B; second quarter of the tree
+3     the first data is at the wrappers; keys of carriers 0 to 3, with the
+      chosen stream at its new load; third quarter of the tree
+4     the second data; keys of carriers 4 to 7; the exact r or c of the
+      chosen stream; the best of the block's other three groups; last
+      quarter of the tree
+5     the smallest of the 16 keys gives the group's new candidate; E() of
+      the chosen stream and the budget test of the adding phase
+6     the bit-table word and the group's precoder field are written when
+      the bit moves; block minimum; one compare with the tree result; next
+      winner and P registered
 ===== ==================================================================
+
+The bit-table write waits for cycle 6 because the adding phase may still
+refuse the step on its budget test in cycle 5, and nothing may be written
+before that test.
 
 A block is four groups, the two precoder words A = 2(g >> 2) and B = A + 1.
 The loader keeps 128 block minima in registers. While a step runs, a
 pipelined tree finds the minimum over the other 127 blocks with the active
 block masked, since none of them can change during the step, and one compare
-at the end of the step gives the next winner. A step that picks the group
-just written reads it after the write, so no bypass is needed. No other unit
+at the end of the step gives the next winner. The tree is one 32-input
+minimum used in four successive cycles with a running minimum, which has the
+same result and tie rule as a 128-input tree at a quarter of its area. A
+step that picks the group just written reads it after the write, so no
+bypass is needed. No other unit
 uses the memories during loading, so the loop has no contention. The initial
 and add passes take two cycles a group, since each bit-table bank holds two
 carriers of a group and reads one word a cycle.
