@@ -1,0 +1,486 @@
+module ble_packer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        start,
+  input  logic        hist_used,
+  input  logic        removed,
+  input  logic        limit_hit,
+  input  logic        frame_flag,
+  input  logic [12:0] cfg_carriers,
+  input  logic [4:0]  cfg_group_size,
+  output logic        prec_csb,
+  output logic        prec_web,
+  output logic [3:0]  prec_wmask,
+  output logic [7:0]  prec_addr,
+  output logic [31:0] prec_din,
+  // only the precoder indices of the two groups are read
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0] prec_dout,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [3:0]  bits_csb,
+  output logic [3:0]  bits_web,
+  output logic [39:0] bits_addr,
+  output logic [31:0] bits_din,
+  input  logic [31:0] bits_dout,
+  output logic        tm_valid,
+  output logic        tm_first,
+  output logic        tm_last,
+  output logic [63:0] tm_data,
+  input  logic        tm_ready,
+  output logic        header_sent,
+  output logic [15:0] seq,
+  output logic        done
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    DIVIDE,
+    HEADER,
+    PRECODER,
+    LOAD,
+    DRAIN
+  } state_t;
+
+  // a word starts only while fewer than three are open, one for the output
+  // register and two for the buffer, so it always has a place to land
+  localparam logic [1:0] WORDS_MAX = 2'd3;
+
+  state_t state;
+
+  logic [9:0]  groups;
+  logic [4:0]  size;
+  logic [5:0]  size_x2;
+  logic [6:0]  size_x3;
+  logic [6:0]  size_x4;
+  logic [7:0]  last_prec_address;
+  logic [9:0]  last_row;
+  logic [4:0]  last_word_row;
+
+  logic        divide_gclk;
+  logic [9:0]  quotient;
+  logic [3:0]  remainder;
+  logic [3:0]  divide_step;
+  logic [4:0]  trial;
+  logic        trial_fits;
+
+  logic [15:0] word_count;
+  logic [63:0] header;
+
+  logic        accepted;
+  logic        accepted_last;
+  logic [1:0]  words_open;
+  logic        header_push;
+  logic        word_begin;
+  logic        issue_ok;
+  logic        issue_prec;
+  logic        issue_load;
+  logic        issue_word_last;
+  logic        issue_final;
+
+  logic        counter_gclk;
+  logic [9:0]  row;
+  logic [4:0]  word_row;
+
+  logic        bits_csb_reg;
+  logic [9:0]  bits_addr_reg;
+
+  // request pipeline, stage 2 meets the read data
+  logic [2:0]  pipe_valid;
+  logic [2:0]  pipe_load;
+  logic [2:0]  pipe_first;
+  logic [2:0]  pipe_word_last;
+  logic [2:0]  pipe_final;
+  logic [2:0]  pipe_odd_zero;
+  logic [2:0]  pipe_slot [3];
+
+  logic [2:0]  entry_base;
+  logic [3:0]  entry_offset;
+  logic [2:0]  base_now;
+  logic [3:0]  offset_now;
+  logic [4:0]  position [5];
+  logic [2:0]  crossings [5];
+  logic [3:0]  entry_of [4];
+  logic [3:0]  offset_next;
+
+  logic        assembly_gclk;
+  logic [7:0][7:0] assembly;
+  logic [7:0]  touched;
+  logic [7:0]  touched_now;
+  logic [7:0]  touched_next;
+  logic [7:0][7:0] merged;
+  logic [63:0] assembled;
+
+  logic        word_valid;
+  logic [63:0] word_data;
+  logic        word_first;
+  logic        word_last;
+
+  logic [63:0] buffer_data [2];
+  logic [1:0]  buffer_first;
+  logic [1:0]  buffer_last;
+  logic        buffer_head;
+  logic        buffer_tail;
+  logic [1:0]  buffer_count;
+  logic        out_free;
+  logic        take_buffer;
+  logic        take_word;
+  logic        push_buffer;
+  logic        out_gclk;
+  logic        seq_gclk;
+
+  function automatic logic [3:0] nibble_min(input logic [3:0] a, input logic [3:0] b);
+    return (a < b) ? a : b;
+  endfunction
+
+  // map geometry
+  assign groups            = cfg_carriers[12:3];
+  assign size              = cfg_group_size;
+  assign size_x2           = {size, 1'b0};
+  assign size_x3           = 7'(size) + 7'(size_x2);
+  assign size_x4           = {size, 2'b00};
+  assign last_prec_address = 8'((groups - 10'd1) >> 1);
+  assign last_row          = {groups[8:0], 1'b0} - 10'd1;
+  assign last_word_row     = size_x2[4:0] - 5'd1;
+
+  // load word count ceil(groups / size) by restoring division
+  assign trial      = {remainder, quotient[9]};
+  assign trial_fits = trial >= size;
+
+  ble_clock_gate u_divide_gate (
+    .clk         (clk),
+    .enable      ((state == IDLE && start) || state == DIVIDE),
+    .test_enable (scan_en),
+    .gclk        (divide_gclk)
+  );
+
+  always_ff @(posedge divide_gclk) begin
+    if (state == IDLE) begin
+      quotient    <= groups;
+      remainder   <= '0;
+      divide_step <= '0;
+    end else begin
+      quotient    <= {quotient[8:0], trial_fits};
+      remainder   <= trial_fits ? 4'(trial - size) : trial[3:0];
+      divide_step <= divide_step + 4'd1;
+    end
+  end
+
+  // header
+  assign word_count = 16'd1 + 16'(groups[9:4]) + 16'(groups[3:0] != '0) + 16'(quotient) + 16'(remainder != '0);
+
+  assign header = {3'b000, cfg_carriers,
+                   4'b0000, frame_flag, limit_hit, removed, hist_used,
+                   3'b000, size,
+                   word_count,
+                   seq};
+
+  // sequencing
+  assign accepted      = tm_valid && tm_ready;
+  assign accepted_last = accepted && tm_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state <= DIVIDE;
+          end
+        end
+        DIVIDE: begin
+          if (divide_step == 4'd9) begin
+            state <= HEADER;
+          end
+        end
+        HEADER: begin
+          if (header_push) begin
+            state <= PRECODER;
+          end
+        end
+        PRECODER: begin
+          if (issue_prec && issue_final) begin
+            state <= LOAD;
+          end
+        end
+        LOAD: begin
+          if (issue_load && issue_final) begin
+            state <= DRAIN;
+          end
+        end
+        DRAIN: begin
+          if (accepted_last) begin
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // read issue
+  assign issue_ok    = word_row != '0 || words_open != WORDS_MAX;
+  assign header_push = state == HEADER && words_open != WORDS_MAX;
+  assign issue_prec  = state == PRECODER && issue_ok;
+  assign issue_load  = state == LOAD && issue_ok;
+  assign word_begin  = header_push || ((issue_prec || issue_load) && word_row == '0);
+
+  always_comb begin
+    if (state == PRECODER) begin
+      issue_final     = row[7:0] == last_prec_address;
+      issue_word_last = issue_final || word_row == 5'd7;
+    end else begin
+      issue_final     = row == last_row;
+      issue_word_last = issue_final || word_row == last_word_row;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      words_open <= '0;
+    end else begin
+      words_open <= words_open + 2'(word_begin) - 2'(accepted);
+    end
+  end
+
+  ble_clock_gate u_counter_gate (
+    .clk         (clk),
+    .enable      (issue_prec || issue_load),
+    .test_enable (scan_en),
+    .gclk        (counter_gclk)
+  );
+
+  always_ff @(posedge counter_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      row      <= '0;
+      word_row <= '0;
+    end else begin
+      row      <= issue_final ? '0 : row + 10'd1;
+      word_row <= issue_word_last ? '0 : word_row + 5'd1;
+    end
+  end
+
+  // memory requests, read only
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prec_csb      <= 1'b1;
+      prec_addr     <= '0;
+      bits_csb_reg  <= 1'b1;
+      bits_addr_reg <= '0;
+    end else begin
+      prec_csb      <= !issue_prec;
+      prec_addr     <= issue_prec ? row[7:0] : '0;
+      bits_csb_reg  <= !issue_load;
+      bits_addr_reg <= issue_load ? row : '0;
+    end
+  end
+
+  assign prec_web   = 1'b1;
+  assign prec_wmask = '0;
+  assign prec_din   = '0;
+  assign bits_csb   = {4{bits_csb_reg}};
+  assign bits_web   = 4'hF;
+  assign bits_addr  = {4{bits_addr_reg}};
+  assign bits_din   = '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pipe_valid <= '0;
+    end else begin
+      pipe_valid <= {pipe_valid[1:0], issue_prec || issue_load};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pipe_load      <= {pipe_load[1:0], issue_load};
+    pipe_first     <= {pipe_first[1:0], word_row == '0};
+    pipe_word_last <= {pipe_word_last[1:0], issue_word_last};
+    pipe_final     <= {pipe_final[1:0], issue_final && state == LOAD};
+    pipe_odd_zero  <= {pipe_odd_zero[1:0], state == PRECODER && issue_final && groups[0]};
+    pipe_slot[0]   <= word_row[2:0];
+    pipe_slot[1]   <= pipe_slot[0];
+    pipe_slot[2]   <= pipe_slot[1];
+  end
+
+  // entry of each carrier in a bit-table row
+  assign base_now    = pipe_first[2] ? '0 : entry_base;
+  assign offset_now  = pipe_first[2] ? '0 : entry_offset;
+  assign touched_now = pipe_first[2] ? '0 : touched;
+
+  for (genvar k = 0; k < 5; k++) begin : g_position
+    assign position[k]  = 5'(offset_now) + 5'(k);
+    assign crossings[k] = 3'(position[k] >= size) + 3'(7'(position[k]) >= 7'(size_x2))
+                        + 3'(7'(position[k]) >= size_x3) + 3'(7'(position[k]) >= size_x4);
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_entry
+    assign entry_of[k] = 4'(base_now) + 4'(crossings[k]);
+  end
+
+  // a row moves at most one entry for S >= 4, and four at S = 1
+  always_comb begin
+    case (crossings[4])
+      3'd1: offset_next = 4'(position[4] - size);
+      3'd2: offset_next = 4'(7'(position[4]) - 7'(size_x2));
+      3'd3: offset_next = 4'(7'(position[4]) - size_x3);
+      3'd4: offset_next = 4'(7'(position[4]) - size_x4);
+      default: offset_next = position[4][3:0];
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (pipe_valid[2] && pipe_load[2]) begin
+      entry_base   <= base_now + crossings[4];
+      entry_offset <= offset_next;
+    end
+  end
+
+  // word assembly
+  always_comb begin
+    for (int e = 0; e < 8; e++) begin
+      logic       hit;
+      logic [3:0] low;
+      logic [3:0] high;
+
+      hit  = 1'b0;
+      low  = touched_now[e] ? assembly[e][3:0] : 4'hF;
+      high = touched_now[e] ? assembly[e][7:4] : 4'hF;
+      if (pipe_load[2]) begin
+        for (int k = 0; k < 4; k++) begin
+          if (entry_of[k] == 4'(e)) begin
+            hit  = 1'b1;
+            low  = nibble_min(low, bits_dout[8*k+:4]);
+            high = nibble_min(high, bits_dout[8*k+4+:4]);
+          end
+        end
+      end else if (pipe_slot[2] == 3'(e)) begin
+        hit  = 1'b1;
+        low  = prec_dout[3:0];
+        high = pipe_odd_zero[2] ? 4'h0 : prec_dout[19:16];
+      end
+      merged[e]       = hit ? {high, low} : assembly[e];
+      touched_next[e] = touched_now[e] || hit;
+      assembled[8*e+:8] = touched_next[e] ? merged[e] : 8'h00;
+    end
+  end
+
+  ble_clock_gate u_assembly_gate (
+    .clk         (clk),
+    .enable      (pipe_valid[2]),
+    .test_enable (scan_en),
+    .gclk        (assembly_gclk)
+  );
+
+  always_ff @(posedge assembly_gclk) begin
+    assembly <= merged;
+    touched  <= touched_next;
+  end
+
+  // header first, then the assembled words
+  assign word_valid = header_push || (pipe_valid[2] && pipe_word_last[2]);
+  assign word_data  = header_push ? header : assembled;
+  assign word_first = header_push;
+  assign word_last  = !header_push && pipe_final[2];
+
+  // output register with a two-word buffer behind it
+  assign out_free    = !tm_valid || tm_ready;
+  assign take_buffer = out_free && buffer_count != '0;
+  assign take_word   = out_free && buffer_count == '0 && word_valid;
+  assign push_buffer = word_valid && !take_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_head  <= 1'b0;
+      buffer_tail  <= 1'b0;
+      buffer_count <= '0;
+    end else begin
+      if (take_buffer) begin
+        buffer_head <= !buffer_head;
+      end
+      if (push_buffer) begin
+        buffer_tail <= !buffer_tail;
+      end
+      buffer_count <= buffer_count + 2'(push_buffer) - 2'(take_buffer);
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_buffer
+    logic        gclk;
+    logic [63:0] data;
+    logic        first;
+    logic        last;
+
+    ble_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push_buffer && buffer_tail == 1'(i)),
+      .test_enable (scan_en),
+      .gclk        (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      data  <= word_data;
+      first <= word_first;
+      last  <= word_last;
+    end
+
+    assign buffer_data[i]  = data;
+    assign buffer_first[i] = first;
+    assign buffer_last[i]  = last;
+  end
+
+  ble_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (take_buffer || take_word),
+    .test_enable (scan_en),
+    .gclk        (out_gclk)
+  );
+
+  always_ff @(posedge out_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      tm_first <= 1'b0;
+      tm_last  <= 1'b0;
+    end else if (take_buffer) begin
+      tm_first <= buffer_first[buffer_head];
+      tm_last  <= buffer_last[buffer_head];
+    end else begin
+      tm_first <= word_first;
+      tm_last  <= word_last;
+    end
+  end
+
+  always_ff @(posedge out_gclk) begin
+    tm_data <= take_buffer ? buffer_data[buffer_head] : word_data;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tm_valid    <= 1'b0;
+      header_sent <= 1'b0;
+      done        <= 1'b0;
+    end else begin
+      tm_valid    <= !out_free || take_buffer || take_word;
+      header_sent <= accepted && tm_first;
+      done        <= accepted_last;
+    end
+  end
+
+  // sequence number of the map being sent
+  ble_clock_gate u_seq_gate (
+    .clk         (clk),
+    .enable      (accepted_last),
+    .test_enable (scan_en),
+    .gclk        (seq_gclk)
+  );
+
+  always_ff @(posedge seq_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      seq <= '0;
+    end else begin
+      seq <= seq + 16'd1;
+    end
+  end
+
+endmodule
