@@ -15,28 +15,28 @@ $bank setPlacementStatus PLACED
 $bank setOrient MX
 $bank setPlacementStatus FIRM
 
-set scan_in [[$block findBTerm "scan_in\[0\]"] getNet]
-set head ""
-foreach iterm [$scan_in getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SCD"} {
-    set head $iterm
+proc scan_load {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      return $iterm
+    }
   }
+  error "no scan input on [$net getName]"
 }
-set register_flop ""
-foreach iterm [[[$block findBTerm clk_reg] getNet] getITerms] {
-  set inst [$iterm getInst]
-  if {[$inst findITerm SCD] ne "NULL"} {
-    set register_flop $inst
-    break
-  }
-}
-if {$head eq "" || $register_flop eq ""} {
-  error "no chain head or clk_reg flop found to corrupt"
-}
-set register_scan [$register_flop findITerm SCD]
-$register_scan disconnect
-$register_scan connect $scan_in
-$head disconnect
-$head connect [[$register_flop findITerm Q] getNet]
+
+# the head of chain 8 moves to the head of chain 0, and chain 8 closes over it
+set core_in [[$block findBTerm "scan_in\[0\]"] getNet]
+set register_in [[$block findBTerm "scan_in\[8\]"] getNet]
+set core_head [scan_load $core_in]
+set register_head [scan_load $register_in]
+set register_flop [$register_head getInst]
+set register_next [scan_load [[$register_flop findITerm Q] getNet]]
+
+$register_next disconnect
+$register_next connect $register_in
+$register_head disconnect
+$register_head connect $core_in
+$core_head disconnect
+$core_head connect [[$register_flop findITerm Q] getNet]
 
 write_db $::env(BAD_DB)

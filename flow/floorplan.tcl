@@ -1,0 +1,259 @@
+source flow/setup.tcl
+
+proc microns {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+proc instances_of {master_name} {
+  set names {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lmap name [lsort -dictionary $names] {$::block findInst $name}]
+}
+
+proc port_names {pattern} {
+  set names {}
+  foreach bterm [$::block getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return $names
+}
+
+# area as placed: scan twins in, taps and tree out
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    continue
+  }
+  set twin [scan_twin [$master getName]]
+  if {$twin ne ""} {
+    set master [[ord::get_db] findMaster $twin]
+    if {$master eq "NULL"} {
+      error "no scan twin $twin for [$inst getName]"
+    }
+  }
+  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+# outline
+# The die is aspect_ratio times as wide as tall and the core is inset by the
+# same margin, rounded to whole sites and rows, so the core height solves
+# aspect_ratio * height^2 + excess * height = core area.
+set lib_site ""
+foreach lib [[ord::get_db] getLibs] {
+  set found [$lib findSite $site]
+  if {$found ne "NULL"} {
+    set lib_site $found
+  }
+}
+set site_width [microns [$lib_site getWidth]]
+set row_height [microns [$lib_site getHeight]]
+set margin_x [expr {round($core_margin / $site_width) * $site_width}]
+set margin_y [expr {round($core_margin / $row_height) * $row_height}]
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set excess [expr {2.0 * $aspect_ratio * $margin_y - 2.0 * $margin_x}]
+set core_height [expr {(-$excess + sqrt($excess * $excess + 4.0 * $aspect_ratio * $core_area)) / (2.0 * $aspect_ratio)}]
+set rows [expr {round($core_height / $row_height)}]
+set core_height [expr {$rows * $row_height}]
+set core_width [expr {$aspect_ratio * ($core_height + 2.0 * $margin_y) - 2.0 * $margin_x}]
+set sites [expr {round($core_width / $site_width)}]
+set core_width [expr {$sites * $site_width}]
+set die_width [expr {$core_width + 2.0 * $margin_x}]
+set die_height [expr {$core_height + 2.0 * $margin_y}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+make_tracks
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.2f%%" \
+  $die_width $die_height $core_width $core_height $cell_area $macro_area \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+set core [$block getCoreArea]
+set core_lx [microns [$core xMin]]
+set core_ly [microns [$core yMin]]
+set core_uy [microns [$core yMax]]
+
+# memory rows
+set snr_banks [instances_of $snr_master]
+set bits_banks [instances_of $bits_master]
+set prec_banks [instances_of $prec_master]
+if {[llength $snr_banks] != 4 || [llength $bits_banks] != 4 || [llength $prec_banks] != 1} {
+  error "expected 4 + 4 + 1 memories, found [llength $snr_banks] + [llength $bits_banks] + [llength $prec_banks]"
+}
+
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+# lowest top edge at or above the given one that lies in the clean phase
+proc top_edge_from {edge} {
+  set phase [expr {([lindex $::top_edge_phase 0] + [lindex $::top_edge_phase 1]) / 2.0}]
+  return [expr {ceil(($edge - $phase) / $::route_cell) * $::route_cell + $phase}]
+}
+
+proc place_memory {inst x y orient} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+
+# north row: banks 0..3 west to east, port 0 facing the band, pairs share the
+# channel that their address pins face
+set north_orients {MY R0 MY R0}
+set snr_width [microns [[[lindex $snr_banks 0] getMaster] getWidth]]
+set snr_height [microns [[[lindex $snr_banks 0] getMaster] getHeight]]
+set north_row_width [expr {4 * $snr_width + 3 * $macro_channel}]
+set north_x [snap [expr {$core_lx + ($core_width - $north_row_width) / 2.0}] $site_width]
+set north_top [top_edge_from [expr {$core_uy - $macro_row_offset - $route_cell}]]
+set north_y [snap [expr {$north_top - $snr_height}] 0.005]
+foreach inst $snr_banks orient $north_orients {
+  place_memory $inst $north_x $north_y $orient
+  set north_x [snap [expr {$north_x + $snr_width + $macro_channel}] $site_width]
+}
+
+# south row: bit tables with the precoder memory in the middle, port 0 facing
+# the band, and the clock entry and register port in the west gap
+set south_order [list [lindex $bits_banks 0] [lindex $bits_banks 1] [lindex $prec_banks 0] [lindex $bits_banks 2] [lindex $bits_banks 3]]
+set south_orients {R180 MX MX R180 MX}
+set south_row_width [expr {4 * $macro_channel}]
+foreach inst $south_order {
+  set south_row_width [expr {$south_row_width + [microns [[$inst getMaster] getWidth]]}]
+}
+# the east end keeps at least a channel, the west gap the rest up to its target
+set west_gap [expr {min($west_gap_target, $core_width - $south_row_width - $macro_channel)}]
+if {$west_gap < $west_gap_min} {
+  error [format "west gap of the south row is %.1f um, below %.1f um" $west_gap $west_gap_min]
+}
+set south_x [snap [expr {$core_lx + $west_gap}] $site_width]
+foreach inst $south_order orient $south_orients {
+  set master [$inst getMaster]
+  set height [microns [$master getHeight]]
+  set top [top_edge_from [expr {$core_ly + $macro_row_offset + $height}]]
+  place_memory $inst $south_x [snap [expr {$top - $height}] 0.005] $orient
+  set south_x [snap [expr {$south_x + [microns [$master getWidth]] + $macro_channel}] $site_width]
+}
+
+foreach inst [concat $snr_banks $south_order] {
+  set box [$inst getBBox]
+  puts [format "macro %s %s at %.3f %.3f to %.3f %.3f" [$inst getName] [$inst getOrient] \
+    [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+# keep-out strips between the rows and the core edge
+# They hold the port-1 tie-off wiring on the memories' outer edges, so no
+# rows are left there.
+proc row_box {insts} {
+  set boxes {}
+  foreach inst $insts {
+    lappend boxes [$inst getBBox]
+  }
+  set lx [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set ly [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set ux [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set uy [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  return [list [microns $lx] [microns $ly] [microns $ux] [microns $uy]]
+}
+
+lassign [row_box $snr_banks] north_lx north_ly north_ux north_uy
+lassign [row_box $south_order] south_lx south_ly south_ux south_uy
+set strips [list \
+  [list $south_lx $core_ly $south_ux $south_ly] \
+  [list $north_lx $north_uy $north_ux $core_uy]]
+foreach strip $strips {
+  create_blockage -region $strip
+}
+
+proc remove_rows_in {box} {
+  lassign $box lx ly ux uy
+  foreach row [$::block getRows] {
+    set row_box [$row getBBox]
+    if {[microns [$row_box yMax]] <= $ly || [microns [$row_box yMin]] >= $uy} {
+      continue
+    }
+    if {[microns [$row_box xMax]] <= $lx || [microns [$row_box xMin]] >= $ux} {
+      continue
+    }
+    set name [$row getName]
+    set row_site [$row getSite]
+    set orient [$row getOrient]
+    set step [$row getSpacing]
+    set x0 [$row_box xMin]
+    set x1 [$row_box xMax]
+    set y0 [$row_box yMin]
+    odb::dbRow_destroy $row
+    set left [expr {int(([dbu $lx] - $x0) / $step)}]
+    if {$left > 0} {
+      odb::dbRow_create $::block ${name}_west $row_site $x0 $y0 $orient HORIZONTAL $left $step
+    }
+    set first [expr {int(ceil(double([dbu $ux] - $x0) / $step))}]
+    set right [expr {int(($x1 - $x0) / $step) - $first}]
+    if {$right > 0} {
+      odb::dbRow_create $::block ${name}_east $row_site [expr {$x0 + $first * $step}] $y0 $orient HORIZONTAL $right $step
+    }
+  }
+}
+
+foreach strip $strips {
+  remove_rows_in $strip
+}
+
+# channel mouths
+# Logic is kept out of the channels between memories, since the router
+# overflowed where the placer had filled them.
+proc channels {insts} {
+  set found {}
+  foreach west [lrange $insts 0 end-1] east [lrange $insts 1 end] {
+    set west_box [$west getBBox]
+    set east_box [$east getBBox]
+    set ly [expr {max([$west_box yMin], [$east_box yMin])}]
+    set uy [expr {min([$west_box yMax], [$east_box yMax])}]
+    lappend found [list [microns [$west_box xMax]] [microns $ly] [microns [$east_box xMin]] [microns $uy]]
+  }
+  return $found
+}
+
+set macro_channels [concat [channels $snr_banks] [channels $south_order]]
+foreach channel $macro_channels {
+  create_blockage -region $channel -soft
+}
+
+# taps
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width [expr {2 * $tap_distance}]
+tapcell -tapcell_master $tap_master -distance $tap_distance \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width [expr {2 * $tap_distance}]
+
+# pins
+# Channel and tone-map ports face the band, the rest sit in the west gap of
+# the south edge with the core clock next to the southwest corner.
+set band_ly [expr {$south_uy + $macro_halo}]
+set band_uy [expr {$north_ly - $macro_halo}]
+set south_pins {}
+foreach pattern {rst_* clk_reg reg_* test_mode scan_*} {
+  set south_pins [concat $south_pins [port_names $pattern]]
+}
+set_io_pin_constraint -pin_names [port_names ch_*] -region [format "left:%.2f-%.2f" $band_ly $band_uy]
+set_io_pin_constraint -pin_names [port_names tm_*] -region [format "right:%.2f-%.2f" $band_ly $band_uy]
+set_io_pin_constraint -pin_names $south_pins \
+  -region [format "bottom:%.2f-%.2f" [expr {2 * $clock_port_reach}] [expr {$south_lx - $macro_channel}]]
+place_pin -pin_name clk_core -layer $pin_layer_vertical -location [list [expr {$clock_port_reach / 2.0}] 0] -force_to_die_boundary
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance [expr {$clock_port_reach / 4.0}]
+
+source flow/scan_swap.tcl
+source flow/pdn.tcl
+
+set stage_dir $build_dir/floorplan
+file mkdir $stage_dir
+write_db $stage_dir/$design.odb
+write_def $stage_dir/$design.def

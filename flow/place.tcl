@@ -1,0 +1,74 @@
+source flow/setup.tcl
+
+# first global placement
+# Each unit keeps its cells together at about 60% density instead of
+# spreading them thin over the band, whose free area is six times theirs.
+set start [clock seconds]
+global_placement -timing_driven -density $placement_density
+puts "global placement: [expr {[clock seconds] - $start}] s"
+
+source flow/scan_stitch.tcl
+
+# electrical repair
+# scan_en and test_mode are held by case analysis in the functional mode but
+# switch in shift, so they get their buffer trees as well.
+estimate_parasitics -placement
+repair_design -case_ports
+set_placement_padding -masters $tie_master -left 1 -right 1
+detailed_placement
+check_placement
+global_connect
+foreach net_name {VDD VSS} {
+  check_power_grid -net $net_name
+}
+puts "placement: [expr {[clock seconds] - $start}] s"
+
+# constraint gaps
+# The port-1 clocks of the memories are tied low, so they are the only
+# clock pins that may go unclocked.
+with_output_to_variable gaps {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}
+set gap_lines {}
+foreach line [split $gaps "\n"] {
+  if {[string trim $line] ne "" && ![regexp {/clk1$} [string trim $line]] && ![regexp {unclocked register} $line]} {
+    lappend gap_lines $line
+  }
+}
+if {[llength $gap_lines] > 0} {
+  puts [join $gap_lines "\n"]
+  error "constraints leave gaps"
+}
+
+estimate_parasitics -placement
+puts [format "placed: worst slack %.3f ns, wns %.3f ns, tns %.3f ns at %s" \
+  [worst_slack -max -corner $slow_corner] [worst_negative_slack -max -corner $slow_corner] \
+  [total_negative_slack -max -corner $slow_corner] $slow_corner]
+report_design_area
+
+# unit clusters, by the first level of the cell names
+foreach inst [$block getInsts] {
+  if {![regexp {^([^.]+)\.} [$inst getName] -> unit]} {
+    continue
+  }
+  lassign [list [[$inst getBBox] xMin] [[$inst getBBox] yMin]] x y
+  if {![info exists cells($unit)]} {
+    set cells($unit) 0
+    set x_sum($unit) 0.0
+    set y_sum($unit) 0.0
+  }
+  incr cells($unit)
+  set x_sum($unit) [expr {$x_sum($unit) + $x}]
+  set y_sum($unit) [expr {$y_sum($unit) + $y}]
+}
+set units {}
+foreach unit [array names cells] {
+  lappend units [list $unit [expr {$x_sum($unit) / $cells($unit) / $dbu}] [expr {$y_sum($unit) / $cells($unit) / $dbu}]]
+}
+foreach entry [lsort -real -index 1 $units] {
+  lassign $entry unit x y
+  puts [format "unit %-24s %6d cells, centre %7.1f %7.1f um" $unit $cells($unit) $x $y]
+}
+
+set stage_dir $build_dir/place
+file mkdir $stage_dir
+write_db $stage_dir/$design.odb
+write_def $stage_dir/$design.def

@@ -1,0 +1,153 @@
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set design martin_ble
+set build_dir [setting BUILD_DIR build/$design]
+set_thread_count [setting THREADS 4]
+
+# kit
+set kit $::env(PDK_ROOT)/sky130A/libs.ref
+set tech_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+set cell_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+set cell_lib_dir $kit/sky130_fd_sc_hd/lib
+set site unithd
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_master sky130_fd_sc_hd__conb_1
+
+# memories
+set snr_master sky130_sram_2kbyte_1rw1r_32x512_8
+set bits_master sky130_sram_1kbyte_1rw1r_8x1024_8
+set prec_master sky130_sram_1kbyte_1rw1r_32x256_8
+set sram_masters [list $snr_master $bits_master $prec_master]
+set sram_lef_dir [setting SRAM_LEF_DIR $kit/sky130_sram_macros/lef]
+set sram_lib_dir [setting SRAM_LIB_DIR $kit/sky130_sram_macros/lib]
+
+# corners
+# The memories have a typical view only, so every corner reads it and their
+# paths at ss and ff are estimates.
+set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
+set slow_corner ss_100C_1v60
+define_corners {*}$corners
+foreach corner $corners {
+  read_liberty -corner $corner $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
+  foreach master $sram_masters {
+    read_liberty -corner $corner [lindex [glob $sram_lib_dir/$master*.lib] 0]
+  }
+}
+
+# design
+if {[setting STAGE_DB ""] ne ""} {
+  read_db [setting STAGE_DB ""]
+} else {
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach master $sram_masters {
+    read_lef $sram_lef_dir/$master.lef
+  }
+  if {[setting STAGE_DEF ""] ne ""} {
+    read_def [setting STAGE_DEF ""]
+  } else {
+    read_verilog [setting NETLIST $build_dir/synth/$design.v]
+    link_design $design
+  }
+}
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+
+# constraints
+# A constraint that names nothing stops the run: its warnings are caught here.
+proc read_constraints {} {
+  foreach sdc_file [setting SDC_FILES constraints/$::design.sdc] {
+    with_output_to_variable messages {read_sdc $sdc_file}
+    if {$messages ne ""} {
+      puts -nonewline $messages
+    }
+    if {[regexp {STA-(036[0-9]|047[0-9])\]} $messages]} {
+      error "$sdc_file names objects that do not exist"
+    }
+  }
+}
+read_constraints
+
+# cell use
+set dont_use_file [setting DONT_USE $build_dir/cells/dont_use.txt]
+set dont_use {}
+set dont_use_channel [open $dont_use_file]
+foreach line [split [read $dont_use_channel] "\n"] {
+  set line [string trim [regsub {#.*} $line ""]]
+  if {$line ne ""} {
+    lappend dont_use [lindex $line 0]
+  }
+}
+close $dont_use_channel
+if {[llength $dont_use] == 0} {
+  error "no removed cells read from $dont_use_file"
+}
+set_dont_use $dont_use
+set clock_buffers {}
+foreach drive {1 2 4 8} {
+  lappend clock_buffers sky130_fd_sc_hd__clkbuf_$drive
+}
+
+# scan twin of a flop master, empty for cells that are no flop
+proc scan_twin {master_name} {
+  if {![regexp {^sky130_fd_sc_hd__(e?df[a-z]+_[0-9]+)$} $master_name -> kind]} {
+    return ""
+  }
+  return sky130_fd_sc_hd__s$kind
+}
+
+# floorplan settings
+set utilization 0.45
+set aspect_ratio 1.6
+set core_margin 10
+set macro_row_offset 20.0
+set macro_channel 60.0
+set macro_halo 4.0
+set west_gap_target 450.0
+set west_gap_min 400.0
+# Memory top edges 0.8 to 1.5 um above a multiple of 6.9 um routed cleanly on
+# this kit, so each memory moves up to 6.9 um off its row offset, away from
+# the core edge, into that phase.
+set route_cell 6.9
+set top_edge_phase {0.8 1.5}
+set clock_port_reach 40.0
+set signal_layers {met1 met4}
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+set tap_distance 14
+
+# power grid settings
+set rail_width 0.48
+set strap4_width 1.6
+set strap4_pitch 27.6
+set strap5_width 3.2
+set strap5_pitch 54.4
+set supply_pin_length 4.0
+
+# placement settings
+set placement_density 0.60
+set chain_count 9
+set core_chains 8
+set chain_balance 0.05
+
+# clock settings
+set insertion_limit 3.5
+set skew_limit 0.7
+set clock_tree_candidates {
+  {}
+  {-sink_clustering_size 40 -max_slew 0.35}
+  {-sink_clustering_size 32 -max_slew 0.3 -sink_clustering_max_diameter 150}
+}
+
+# routing needs the tracks, which the floorplan makes
+if {[llength [$block getTrackGrids]] > 0} {
+  set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+}
+set_wire_rc -signal -layer met2
+set_wire_rc -clock -layer met4
