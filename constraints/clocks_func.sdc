@@ -1,0 +1,15 @@
+# clk_core, 80 MHz
+create_clock -name clk_core -period 12.5 [get_ports clk_core]
+
+# clk_reg, 50 MHz, asynchronous to clk_core
+create_clock -name clk_reg -period 20.0 [get_ports clk_reg]
+
+set_clock_uncertainty -setup 0.375 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# functional mode: test_mode is tied low on the board, so the reset synchronizers are in the path
+set_case_analysis 0 [get_ports test_mode]

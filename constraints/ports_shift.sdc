@@ -1,0 +1,44 @@
+# loads: in shift every port carries at least 20 fF, ch_ready included
+set_load 0.020 [get_ports {ch_ready reg_ack reg_rdata[*] scan_out[*]}]
+set_load 0.050 [get_ports {tm_valid tm_first tm_last tm_data[*]}]
+
+# Port budgets count from the mean clock arrival at the registers. Every port is timed at 40% of the 50 ns period.
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk_core]
+set reg_clock [at_mean_arrival clk_reg]
+
+# ports on clk_core: channel, tone map, scan chains 0 to 7
+set core_in [get_ports {ch_valid ch_last ch_data[*] tm_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_out [get_ports {ch_ready tm_valid tm_first tm_last tm_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core_clock -max 20.0 $core_in
+set_input_delay {*}$core_clock -min 0.0 $core_in
+set_output_delay {*}$core_clock -max 20.0 $core_out
+set_output_delay {*}$core_clock -min 0.0 $core_out
+
+# ports on clk_reg: register port, scan chain 8
+set reg_in [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[8]}]
+set reg_out [get_ports {reg_ack reg_rdata[*] scan_out[8]}]
+set_input_delay {*}$reg_clock -max 20.0 $reg_in
+set_input_delay {*}$reg_clock -min 0.0 $reg_in
+set_output_delay {*}$reg_clock -max 20.0 $reg_out
+set_output_delay {*}$reg_clock -min 0.0 $reg_out
+
+# scan enable, to both clocks
+set_input_delay {*}$core_clock -max 20.0 [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
+set_input_delay {*}$reg_clock -max 20.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$reg_clock -min 0.0 -add_delay [get_ports scan_en]
+
+# resets
+# In test mode each reset pin drives every clear of its domain through the synchronizer bypass, and the tester
+# changes it only with the clocks stopped. The bound covers the reset tree, and its hold is not checked.
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
+
+# register port crossing
+# The functional crossing stays bounded as in functional mode: the request and acknowledge cross through two-flop
+# synchronizers, and the held words are sampled only after the synchronized handshake, at least one cycle later.
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
