@@ -16,3 +16,21 @@ the slow corner (ss_100C_1v60) unless a column says otherwise.
      - overflow
      - DRC
      - area (um2)
+   * - 001 first synthesis
+     - 1a0b59d
+     - synthesis
+     - (estimate) +0.02
+     - 0
+     -
+     -
+     -
+     - 40,194 cells
+   * - 002 placement and trial tree
+     - 3eb70a4
+     - trial clock tree
+     - -0.167 (placed +0.522)
+     - -2.085
+     -
+     - 1 edge
+     -
+     - die 5,850,327
