@@ -417,3 +417,90 @@ ends on a synchronizer's first stage. In the functional mode ``scan_en`` and
 
 The block is flat, so there is no timing across a hierarchy to check and the
 IR-drop limit is not shared with another level.
+
+Floorplan
+---------
+
+The outline is derived from the synthesized netlist. Utilization counts the
+standard cells as placed (scan twins in, taps, tree and repair out) plus the
+macros, over the core. At 45% with 444,171 um2 of cells and 2,141,959 um2 of
+macros the core is 5.745 mm2. The die is a 1.6:1 rectangle and the core is
+inset by about 10 um on every side, rounded to whole sites and rows:
+
+============ =================== ==============
+item         size (um)           area (mm2)
+============ =================== ==============
+die          3,059.46 x 1,912.16 5.850
+core         3,039.22 x 1,890.40 5.745
+band         3,039 x about 1,000
+============ =================== ==============
+
+The outline becomes a locked limit at RTL freeze.
+
+The macros stand in two rows inside the north and south core edges, which
+leaves one band of logic about 1,000 um tall between them. The four SNR
+macros form the north row in MY and R0 pairs, with their port-0 pins facing
+the band. The south row holds the bit tables with the precoder macro in the
+middle, in R180 and MX pairs, with their pins facing north. Each row stands
+20 um or a little more inside the core edge. The strip between a row and the
+core edge holds no cells and carries the port-1 tie-offs, whose pins are on
+the macros' outer edges. The top edge of each macro is moved by up to 6.9 um
+so that it sits 0.8 to 1.5 um above a multiple of the 6.9 um routing pitch of
+met4, where the macros' pin rows route cleanly. Channels between macros are
+60 um wide, above the 50 um that their side pins need, and the channel
+mouths carry soft blockages so that the placer does not fill them. The west
+438 um of the south row hold no macro and take the clock entry, the register
+port and its reset synchronizer.
+
+============ ===== ======== ======== ===========
+macro        orient x (um)   y (um)   row offset
+============ ===== ======== ======== ===========
+u_snr_0      MY    73.60    1,461.41 23.33
+u_snr_1      R0    816.50   1,461.41 23.33
+u_snr_2      MY    1,559.40 1,461.41 23.33
+u_snr_3      R0    2,302.30 1,461.41 23.33
+u_bits_0     R180  448.50   37.69    26.81
+u_bits_1     MX    963.70   37.69    26.81
+u_prec       MX    1,478.90 31.45    20.57
+u_bits_2     R180  2,018.48 37.69    26.81
+u_bits_3     MX    2,533.68 37.69    26.81
+============ ===== ======== ======== ===========
+
+The channel pins (``ch_*``) are on the west edge and the tone-map pins
+(``tm_*``) on the east edge, both within the band. The register port, the
+resets, the scan ports and ``clk_reg`` are on the south edge under the west
+gap, and ``clk_core`` enters on the south edge 20 um from the southwest corner.
+Signals route on met1 to met4.
+
+Power grid
+~~~~~~~~~~
+
+The grid has met1 rails, 1.6 um met4 straps at a 27.6 um pitch where there are
+rows, 3.2 um met5 straps at a 54.4 um pitch over the whole die, and a macro
+grid that joins met5 to each SRAM's met4 ring. The supply pins are the met5
+strap ends on the west and east edges, and sign-off feeds the IR analysis
+there alone.
+
+The static drop is at most 3% of 1.8 V on each rail (54 mV). A met5 strap fed
+at both ends with a uniform load has its largest drop at the middle,
+I R / 8 with R = 0.0285 ohm/sq x L / w. With about 80 mA for the whole block
+(the logic plus 4 mA for each SRAM), L = 3.06 mm and 35 straps of 3.2 um on
+each net, the met5 drop is about 8 mV, or 0.4%. That leaves most of the
+budget for the vias, the met4 straps and the rails. The SRAM figure of 4 mA
+is the specification's assumption and includes what the macro's Liberty
+gives, so drop figures for the macros are estimates.
+
+Clock tree
+~~~~~~~~~~
+
+``clk_core`` enters at the southwest corner. Its farthest sinks, the clock
+pin of ``u_snr_3`` and the tone-map registers, lie about 4 mm away along the
+tree. Insertion delay is at most 3.5 ns and skew at most 0.7 ns at every
+corner, counted over flops and SRAM clock pins, so the slow corner binds. The
+clock cells are ``clkbuf_1`` to ``clkbuf_8`` and ``clkinv_1`` to ``clkinv_8``.
+With one gate level under the root, a tree on the placed trial netlist gave
+3.148 ns of insertion and 0.310 ns of skew at ss (an estimate, from placement
+parasitics and the SRAMs' typical-only timing). A designed trunk on a
+double-width rule, budgeted at 2.0 ns from the pin to the far end of the band
+with 1.5 ns below it, stays the fallback if routed parasitics take the tree
+over its budget.
