@@ -7,7 +7,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all cells views synth lanes equiv equiv-place check-cells check-cells-layout check-cells-fault \
-	early early-synth bench signoff ci clean FORCE
+	early early-synth bench model-check signoff ci clean FORCE
 
 all: synth
 
@@ -152,7 +152,7 @@ check-cells-fault: $(NETLIST) $(CELLS_TCL) $(SRAM_LEFS)
 
 # sign-off
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out build/signoff/bench
@@ -166,7 +166,10 @@ early-synth: $(NETLIST)
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
-ci: bench early equiv-place floorplan_check check-cells-fault
+model-check:
+	python3 model/test_model.py
+
+ci: model-check bench early equiv-place floorplan_check check-cells-fault
 	$(MAKE) check-cells-layout CHECK_CELLS_DEF=$(PLACED_DEF)
 
 clean:
