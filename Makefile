@@ -109,6 +109,7 @@ export SRAM_LEF_DIR := $(VIEWS)
 
 include tools/tools.mk
 include flow/layout.mk
+include checks/checks.mk
 
 # the flow reads and hashes the SRAM views, so they come first
 $(BUILD)/floorplan/inputs.sha256: $(SRAM_LIBS) $(SRAM_LEFS)

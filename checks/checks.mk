@@ -1,0 +1,135 @@
+include tools/sim.mk
+
+CHECKS_DIR := $(BUILD)/checks
+.PHONY: clock-report clock-report-signoff clock-report-bad scan-shift scan-shift-routed scan-shift-bad \
+	reset-x reset-x-rtl reset-x-synth reset-x-bad
+
+# clock tree at every corner
+CLOCK_DEF ?= $(CTS_DEF)
+CLOCK_SPEF_DIR ?=
+CLOCK_SDC := constraints/clocks_func.sdc constraints/environment.sdc
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+clock_report = CLOCK_DEF=$(1) SPEF_DIR=$(2) REPORT_DIR=$(3) SRAM_LEF_DIR=$(VIEWS) SRAM_LIB_DIR=$(VIEWS) \
+	SDC_FILES="$(CLOCK_SDC)" openroad -exit -no_splash -threads 1 checks/clock_report.tcl
+
+clock-report: $(CLOCK_DEF) $(SRAM_LIBS) $(SRAM_LEFS)
+	@mkdir -p $(CHECKS_DIR)/clock
+	$(call clock_report,$(CLOCK_DEF),$(CLOCK_SPEF_DIR),$(CHECKS_DIR)/clock) | tee $(CHECKS_DIR)/clock/clock_report.txt
+
+# the sign-off layout with the parasitics that sign-off extracted for each corner
+clock-report-signoff: $(SRAM_LIBS) $(SRAM_LEFS)
+	@mkdir -p $(CHECKS_DIR)/clock_signoff
+	$(call clock_report,$(SIGNOFF_OUT)/layout/final.def,$(SIGNOFF_OUT)/parasitics,$(CHECKS_DIR)/clock_signoff) \
+		| tee $(CHECKS_DIR)/clock_signoff/clock_report.txt
+
+# The report must refuse a tree with one leaf buffer moved to the far corner of the die, and a folder without
+# parasitics.
+CLOCK_BAD_DIR := $(CHECKS_DIR)/clock_bad
+
+clock-report-bad: $(CTS_DEF) $(SRAM_LIBS) $(SRAM_LEFS)
+	@mkdir -p $(CLOCK_BAD_DIR)/parasitics
+	awk '/^DIEAREA/ { x = $$7 - 10000; y = $$8 - 10000 } \
+		/^ *- clkbuf_leaf_0_clk_core / { sub(/PLACED \( [0-9]+ [0-9]+ \)/, "PLACED ( " x " " y " )") } { print }' \
+		$(CTS_DEF) > $(CLOCK_BAD_DIR)/moved.def
+	@if cmp -s $(CTS_DEF) $(CLOCK_BAD_DIR)/moved.def; then echo "no leaf buffer was moved"; exit 1; fi
+	@if $(call clock_report,$(CLOCK_BAD_DIR)/moved.def,,$(CLOCK_BAD_DIR)/moved) > $(CLOCK_BAD_DIR)/moved.txt; then \
+		cat $(CLOCK_BAD_DIR)/moved.txt; echo "the clock report passed a tree with a moved leaf buffer"; exit 1; fi
+	@grep -q 'skew over' $(CLOCK_BAD_DIR)/moved.txt || { cat $(CLOCK_BAD_DIR)/moved.txt; \
+		echo "the clock report failed the moved buffer without a skew finding"; exit 1; }
+	@grep '^FAIL' $(CLOCK_BAD_DIR)/moved.txt
+	@if $(call clock_report,$(CTS_DEF),$(CLOCK_BAD_DIR)/parasitics,$(CLOCK_BAD_DIR)/empty) > $(CLOCK_BAD_DIR)/empty.txt; then \
+		cat $(CLOCK_BAD_DIR)/empty.txt; echo "the clock report passed without parasitics"; exit 1; fi
+	@grep -q 'no parasitics' $(CLOCK_BAD_DIR)/empty.txt || { cat $(CLOCK_BAD_DIR)/empty.txt; \
+		echo "the clock report failed without parasitics but did not say so"; exit 1; }
+	@grep -m 1 'no parasitics' $(CLOCK_BAD_DIR)/empty.txt
+	@echo "the clock report refused both bad inputs"
+
+# scan shift through every chain, with the chains traced from the netlist itself
+SCAN_LEFS := $(CELL_LEF) $(SRAM_LEFS)
+ROUTED_NETLIST ?= $(FINAL_DEF:.def=.v)
+scan_chains = python3 checks/scan_chains.py $(1) --lef $(SCAN_LEFS) --plusargs $(2)
+
+# $(1) run folder, $(2) netlist
+define scan_shift
+	@mkdir -p $(1)
+	$(call scan_chains,$(2),$(1)/chains.args) | tee $(1)/chains.txt
+	$(call simulate,$(2) checks/scan_shift_tb.sv,scan_shift_tb,$(1)/shift.log,$(1)/chains.args) \
+		|| { grep -E '^(ERROR|SCAN|FATAL)' $(1)/shift.log | head -40; exit 1; }
+	@sed -n '/^chain  length/,/^SCAN/p' $(1)/shift.log | grep -v -E ' (Reading|Writing) '
+	@grep -q '^SCAN PASS' $(1)/shift.log
+endef
+
+scan-shift: $(PLACED_NETLIST) $(SRAM_LEFS) checks/scan_shift_tb.sv checks/scan_chains.py
+	$(call scan_shift,$(CHECKS_DIR)/scan/place,$(PLACED_NETLIST))
+
+scan-shift-routed: $(ROUTED_NETLIST) $(SRAM_LEFS) checks/scan_shift_tb.sv checks/scan_chains.py
+	$(call scan_shift,$(CHECKS_DIR)/scan/route,$(ROUTED_NETLIST))
+
+# The shift must fail with the scan enable of one flop tied low and with a chain one flop longer than traced,
+# and the tracer must refuse a chain cut by a constant.
+SCAN_BAD_DIR := $(CHECKS_DIR)/scan/bad
+
+scan-shift-bad: $(PLACED_NETLIST) $(SRAM_LEFS) checks/scan_shift_tb.sv checks/scan_chains.py
+	@mkdir -p $(SCAN_BAD_DIR)
+	awk '/\.SCE\(/ && ++count == 1000 { sub(/\.SCE\([^)]*\)/, ".SCE(1\047b0)") } { print }' \
+		$(PLACED_NETLIST) > $(SCAN_BAD_DIR)/enable.v
+	awk '/\.SCD\(/ && ++count == 1000 { sub(/\.SCD\([^)]*\)/, ".SCD(1\047b0)") } { print }' \
+		$(PLACED_NETLIST) > $(SCAN_BAD_DIR)/cut.v
+	@for fault in enable cut; do \
+		if cmp -s $(PLACED_NETLIST) $(SCAN_BAD_DIR)/$$fault.v; then echo "the $$fault fault was not put in"; exit 1; fi; \
+	done
+	$(call scan_chains,$(SCAN_BAD_DIR)/enable.v,$(SCAN_BAD_DIR)/enable.args) > $(SCAN_BAD_DIR)/enable.chains.txt
+	@if $(call simulate,$(SCAN_BAD_DIR)/enable.v checks/scan_shift_tb.sv,scan_shift_tb,$(SCAN_BAD_DIR)/enable.log,$(SCAN_BAD_DIR)/enable.args); then \
+		echo "the scan shift passed a flop with its scan enable tied low"; exit 1; fi
+	@grep '^SCAN FAIL' $(SCAN_BAD_DIR)/enable.log
+	$(call scan_chains,$(PLACED_NETLIST),$(SCAN_BAD_DIR)/traced.args) > $(SCAN_BAD_DIR)/traced.txt
+	awk '{ for (field = 1; field <= NF; field++) if ($$field ~ /^\+chain_length_8=/) { split($$field, part, "="); \
+		$$field = part[1] "=" part[2] + 1 } print }' $(SCAN_BAD_DIR)/traced.args > $(SCAN_BAD_DIR)/longer.args
+	@if $(call simulate,$(PLACED_NETLIST) checks/scan_shift_tb.sv,scan_shift_tb,$(SCAN_BAD_DIR)/longer.log,$(SCAN_BAD_DIR)/longer.args); then \
+		echo "the scan shift passed chain 8 one flop longer than traced"; exit 1; fi
+	@grep '^SCAN FAIL' $(SCAN_BAD_DIR)/longer.log
+	@if $(call scan_chains,$(SCAN_BAD_DIR)/cut.v,$(SCAN_BAD_DIR)/cut.args) > $(SCAN_BAD_DIR)/cut.txt; then \
+		echo "the chain tracer passed a chain cut by a constant"; exit 1; fi
+	@grep '^FAIL' $(SCAN_BAD_DIR)/cut.txt
+	@echo "the scan shift refused all three bad inputs"
+
+# control outputs known after reset from an unknown start
+# $(1) sources, $(2) log
+define reset_x
+	@mkdir -p $(dir $(2))
+	$(call simulate,$(1) checks/reset_x_tb.sv,reset_x_tb,$(2),) || { grep -E '^(ERROR|RESET|FATAL)' $(2) | head -40; exit 1; }
+	@grep -E '^(clk_core cycles|clk_reg cycles|ID reads|RESET)' $(2)
+	@grep -q '^RESET PASS' $(2)
+endef
+
+reset-x: reset-x-rtl reset-x-synth
+
+reset-x-rtl: $(RTL) checks/reset_x_tb.sv
+	$(call reset_x,$(RTL),$(CHECKS_DIR)/reset/rtl.log)
+
+reset-x-synth: $(NETLIST) checks/reset_x_tb.sv
+	$(call reset_x,$(NETLIST),$(CHECKS_DIR)/reset/synth.log)
+
+# Both runs must fail when units lose their reset: the packer at its port in the RTL, and the flops of the packer
+# and the register port in the netlist, so that both clock domains are seen to fail.
+RESET_BAD_DIR := $(CHECKS_DIR)/reset/bad
+TOP_RTL := $(filter %/$(DESIGN).sv,$(RTL))
+
+reset-x-bad: $(RTL) $(NETLIST) checks/reset_x_tb.sv
+	@mkdir -p $(RESET_BAD_DIR)
+	awk '/ble_packer u_packer \(/ { inside = 1 } inside && /\.rst_n/ { sub(/\(core_rst_n\)/, "(1\047b1)"); inside = 0 } { print }' \
+		$(TOP_RTL) > $(RESET_BAD_DIR)/$(DESIGN).sv
+	awk '/^ *sky130_fd_sc_hd__[a-z0-9_]+ +\\u_(packer|regport)\./ { inside = 1 } \
+		inside { sub(/\.RESET_B\([^)]*\)/, ".RESET_B(1\047b1)"); sub(/\.SET_B\([^)]*\)/, ".SET_B(1\047b1)") } \
+		/\);/ { inside = 0 } { print }' $(NETLIST) > $(RESET_BAD_DIR)/netlist.v
+	@if cmp -s $(TOP_RTL) $(RESET_BAD_DIR)/$(DESIGN).sv; then echo "the RTL fault was not put in"; exit 1; fi
+	@if cmp -s $(NETLIST) $(RESET_BAD_DIR)/netlist.v; then echo "the netlist fault was not put in"; exit 1; fi
+	@if $(call simulate,$(filter-out $(TOP_RTL),$(RTL)) $(RESET_BAD_DIR)/$(DESIGN).sv checks/reset_x_tb.sv,reset_x_tb,$(RESET_BAD_DIR)/rtl.log,); then \
+		echo "the reset check passed RTL whose packer has no reset"; exit 1; fi
+	@grep '^RESET FAIL' $(RESET_BAD_DIR)/rtl.log
+	@if $(call simulate,$(RESET_BAD_DIR)/netlist.v checks/reset_x_tb.sv,reset_x_tb,$(RESET_BAD_DIR)/netlist.log,); then \
+		echo "the reset check passed a netlist whose packer and register port flops have no reset"; exit 1; fi
+	@grep -q 'tm_valid x' $(RESET_BAD_DIR)/netlist.log && grep -q 'reg_ack x' $(RESET_BAD_DIR)/netlist.log \
+		|| { echo "the reset check missed tm_valid or reg_ack unknown in the netlist"; exit 1; }
+	@grep '^RESET FAIL' $(RESET_BAD_DIR)/netlist.log
+	@echo "the reset check refused both bad inputs"
