@@ -170,7 +170,7 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) $(NETLIST)
 model-check:
 	python3 model/test_model.py
 
-ci: model-check bench early equiv-place floorplan_check check-cells-fault
+ci: model-check bench early equiv-place floorplan_check check-cells-fault reset-x scan-shift
 	$(MAKE) check-cells-layout CHECK_CELLS_DEF=$(PLACED_DEF)
 
 clean:
