@@ -38,7 +38,9 @@ set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 # register port crossing
 # The functional crossing stays bounded as in functional mode: the request and acknowledge cross through two-flop
 # synchronizers, and the held words are sampled only after the synchronized handshake, at least one cycle later.
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
-set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+# The bounds start at registers only. scan_en has an input delay against each clock, and a bound from a clock
+# would also catch its path into the other clock's flops, which the tester drives against that clock itself.
+set_max_delay 12.5 -ignore_clock_latency -from [all_registers -clock clk_reg] -to [all_registers -clock clk_core]
+set_max_delay 12.5 -ignore_clock_latency -from [all_registers -clock clk_core] -to [all_registers -clock clk_reg]
+set_false_path -hold -from [all_registers -clock clk_reg] -to [all_registers -clock clk_core]
+set_false_path -hold -from [all_registers -clock clk_core] -to [all_registers -clock clk_reg]
