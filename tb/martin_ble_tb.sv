@@ -132,6 +132,10 @@ module martin_ble_tb;
   longint      access_end_core;
   longint      access_end_reg;
   int          longest_ack;
+  bit          reg_ack_before;
+  bit          reg_req_before;
+  bit          rst_reg_before;
+  bit          rst_core_before;
   logic [31:0] id_value;
   bit          id_known;
 
@@ -163,7 +167,6 @@ module martin_ble_tb;
   int          map_precoder_words;
   int          map_load_words;
   int          maps_done;
-  int          headers_seen;
   logic [15:0] expected_seq;
   logic [15:0] last_seq;
   bit          last_removed;
@@ -176,6 +179,11 @@ module martin_ble_tb;
   int  figures_map;
   bit  search_figure_done;
   bit  step_figure_done;
+
+  // test control
+  bit  hold_read_done;
+  bit  background_on;
+  bit  random_on;
 
   initial begin
     setup();
@@ -276,12 +284,18 @@ module martin_ble_tb;
     id_value = '0;
     id_known = 1'b0;
     maps_done = 0;
-    headers_seen = 0;
     first_beat_time = -1.0;
     first_map_time = -1.0;
     figures_map = 0;
     search_figure_done = 1'b0;
     step_figure_done = 1'b0;
+    reg_ack_before = 1'b0;
+    reg_req_before = 1'b0;
+    rst_reg_before = 1'b0;
+    rst_core_before = 1'b0;
+    hold_read_done = 1'b0;
+    background_on = 1'b0;
+    random_on = 1'b0;
     reset_expectations();
     $display("run %s seed %0d clk_core %0.3f ns gaps %0d backpressure %0d",
              test_name, seed, core_period, gaps, backpressure);
@@ -354,13 +368,20 @@ module martin_ble_tb;
     if (checks_on && rst_core_n) $display("rst_reg_n asserted at %0.3f ns", $realtime);
     checks_on = 1'b1;
     if (read_open) rdata_known = 1'b0;
+    fork
+      begin
+        #(0.05);
+        if (reg_ack) fail("reg_ack high just after rst_reg_n fell");
+      end
+    join_none
   endtask
 
   // both reset synchronizers run out of reset before the first assertion, so
   // that it is a falling edge inside the design; a flop on a stopped gated
   // clock sees its reset only through that edge
   task automatic initial_reset();
-    #(100.0);
+    #(80.0);
+    core_reset_point();
     core_reset_on();
     reg_reset_on();
     rdata_known = 1'b0;
@@ -682,7 +703,6 @@ module martin_ble_tb;
       map_carriers = int'(data[60:48]);
       map_precoder_words = (map_carriers + 127) / 128;
       map_load_words = ((map_carriers + map_group_size - 1) / map_group_size + 7) / 8;
-      headers_seen++;
       if (data[39:37] != 0 || data[47:44] != 0 || data[63:61] != 0)
         fail($sformatf("header %h has reserved bits set", data));
       if (map_carriers < 8 || map_carriers > 4096 || map_carriers % 8 != 0)
@@ -741,26 +761,25 @@ module martin_ble_tb;
     end
   endfunction
 
-  // port rules seen from the outside
+  // port rules seen from the outside; a reset is judged from the falling edge
+  // after the one at which it was first seen low, so an edge in the same time
+  // step as the assertion cannot race it
   always @(negedge clk_core) begin
     if (checks_on) begin
-      if (!rst_core_n) begin
+      if (!rst_core_n && !rst_core_before) begin
         if (ch_ready) fail("ch_ready high during rst_core_n");
         if (tm_valid) fail("tm_valid high during rst_core_n");
       end else if (map_pending && ch_ready) begin
         fail("ch_ready high between the last beat of an estimate and the end of its tone map");
       end
     end
+    rst_core_before = rst_core_n;
   end
-
-  bit reg_ack_before;
-  bit reg_req_before;
-  bit rst_reg_before;
 
   always @(negedge clk_reg) begin
     if (checks_on) begin
       if (!rst_reg_n) begin
-        if (reg_ack) fail("reg_ack high during rst_reg_n");
+        if (reg_ack && !rst_reg_before) fail("reg_ack high during rst_reg_n");
       end else if (rst_reg_before) begin
         if (reg_ack && !reg_ack_before && !reg_req_before) fail("reg_ack rose with reg_req low");
         if (!reg_ack && reg_ack_before && reg_req_before) fail("reg_ack fell with reg_req high");
@@ -1102,8 +1121,6 @@ module martin_ble_tb;
 
   // rst_core_n in mid-estimate with a request waiting, again with an access
   // in the first cycle after release, and in mid tone map with tm_ready low
-  bit hold_read_done;
-
   task automatic hold_read();
     logic [31:0] rdata;
     bit done;
@@ -1183,8 +1200,6 @@ module martin_ble_tb;
   endtask
 
   // background register traffic that leaves the configuration alone
-  bit background_on;
-
   task automatic run_background();
     logic [31:0] rdata;
     bit done;
@@ -1245,8 +1260,6 @@ module martin_ble_tb;
   endtask
 
   // random inputs with no reset, then both resets together
-  bit random_on;
-
   task automatic drive_random_channel();
     while (random_on) begin
       ch_valid = 1'($urandom);
