@@ -504,3 +504,16 @@ parasitics and the SRAMs' typical-only timing). A designed trunk on a
 double-width rule, budgeted at 2.0 ns from the pin to the far end of the band
 with 1.5 ns below it, stays the fallback if routed parasitics take the tree
 over its budget.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 5a9ef7f, the first commit that holds every unit.
+The testbench passes all eleven runs on it, coverage reaches its bars, and the
+synthesized netlist is proved equal to it. From here on an RTL change needs a
+reason from a report, a review or a failing test, and is recorded in runs/.
+
+The outline that 45% starting utilization gives on the frozen netlist is the
+one in the floorplan section: a die of 3,059.46 x 1,912.16 um (5,850,177
+um2) and a core of 3,039.22 x 1,890.40 um (5,745,341 um2) at 1.600:1. The
+die area is held as a goal of the sign-off configuration.
