@@ -37,7 +37,7 @@ First round
      - One clock gate per flop with the unit enable folded in, and a trunk
        budgeted at 2.0 ns with 1.5 ns below it.
      - trial clock tree report at ss; the clock report script on every
-       routed run
+       routed run. Still open: the routed tree of run 003 has 4.23 ns
    * - R3
      - A core reset in mid-estimate shifts every later map, and a reset in a
        tone map leaves the MAC with a map that has no end.
@@ -88,14 +88,16 @@ First round
      - medium
      - Both macro rows stand 20 um inside the core edge, in a strip that
        holds no cells.
-     - floorplan check; routing without opens in sign-off (not run yet)
+     - floorplan check; sign-off routing check, which found no open in
+       run 003
    * - R10
      - About 100 ``clk_reg`` flops cannot form a chain balanced with the
        core chains without crossing domains.
      - low
      - The eight ``clk_core`` chains are balanced within 5%, and the
        ``clk_reg`` chain is short.
-     - floorplan and scan check; scan shift simulation (not written yet)
+     - floorplan and scan check; the scan shift simulation through all nine
+       chains
 
 Second round
 ------------
@@ -139,4 +141,5 @@ Second round
      - medium
      - The held address, write flag, write data and read data registers have
        no reset. Only the handshake control is reset.
-     - bench run ``reset_transfer``; crossing check in sign-off (not run yet)
+     - bench run ``reset_transfer``; sign-off crossing check, passed in run
+       003
