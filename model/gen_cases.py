@@ -6,8 +6,8 @@ from pathlib import Path
 import numpy as np
 
 from ble_model import (
-    BUDGET, CARRIERS, CTRL, GROUP_SIZE, ID, INC, LONGEST, LOOP_CYCLES, MARGIN, MASK, POWER, REQ,
-    SEARCH_CYCLES, SEQ, SMOOTH, STATUS, STEP_LIMIT, STEPS, Engine, ModelError, beat_line,
+    BUDGET, CARRIERS, CTRL, GROUP_SIZE, ID, INC, LONGEST, LOOP_CYCLES, MARGIN, MASK, NO_KEY, POWER,
+    REQ, SEARCH_CYCLES, SEQ, SMOOTH, STATUS, STEP_LIMIT, STEPS, Engine, ModelError, beat_line,
     check_script, end_line, format_script, pack_channel, read_line, wait_line, wait_map_line,
     word_line, write_line,
 )
@@ -74,10 +74,30 @@ class PowerlineChannel:
         return fields
 
 
+class StepEngine(Engine):
+    """Model that also lists the group of every step that moved a bit, map by map."""
+
+    def __init__(self):
+        self.picks = []
+        super().__init__()
+
+    def winner(self, groups):
+        group, key = super().winner(groups)
+        if key != NO_KEY:
+            self.picks.append(group)
+        return group, key
+
+    def load(self, config, summary):
+        # only the last pick of the adding phase can fail its budget test
+        self.picks = []
+        super().load(config, summary)
+        summary["step_groups"] = self.picks[:summary["steps"]]
+
+
 class CaseScript:
     def __init__(self, name):
         self.name = name
-        self.engine = Engine()
+        self.engine = StepEngine()
         self.lines = []
 
     def write(self, address, data):
@@ -163,15 +183,27 @@ def workload():
     case.estimate(channel.estimate(4096, seed=102, drift=0.01, noise=0.01))
     case.map_results()
 
-    # map 3, fewer carriers and a budget that forces removal
+    # map 3, fewer carriers on a flatter line, with a budget that forces removal in every block
+    line = PowerlineChannel(seed=106, tilt_db=12.0)
     case.write(CARRIERS, 4072)
-    case.write(BUDGET, 850_000)
+    case.write(BUDGET, 1_100_000)
     case.write(STEP_LIMIT, 0xFFFF)
     case.write(CTRL, 1)
     case.read(CTRL)
-    case.estimate(channel.estimate(4072, seed=103, drift=0.01, noise=0.01))
+    case.estimate(line.estimate(4072, seed=107, drift=0.01, noise=0.01))
     case.map_results()
+    require_every_block(case)
     return case
+
+
+def require_every_block(case):
+    """Each block minimum of the loader must win a step of the last map."""
+    summary = case.engine.maps[-1]
+    blocks = -(-summary["carriers"] // 32)
+    stepped = {group // 4 for group in summary["step_groups"]}
+    missing = sorted(set(range(blocks)) - stepped)
+    if missing:
+        raise ModelError(f"{case.name}: blocks {missing[:8]} win no step in map {summary['sequence']}")
 
 
 def groups():
@@ -415,6 +447,7 @@ def describe(name, maps):
             f"removal {summary['removal_steps']} adding {summary['adding_steps']} "
             f"removed {int(summary['removed'])} limit {int(summary['limit_hit'])} "
             f"power {summary['initial_power']} -> {summary['power']} budget {summary['budget']} "
+            f"blocks {len({group // 4 for group in summary['step_groups']})} "
             f"framing {int(summary['error_since_map'])}")
     return f"{name}: {len(maps)} maps\n" + "\n".join(rows)
 
