@@ -484,9 +484,9 @@ module ble_frontend (
   end
 
   // a write never lands in a full buffer, the search reads only full ones, and a ring is re-evaluated only after its last Ldet
-  assert property (@(posedge clk) data_write |-> !full[fill_ptr]);
-  assert property (@(posedge clk) buffer_shift |-> full[buffer_sel]);
-  assert property (@(posedge clk) ldet_shift && buffer_sel == ldet_ptr |-> ldet_count == 3'd0);
+  assert property (@(posedge clk) disable iff (!rst_n) data_write |-> !full[fill_ptr]);
+  assert property (@(posedge clk) disable iff (!rst_n) buffer_shift |-> full[buffer_sel]);
+  assert property (@(posedge clk) disable iff (!rst_n) ldet_shift && buffer_sel == ldet_ptr |-> ldet_count == 3'd0);
 
   // ready for the next phase 3; a new estimate also waits for the search path to go idle
   logic room;

@@ -232,6 +232,6 @@ module ble_history (
                     :               {28'd0, winner};
 
   // a read and a write never share a cycle: the writes come at least eight cycles after the read
-  assert property (@(posedge clk) read_request |-> !prec_write && write_bank == 4'd0);
+  assert property (@(posedge clk) disable iff (!rst_n) read_request |-> !prec_write && write_bank == 4'd0);
 
 endmodule

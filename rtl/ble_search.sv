@@ -531,6 +531,6 @@ module ble_search #(
   );
 
   // a finished winner must not overwrite one that is still waiting for its re-evaluation
-  assert property (@(posedge clk) winner_final |-> !winner_valid || consume);
+  assert property (@(posedge clk) disable iff (!rst_n) winner_final |-> !winner_valid || consume);
 
 endmodule
