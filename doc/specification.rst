@@ -517,3 +517,13 @@ The outline that 45% starting utilization gives on the frozen netlist is the
 one in the floorplan section: a die of 3,059.46 x 1,912.16 um (5,850,177
 um2) and a core of 3,039.22 x 1,890.40 um (5,745,341 um2) at 1.600:1. The
 die area is held as a goal of the sign-off configuration.
+
+Changes after the freeze:
+
+============ ==============================================================
+commit       change and reason
+============ ==============================================================
+96014a9      the RTL assertions are disabled while the core reset is held,
+             because a probe from a random start state saw one fire before
+             the first reset; the synthesized netlist is unchanged
+============ ==============================================================
