@@ -20,15 +20,16 @@ define layout_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# $(1) stage script, $(2) stage folder, $(3) input database or empty
+# $(1) stage script, $(2) stage folder, $(3) input database or empty, $(4) settings that override layout_env
 define layout_run
 	@mkdir -p $(2)
-	$(layout_env) STAGE_DB=$(3) $(PNR) -exit $(1) > $(2)/$(notdir $(basename $(1))).log 2>&1 \
+	$(layout_env) $(4) STAGE_DB=$(3) $(PNR) -exit $(1) > $(2)/$(notdir $(basename $(1))).log 2>&1 \
 	  || { tail -40 $(2)/$(notdir $(basename $(1))).log; exit 1; }
-	@grep -h -E '^(outline|scan chains|placement|placed|clk_core|clk_reg|clock tree):|^unit ' $(2)/$(notdir $(basename $(1))).log || true
+	@grep -h -E '^(outline|scan chains|placement|placed|clk_core|clk_reg|clock tree|tree built|clock repair|global route|antennas|routed|eco):|^unit ' \
+	  $(2)/$(notdir $(basename $(1))).log || true
 endef
 
-.PHONY: floorplan place cts floorplan_check floorplan_check_bad layout_force
+.PHONY: floorplan place cts clock_repair route final gds picture floorplan_check floorplan_check_bad layout_force
 
 layout_force:
 
@@ -50,9 +51,63 @@ $(LAYOUT_DIR)/clock/inputs.sha256: layout_force $(LAYOUT_DIR)/place/$(LAYOUT_DES
 $(LAYOUT_DIR)/clock/$(LAYOUT_DESIGN).odb: $(LAYOUT_DIR)/clock/inputs.sha256
 	$(call layout_run,flow/clock.tcl,$(@D),$(LAYOUT_DIR)/place/$(LAYOUT_DESIGN).odb)
 
+$(LAYOUT_DIR)/clock_repair/inputs.sha256: layout_force $(LAYOUT_DIR)/clock/$(LAYOUT_DESIGN).odb
+	$(call layout_stamp,$(layout_common) $(LAYOUT_DIR)/clock/$(LAYOUT_DESIGN).odb flow/post_tree.tcl flow/clock_repair.tcl)
+
+$(LAYOUT_DIR)/clock_repair/$(LAYOUT_DESIGN).odb: $(LAYOUT_DIR)/clock_repair/inputs.sha256
+	$(call layout_run,flow/clock_repair.tcl,$(@D),$(LAYOUT_DIR)/clock/$(LAYOUT_DESIGN).odb)
+
+# Routing and the ECO run on more threads than the stages before them.
+LAYOUT_ROUTE_THREADS ?= 8
+
+$(LAYOUT_DIR)/route/inputs.sha256: layout_force $(LAYOUT_DIR)/clock_repair/$(LAYOUT_DESIGN).odb
+	$(call layout_stamp,$(layout_common) $(LAYOUT_DIR)/clock_repair/$(LAYOUT_DESIGN).odb flow/post_tree.tcl flow/route.tcl)
+
+$(LAYOUT_DIR)/route/$(LAYOUT_DESIGN).odb: $(LAYOUT_DIR)/route/inputs.sha256
+	$(call layout_run,flow/route.tcl,$(@D),$(LAYOUT_DIR)/clock_repair/$(LAYOUT_DESIGN).odb,THREADS=$(LAYOUT_ROUTE_THREADS))
+
+# The ECO extracts the routed layout with the kit's rules. Sign-off's own
+# parasitics can be read instead (LAYOUT_ECO_SPEF_DIR=build/signoff/NAME/parasitics),
+# but only where that run was made from this same routed layout.
+LAYOUT_ECO_SPEF_DIR ?=
+eco_spef = $(if $(wildcard $(LAYOUT_ECO_SPEF_DIR)/*.spef),$(LAYOUT_ECO_SPEF_DIR))
+
+$(LAYOUT_DIR)/final/inputs.sha256: layout_force $(LAYOUT_DIR)/route/$(LAYOUT_DESIGN).odb
+	$(call layout_stamp,$(layout_common) $(LAYOUT_DIR)/route/$(LAYOUT_DESIGN).odb flow/post_tree.tcl flow/eco.tcl flow/antenna_check.tcl \
+	  flow/slew_check.tcl constraints/scan_off.sdc $(wildcard $(eco_spef)/*.spef))
+
+$(LAYOUT_DIR)/final/$(LAYOUT_DESIGN).odb: $(LAYOUT_DIR)/final/inputs.sha256
+	$(call layout_run,flow/eco.tcl,$(@D),$(LAYOUT_DIR)/route/$(LAYOUT_DESIGN).odb,THREADS=$(LAYOUT_ROUTE_THREADS) ECO_SPEF_DIR=$(eco_spef))
+
+$(LAYOUT_DIR)/final/$(LAYOUT_DESIGN).def $(LAYOUT_DIR)/final/$(LAYOUT_DESIGN).v: $(LAYOUT_DIR)/final/$(LAYOUT_DESIGN).odb ;
+
+# GDS: the final DEF with the kit's cell and memory layouts
+LAYOUT_KIT ?= $(PDK_ROOT)/sky130A/libs.ref
+LAYOUT_LEFS = $(LAYOUT_KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef $(LAYOUT_KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+  $(wildcard $(LAYOUT_SRAM_LEF_DIR)/*.lef)
+LAYOUT_CELL_GDS = $(LAYOUT_KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+  $(foreach macro,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8,$(LAYOUT_KIT)/sky130_sram_macros/gds/$(macro).gds)
+LAYOUT_LAYER_MAP ?= $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
+PYTHON_EXE ?= python3
+
+$(LAYOUT_DIR)/final/$(LAYOUT_DESIGN).gds: $(LAYOUT_DIR)/final/$(LAYOUT_DESIGN).def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $< $@ "$(LAYOUT_LEFS)" "$(LAYOUT_CELL_GDS)" $(LAYOUT_LAYER_MAP) > $(@D)/gds.log 2>&1 \
+	  || { tail -20 $(@D)/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(@D)/gds.log
+
+$(LAYOUT_DIR)/final/$(LAYOUT_DESIGN).png: $(LAYOUT_DIR)/final/$(LAYOUT_DESIGN).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen SRAM_LEFS="$(wildcard $(LAYOUT_SRAM_LEF_DIR)/*.lef)" LAYOUT_DEF=$< PICTURE=$@ \
+	  openroad -exit -no_splash -gui flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+	@test -s $@ || { grep -h WARNING $(@D)/picture.log; echo "no picture written"; exit 1; }
+
 floorplan: $(LAYOUT_DIR)/floorplan/$(LAYOUT_DESIGN).odb
 place: $(LAYOUT_DIR)/place/$(LAYOUT_DESIGN).odb
 cts: $(LAYOUT_DIR)/clock/$(LAYOUT_DESIGN).odb
+clock_repair: $(LAYOUT_DIR)/clock_repair/$(LAYOUT_DESIGN).odb
+route: $(LAYOUT_DIR)/route/$(LAYOUT_DESIGN).odb
+final: $(LAYOUT_DIR)/final/$(LAYOUT_DESIGN).odb
+gds: $(LAYOUT_DIR)/final/$(LAYOUT_DESIGN).gds
+picture: $(LAYOUT_DIR)/final/$(LAYOUT_DESIGN).png
 
 # floorplan and scan check, on the floorplan and on the placed design
 floorplan_check: $(LAYOUT_DIR)/floorplan/$(LAYOUT_DESIGN).odb $(LAYOUT_DIR)/place/$(LAYOUT_DESIGN).odb
