@@ -34,3 +34,21 @@ the slow corner (ss_100C_1v60) unless a column says otherwise.
      - 1 edge
      -
      - die 5,850,327
+   * - 003 first full pass
+     - 06f79e2
+     - sign-off, whole
+     - func +0.172, shift -14.124
+     - func 0, shift -111,500
+     - +0.104 (ff)
+     - not kept
+     - 0
+     - cells 484,412
+   * - 004 clock slew, antennas, long wires
+     - 06f79e2
+     - sign-off, whole
+     - func +0.197, shift +1.189
+     - 0
+     - func +0.114 (ff), shift -1.447
+     - 151 tracks (adjusted), 0 real
+     - 0
+     - cells 511,710
