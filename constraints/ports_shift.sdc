@@ -23,11 +23,12 @@ set_input_delay {*}$reg_clock -min 0.0 $reg_in
 set_output_delay {*}$reg_clock -max 20.0 $reg_out
 set_output_delay {*}$reg_clock -min 0.0 $reg_out
 
-# scan enable, to both clocks
+# scan enable
+# The tester drives both clocks and scan_en from one timebase, so scan_en is timed against clk_core alone and
+# reaches the clk_reg flops over the shift period as well. A second delay against clk_reg would pair its early
+# clock with the late clk_core flops and ask for hold that no tester edge needs.
 set_input_delay {*}$core_clock -max 20.0 [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
-set_input_delay {*}$reg_clock -max 20.0 -add_delay [get_ports scan_en]
-set_input_delay {*}$reg_clock -min 0.0 -add_delay [get_ports scan_en]
 
 # resets
 # In test mode each reset pin drives every clear of its domain through the synchronizer bypass, and the tester
