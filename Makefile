@@ -164,8 +164,14 @@ early: $(PLACED_DEF)
 early-synth: $(NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $(NETLIST) -j $(THREADS) --out build/signoff/early_synth
 
+# the whole sign-off run, then the project's own checks on the same layout; every one runs, and any miss fails
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(NETLIST)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) clock-report-signoff SIGNOFF_OUT=build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) scan-shift-routed reset-x || status=1; \
+	$(MAKE) check-cells-layout CHECK_CELLS_DEF=$(FINAL_DEF) || status=1; \
+	exit $$status
 
 model-check:
 	python3 model/test_model.py
