@@ -52,3 +52,21 @@ the slow corner (ss_100C_1v60) unless a column says otherwise.
      - 151 tracks (adjusted), 0 real
      - 0
      - cells 511,710
+   * - 005 sign-off pass
+     - 10617df
+     - sign-off, whole, SIGNOFF PASS
+     - func +0.197, shift +1.189
+     - 0
+     - func +0.114 (ff), shift +0.077 (ff)
+     - 151 tracks (adjusted), 0 real
+     - 0
+     - cells 511,710
+   * - 006 clock tree study
+     - 10617df
+     - trial trees on the placed design
+     - 
+     - 
+     - 
+     - 
+     - 
+     - best ss insertion 4.457 ns

@@ -10,49 +10,64 @@ kit SRAMs at 80 MHz on the fab's approved cell list.
 
 ![routed layout](doc/images/layout.png)
 
-The picture is the routed layout of run 003 (`runs/003-first-full-pass.rst`),
-without fill and supply straps.
+The picture is the routed layout of run 004 (`runs/004-clock-slew-antennas-long-wires.rst`),
+without fill and supply straps. Run 005 signed it off with the constraints of commit 10617df.
 
-**Status: not signed off.** The last whole sign-off run ended in SIGNOFF FAIL.
-The open items are listed below and in `signoff/pending`.
+**Status: not signed off.** The sign-off command gave SIGNOFF PASS with 29
+checks passed on that layout (run 005, `runs/005-signoff-pass.rst`), but the
+project's own clock report misses the insertion delay and skew targets, so the
+design is not signed off. `signoff/pending` lists both misses with their
+figures.
 
 ## Targets and results
 
+Figures are from run 005 (commit 10617df, the run 004 layout) unless the
+source column says otherwise. Every path into or out of an SRAM, and the
+SRAMs' share of power and drop, rests on their typical-only Liberty and is an
+estimate.
+
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, func, ss_100C_1v60 | slack >= 0 | +0.172 ns | sign-off, run 003 |
-| hold, func, ff_n40C_1v95 | slack >= 0 | +0.104 ns | sign-off, run 003 |
-| setup, shift, ss_100C_1v60 | slack >= 0 | -14.124 ns (constraint fault, mended in 81c862c, not rerun) | sign-off, run 003 |
-| clock insertion delay | <= 3.5 ns | 4.23 ns mean at ss (miss) | sign-off, run 003 |
-| clock skew | <= 0.7 ns | 0.676 ns | sign-off, run 003 |
-| clock-pin slew at tt | <= 150 ps | 351 ps (miss) | sign-off, run 003 |
-| removed cells in the netlist | 0 | 0 (synthesized and placed netlists) | approved-list check, 1a0b59d |
-| cells | about 37,000 | 40,194 at `LANES` = 2 | synthesis, run 001 |
-| utilization at the floorplan | 45% | 45.01% | floorplan, run 002 |
-| outline | 1.6:1 | 3,059.46 x 1,912.16 um (1.600) | floorplan, run 002 |
-| static IR drop | <= 3% each rail | not measured by sign-off yet (0.49% in the flow's own analysis, an estimate) | run 003 |
-| search of a 4,096-carrier map | <= 36,999 cycles | 36,919 | testbench workload run, 29b4bec |
-| greedy step | <= 6 cycles | 6 | testbench workload run, 29b4bec |
-| scan chains | 9, eight balanced within 5% | 8 x 1,157-1,158 flops (0.09%), 85 on `clk_reg` | placement, run 002 |
-| DRC, LVS | clean | 0 markers, 12 of 12 | sign-off, run 003 |
-
-Figures that rest on the SRAMs' typical-only Liberty (every path into or out
-of a macro, and the macros' share of power and drop) are estimates.
+| setup, func | slack >= 0 at ss, tt, ff | +0.197 / +3.157 / +3.943 ns | sign-off |
+| hold, func | slack >= 0 at ss, tt, ff | +0.442 / +0.211 / +0.114 ns | sign-off |
+| setup, shift (20 MHz) | slack >= 0 | +1.189 ns at ss | sign-off |
+| hold, shift | slack >= 0 | +0.077 ns at ff | sign-off |
+| clock insertion delay | <= 3.5 ns at every corner | 5.111 / 2.758 / 1.777 ns (ss / tt / ff): **miss at ss** | clock report on the sign-off parasitics |
+| clock skew | <= 0.7 ns at every corner | 0.941 / 0.502 / 0.304 ns: **miss at ss** | clock report on the sign-off parasitics |
+| clock-pin slew at tt | <= 150 ps | 108.6 ps | sign-off |
+| removed cells in the routed netlist | 0 | 0; clock network holds clock buffers and gates only | approved-list check, run 004 |
+| static IR drop | <= 3% each rail | 0.118% (2.13 mV) on each rail, estimate | sign-off |
+| power at 80 MHz | | 36.6 mW, of which 16.5 mW SRAMs, estimate | sign-off, workload run |
+| cells | about 37,000 | 40,194 synthesized at `LANES` = 2 | synthesis, run 001 |
+| utilization | 45% at the start | 45.01% at the floorplan, 47.2% routed | floorplan, sign-off |
+| outline | 1.6:1 | 3,059.46 x 1,912.16 um (1.600), 5.850 mm2 | sign-off |
+| search of a 4,096-carrier map | <= 36,999 cycles | 36,919 | testbench, workload run |
+| greedy step | <= 6 cycles | 6 | testbench, workload run |
+| scan | 9 chains, eight balanced within 5% | 8 x 1,157-1,158 flops, 85 on `clk_reg`; every chain shifts | scan shift simulation of the routed netlist |
+| DRC, LVS, antennas | clean | 0 markers, 12 of 12, 0 | sign-off |
+| coverage, mutants | 90% lines and branches; bars | 99.3% / 99.0%; 27 of 30 and 18 of 20 caught | sign-off |
 
 ## What is closed and what is open
 
 Closed: the specification and interface documents, the bit-exact reference
-model with its cases, the full RTL at `LANES` = 2, the testbench (eleven runs
-passing, coverage and the mutants bars met), the constraints by mode, the
-approved cell list, synthesis with an equivalence proof, the floorplan, power
-grid, scan and placement, and a first routed database with its GDS, which
-passed DRC, LVS and the routing check in sign-off.
+model with its cases, the full RTL at `LANES` = 2 (frozen at 5a9ef7f), the
+testbench (eleven runs), the constraints by mode, the approved cell list,
+synthesis with an equivalence proof, the floorplan, power grid, scan,
+placement, clock tree, routing, ECO stage and GDS, and a whole sign-off run
+that gave SIGNOFF PASS.
 
-Open: antenna faults on five nets, the clock tree's insertion delay and clock-pin slew, slew on long SRAM
-address nets, port buffers on four ports, the gate-level runs and the power
-and IR-drop checks (which need them), and the record of the sign-off figures.
-The RTL is not frozen yet. `signoff/pending` holds each miss with its figure.
+Open:
 
+- The clock insertion delay (5.111 ns at ss) and skew (0.941 ns) miss the
+  specification's 3.5 ns and 0.7 ns. A study of the tree (run 006) reached
+  about 4.46 ns with clock buffers of drive 4 and 8 only, and found that
+  designed trunks were slower than the tree builder. The trees behind the
+  largest clock gates (512 to 632 flops) take 1.5 to 1.7 ns on their own.
+- The locked limits give a planned size of 74,000 cells, twice the 37,000 of
+  the requirements. The size check passes either way.
+- Five mutants survive; the test plan gives the reason for each.
+- `make signoff` from a clean checkout was started for this landing; its
+  result is in run 005's record only if it finished.
 ## Building
 
 The project needs the machine's EDA tools: the synthesis, place-and-route,
