@@ -37,7 +37,7 @@ First round
      - One clock gate per flop with the unit enable folded in, and a trunk
        budgeted at 2.0 ns with 1.5 ns below it.
      - trial clock tree report at ss; the clock report script on every
-       routed run. Still open: the routed tree of run 003 has 4.23 ns
+       routed run. Still open: the routed tree measures 5.111 ns at ss
    * - R3
      - A core reset in mid-estimate shifts every later map, and a reset in a
        tone map leaves the MAC with a map that has no end.

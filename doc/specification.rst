@@ -499,11 +499,12 @@ tree. Insertion delay is at most 3.5 ns and skew at most 0.7 ns at every
 corner, counted over flops and SRAM clock pins, so the slow corner binds. The
 clock cells are ``clkbuf_1`` to ``clkbuf_8`` and ``clkinv_1`` to ``clkinv_8``.
 With one gate level under the root, a tree on the placed trial netlist gave
-3.148 ns of insertion and 0.310 ns of skew at ss (an estimate, from placement
-parasitics and the SRAMs' typical-only timing). A designed trunk on a
-double-width rule, budgeted at 2.0 ns from the pin to the far end of the band
-with 1.5 ns below it, stays the fallback if routed parasitics take the tree
-over its budget.
+3.148 ns of insertion and 0.310 ns of skew at ss, but that estimate used the
+technology LEF's wire capacitance, about 40% of what extraction gives. The
+routed tree measures 5.111 ns and 0.941 ns at ss on the sign-off parasitics,
+which misses the budget. Designed trunks were slower than the tree builder,
+and the trees behind the largest gates (512 to 632 flops) take 1.5 to 1.7 ns
+on their own, so closing the budget needs shallower trees behind those gates.
 
 RTL freeze
 ----------
