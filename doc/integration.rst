@@ -77,3 +77,43 @@ SRAMs (``vccd1``, ``vssd1``) are on the same nets. Power figures come from the
 workload run of the testbench on the routed netlist, with 4 mA added for each
 SRAM, and the SRAMs' share is an estimate because their Liberty is typical
 only.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/martin_ble/handoff`` from the
+routed database after the ECO. Each view is made in a router session of its
+own, and the GDS and netlist are copies of the final ones.
+
+=============================== ==================================================
+file                            how it is made
+=============================== ==================================================
+``martin_ble.gds``              copy of the final GDS
+``martin_ble.lef``              abstract of the routed block, with obstructions
+                                over the whole outline on met1 to met4, signal
+                                pins on met2 and met3, and every met5 strap as
+                                part of the ``VDD`` or ``VSS`` pin
+``martin_ble_<corner>.lib``     timing model of one corner, written in a session
+                                that loads that corner alone, from the functional
+                                constraints without ``set_driving_cell`` and
+                                with the corner's parasitics
+``martin_ble.v``                routed netlist without taps, fillers and decaps
+``martin_ble_<corner>.spef``    extraction with the PDK's rules: maximum at
+                                ss_100C_1v60, nominal at tt_025C_1v80, minimum
+                                at ff_n40C_1v95
+``martin_ble_func.sdc``         functional constraints, the sign-off mode's
+                                files joined in order
+``martin_ble_shift.sdc``        scan shift constraints, joined in the same way
+=============================== ==================================================
+
+The driving cells are left out of the timing models because the model would
+otherwise count the clock port's driver into every arc. The chip level gives
+its own drivers. The SRAMs have a typical view only, so the slow and fast
+models are estimates on every path through an SRAM. The models also leave out
+the path exceptions that have a ``-to`` point (the bounds and hold exceptions
+between ``clk_reg`` and ``clk_core``), so a port arc across that crossing can
+be tighter than in the block's own timing.
+
+li1 carries no obstruction in the abstract, so the chip must not route on li1
+over the block. The SDC copies source the sign-off helper that places the
+port budgets at the mean clock arrival.

@@ -129,3 +129,53 @@ floorplan_check_bad: $(LAYOUT_DIR)/place/$(LAYOUT_DESIGN).odb
 	@grep -q 'MISS: scan chain 0 holds flops of clk_core clk_reg' $(LAYOUT_DIR)/check/bad/check_floorplan.log
 	@grep 'MISS' $(LAYOUT_DIR)/check/bad/check_floorplan.log
 	@echo "floorplan check failed on the corrupted copy, as it must"
+
+# Hand-off views of the routed block. Each Liberty view is written in a session with its own corner alone, from
+# the functional constraints without their driving cells: the timing model would otherwise count the clock
+# driver into every arc.
+HANDOFF_DIR := $(LAYOUT_DIR)/handoff
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_FUNC_SDC ?= constraints/clocks_func.sdc constraints/scan_off.sdc constraints/environment.sdc constraints/ports_func.sdc
+HANDOFF_SHIFT_SDC ?= constraints/clocks_shift.sdc constraints/environment.sdc constraints/ports_shift.sdc
+HANDOFF_MODEL_SDC := $(HANDOFF_DIR)/model/$(LAYOUT_DESIGN)_func_model.sdc
+HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(LAYOUT_DESIGN),.gds .lef .v _func.sdc _shift.sdc \
+  $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef))
+
+handoff_run = @mkdir -p $(HANDOFF_DIR)/model; \
+  BUILD_DIR=$(LAYOUT_DIR) SRAM_LIB_DIR=$(LAYOUT_SRAM_LIB_DIR) THREADS=$(LAYOUT_THREADS) OUTPUT=$@ $(1) \
+  $(PNR) -exit flow/handoff.tcl > $(HANDOFF_DIR)/model/$(notdir $@).log 2>&1 \
+  || { tail -20 $(HANDOFF_DIR)/model/$(notdir $@).log; rm -f $@; exit 1; }
+
+.PHONY: handoff
+
+handoff: $(HANDOFF_FILES)
+
+$(HANDOFF_DIR)/$(LAYOUT_DESIGN).gds: $(LAYOUT_DIR)/final/$(LAYOUT_DESIGN).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(LAYOUT_DESIGN).v: $(LAYOUT_DIR)/final/$(LAYOUT_DESIGN).v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(LAYOUT_DESIGN)_func.sdc: $(HANDOFF_FUNC_SDC)
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+$(HANDOFF_DIR)/$(LAYOUT_DESIGN)_shift.sdc: $(HANDOFF_SHIFT_SDC)
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+$(HANDOFF_MODEL_SDC): $(HANDOFF_FUNC_SDC)
+	@mkdir -p $(@D)
+	sed '/^ *set_driving_cell /d' $^ > $@
+
+$(HANDOFF_DIR)/$(LAYOUT_DESIGN).lef: $(LAYOUT_DIR)/final/$(LAYOUT_DESIGN).odb flow/handoff.tcl
+	$(call handoff_run,HANDOFF_VIEW=lef)
+
+$(HANDOFF_DIR)/$(LAYOUT_DESIGN)_%.spef: $(LAYOUT_DIR)/final/$(LAYOUT_DESIGN).odb flow/handoff.tcl
+	$(call handoff_run,HANDOFF_VIEW=spef CORNER=$*)
+
+$(HANDOFF_DIR)/$(LAYOUT_DESIGN)_%.lib: $(HANDOFF_DIR)/$(LAYOUT_DESIGN)_%.spef $(HANDOFF_MODEL_SDC) flow/handoff.tcl
+	$(call handoff_run,HANDOFF_VIEW=lib CORNER=$* SPEF=$< SDC_FILES="$(HANDOFF_MODEL_SDC)")
+	@grep '^handoff:' $(HANDOFF_DIR)/model/$(notdir $@).log
