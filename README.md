@@ -81,7 +81,8 @@ signed off.
 | `make ci` | the test command: model self-check, `signoff run --only lock,design,bench,mutants,coverage`, synthesis, the flow through placement with its checks, the equivalence proof, `signoff run --early` on the placed DEF, the floorplan and scan check, the approved-list check, the reset X check and the scan shift simulation |
 | `make synth`, `make lanes` | synthesis, and the per-unit cell count at two and three lanes |
 | `make floorplan place cts final gds` | the layout stages, each saving its database |
-| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off run |
+| `make signoff` | everything from a clean checkout to GDS, the whole sign-off run, then the project's own checks on the same layout |
+| `make handoff` | the hand-off views: GDS, abstract LEF, Liberty and SPEF per corner, routed netlist and SDC by mode |
 
 `build/` holds every result and is never committed.
 
