@@ -36,3 +36,29 @@ chains.
 
 Not checked: metal density (the deck's density rules are not enabled), and the
 inside of the SRAMs, which the decks take as black boxes.
+
+Clean rebuild
+-------------
+
+``make signoff`` was run once in a fresh clone of commit 0021c56's tree
+(every result rebuilt, 4 threads for the flow). It rebuilt the same layout:
+the GDS was byte-identical to the one signed off above, and the DEF had the
+same size and content. The sign-off command then gave
+``SIGNOFF PASS martin_ble: 30 passed`` (the record was now compared and
+passed). The project's own checks gave:
+
+============================= ===================================================
+check                         result
+============================= ===================================================
+clock report                  CLOCK FAIL: insertion 5.111 ns and skew 0.941 ns
+                              at ss
+scan shift, routed netlist    SCAN PASS, 9 chains, 9,343 flops
+reset X, RTL and netlist      RESET PASS
+approved list, final DEF      FAIL, 1 fault: ``antload47 (sky130_fd_sc_hd__buf_1)
+                              is on the clock network of clk_core``; 0 removed
+                              cells
+============================= ===================================================
+
+The antenna load comes from the routing stage's antenna repair, which put a
+``buf_1`` as a load on one clock net. The earlier check of the final DEF
+passed because it ran before the routing stage was rerun for run 004.

@@ -35,7 +35,8 @@ estimate.
 | clock insertion delay | <= 3.5 ns at every corner | 5.111 / 2.758 / 1.777 ns (ss / tt / ff): **miss at ss** | clock report on the sign-off parasitics |
 | clock skew | <= 0.7 ns at every corner | 0.941 / 0.502 / 0.304 ns: **miss at ss** | clock report on the sign-off parasitics |
 | clock-pin slew at tt | <= 150 ps | 108.6 ps | sign-off |
-| removed cells in the routed netlist | 0 | 0; clock network holds clock buffers and gates only | approved-list check, run 004 |
+| removed cells in the routed netlist | 0 | 0 | approved-list check on the final DEF |
+| clock network cells | clock buffers, inverters and gates only | one antenna load (`buf_1`) on a `clk_core` net: **miss** | approved-list check on the final DEF |
 | static IR drop | <= 3% each rail | 0.118% (2.13 mV) on each rail, estimate | sign-off |
 | power at 80 MHz | | 36.6 mW, of which 16.5 mW SRAMs, estimate | sign-off, workload run |
 | cells | about 37,000 | 40,194 synthesized at `LANES` = 2 | synthesis, run 001 |
@@ -66,8 +67,9 @@ Open:
 - The locked limits give a planned size of 74,000 cells, twice the 37,000 of
   the requirements. The size check passes either way.
 - Five mutants survive; the test plan gives the reason for each.
-- `make signoff` from a clean checkout was started for this landing; its
-  result is in run 005's record only if it finished.
+- The routing stage's antenna repair hung one antenna load (`antload47`, a
+  `buf_1`) on a `clk_core` net, so the clock network holds one cell that is
+  not a clock buffer, inverter or gate.
 ## Building
 
 The project needs the machine's EDA tools: the synthesis, place-and-route,
