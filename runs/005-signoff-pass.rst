@@ -40,7 +40,7 @@ inside of the SRAMs, which the decks take as black boxes.
 Clean rebuild
 -------------
 
-``make signoff`` was run once in a fresh clone of commit 0021c56's tree
+``make signoff`` was run once in a fresh clone of commit a3abedb
 (every result rebuilt, 4 threads for the flow). It rebuilt the same layout:
 the GDS was byte-identical to the one signed off above, and the DEF had the
 same size and content. The sign-off command then gave
