@@ -10,14 +10,17 @@ kit SRAMs at 80 MHz on the fab's approved cell list.
 
 ![routed layout](doc/images/layout.png)
 
-The picture is the routed layout of run 004 (`runs/004-clock-slew-antennas-long-wires.rst`),
-without fill and supply straps. Run 005 signed it off with the constraints of commit 10617df.
+The picture is the routed layout of run 004
+(`runs/004-clock-slew-antennas-long-wires.rst`), without fill and supply
+straps. Run 005 ran the whole sign-off on it with the constraints of commit
+10617df.
 
 **Status: not signed off.** The sign-off command gave SIGNOFF PASS with 29
 checks passed on that layout (run 005, `runs/005-signoff-pass.rst`), but the
-project's own clock report misses the insertion delay and skew targets, so the
-design is not signed off. `signoff/pending` lists both misses with their
-figures.
+project's own checks miss the clock insertion delay and skew targets and find
+one antenna-load buffer on the clock network, so the design is not signed off.
+`signoff/pending` lists the three misses with their figures. A rebuild from a
+clean checkout (`make signoff`) reproduced the same GDS and the same results.
 
 ## Targets and results
 
@@ -70,6 +73,7 @@ Open:
 - The routing stage's antenna repair hung one antenna load (`antload47`, a
   `buf_1`) on a `clk_core` net, so the clock network holds one cell that is
   not a clock buffer, inverter or gate.
+
 ## Building
 
 The project needs the machine's EDA tools: the synthesis, place-and-route,
