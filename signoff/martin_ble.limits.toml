@@ -93,3 +93,8 @@ max = 36999
 [[goal]]
 figure = "bench_step_cycles"
 max = 6
+
+# outline fixed at RTL freeze: 3,059.46 x 1,912.16 um at 45% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5850178

@@ -97,7 +97,3 @@ mode = "func"
 registers = ["u_search.*"]
 reason = "the search control's pipeline and sum rings are restructured by synthesis; the equivalence checker proves the synthesized netlist equal to the RTL, and the final netlist is proved equal to the synthesized one"
 
-# outline fixed at RTL freeze (commit 5a9ef7f): 3,059.46 x 1,912.16 um
-[[goal]]
-figure = "die_area_um2"
-max = 5850178
