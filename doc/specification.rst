@@ -290,6 +290,37 @@ module                function
 ``ble_reset_sync``    reset synchronizer with test bypass
 ===================== ====================================================
 
+Size
+~~~~
+
+``LANES`` is 2. The planned sizes are those of the first synthesis at the slow
+corner on the approved cell list, with register names kept and scan flops not
+yet swapped in. The SRAMs are not counted.
+
+=================== ===========
+unit                cells
+=================== ===========
+front end           7,758
+search lanes (two)  2,856
+search control      2,936
+history             565
+bit loader          17,848
+packer              2,967
+registers           3,571
+wrappers            1,313
+top level           380
+total               40,194
+=================== ===========
+
+The lanes need no multiplier (see the search schedule below), so two lanes
+are smaller than one general lane would be. The loader is the largest unit.
+Its 128 block minima with their gates and readout take about 5,900 cells, and
+the eight key units, each with two 16-entry table lookups, about 4,300.
+
+The sign-off limit on the cell count is a ceiling at twice the requirements'
+37,000 cells, because synthesis settings alone move a count by about half. It
+is not a planned size.
+
 Search schedule
 ~~~~~~~~~~~~~~~
 

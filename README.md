@@ -67,8 +67,6 @@ Open:
   about 4.46 ns with clock buffers of drive 4 and 8 only, and found that
   designed trunks were slower than the tree builder. The trees behind the
   largest clock gates (512 to 632 flops) take 1.5 to 1.7 ns on their own.
-- The locked limits give a planned size of 74,000 cells, twice the 37,000 of
-  the requirements. The size check passes either way.
 - Five mutants survive; the test plan gives the reason for each.
 - The routing stage's antenna repair hung one antenna load (`antload47`, a
   `buf_1`) on a `clk_core` net, so the clock network holds one cell that is
