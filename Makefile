@@ -101,7 +101,6 @@ FINAL_GDS := $(BUILD)/final/$(DESIGN).gds
 # tool rules, then the layout's own: floorplan, place and cts
 LAYOUT_DIR := $(BUILD)
 LAYOUT_NETLIST := $(NETLIST)
-LAYOUT_SDC := $(FLOW_SDC)
 LAYOUT_DONT_USE := $(DONT_USE)
 LAYOUT_SRAM_LIB_DIR := $(VIEWS)
 LAYOUT_THREADS := $(THREADS)

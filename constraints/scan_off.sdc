@@ -1,2 +1,2 @@
-# functional mode: scan_en is tied low on the board. The flow leaves it out, so that shift paths get hold repair.
+# functional mode: scan_en is tied low on the board
 set_case_analysis 0 [get_ports scan_en]

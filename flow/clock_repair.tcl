@@ -2,7 +2,7 @@ source flow/setup.tcl
 
 source flow/post_tree.tcl
 estimate_parasitics -placement
-report_slack "tree built"
+report_modes "tree built"
 
 # port buffers
 # Every port that switches needs a buffer of its own, and a buffer at the pin
@@ -22,7 +22,7 @@ repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin -max
 set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement
 
-# setup at the slow corner, then hold at every corner
+# setup, then hold, on every scene of both modes
 # On the first routed layout the slow corner lost 1.9 ns from the placement
 # estimate to extraction, which the setup margin takes up ahead of routing.
 set setup_margin 1.5
@@ -39,7 +39,7 @@ foreach net_name {VDD VSS} {
 puts "clock repair: [expr {[clock seconds] - $start}] s"
 
 estimate_parasitics -placement
-report_slack "clock repair"
+report_modes "clock repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # scan_en must reach its flops through a buffer tree

@@ -10,20 +10,16 @@ file mkdir $stage_dir
 set spef_dir [setting ECO_SPEF_DIR ""]
 set spef_files [lmap corner $corners {file join $spef_dir $corner.spef}]
 if {$spef_dir ne "" && [llength [glob -nocomplain {*}$spef_files]] == [llength $corners]} {
-  foreach corner $corners spef_file $spef_files {
-    read_spef -corner $corner $spef_file
-  }
+  read_corner_spefs $spef_dir
   puts "eco: parasitics from $spef_dir"
 } else {
   extract_corners $stage_dir/spef
   puts "eco: parasitics extracted by the kit's rules"
 }
-report_slack "eco start"
+report_modes "eco start"
 
 proc violations {} {
-  return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
-    [expr {[worst_slack -max -corner $::slow_corner] < 0}] \
-    [expr {min([worst_slack -min -corner ff_n40C_1v95], [worst_slack -min -corner tt_025C_1v80]) < 0}]]
+  return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] {*}[timing_missed]]
 }
 
 # pins of every signal net, to find the nets that an edit touches
@@ -106,7 +102,7 @@ while {$slew_count + $cap_count + $setup_missed + $hold_missed > 0 && $round < $
   puts "eco: round $round rerouted $changed nets in [expr {[clock seconds] - $start}] s"
 
   extract_corners $stage_dir/spef
-  report_slack "eco round $round"
+  report_modes "eco round $round"
   lassign [violations] slew_count cap_count setup_missed hold_missed
   puts "eco: $slew_count slew and $cap_count capacitance violations, setup missed $setup_missed, hold missed $hold_missed"
 }
@@ -126,17 +122,22 @@ proc open_check_files {} {
   return [list $check_dir $lefs]
 }
 
+# Each mode is checked on its own, since their case analysis and port loads
+# differ.
 proc open_slew_check {} {
   lassign [open_check_files] check_dir lefs
-  set libs [concat $::cell_lib_dir/sky130_fd_sc_hd__$::slow_corner.lib \
-    [lmap master $::sram_masters {lindex [glob $::sram_lib_dir/$master*.lib] 0}]]
-  set sdc_files {constraints/clocks_func.sdc constraints/scan_off.sdc constraints/environment.sdc constraints/ports_func.sdc}
-  exec env LEFS=$lefs LIBS=$libs LAYOUT_DEF=$check_dir/$::design.def SDC_FILES=$sdc_files \
-    SPEF=$::stage_dir/spef/$::slow_corner.spef REPORT=$check_dir/max_slew.rpt \
-    openroad -exit -no_splash flow/slew_check.tcl > $check_dir/slew_check.log 2>@1
+  set libs [concat $::cell_lib_dir/sky130_fd_sc_hd__$::slow_corner.lib $::sram_libs]
+  set lines {}
+  foreach mode $::modes {
+    exec env LEFS=$lefs LIBS=$libs LAYOUT_DEF=$check_dir/$::design.def SDC_FILES=[setting SDC_FILES_$mode ""] \
+      SPEF=$::stage_dir/spef/$::slow_corner.spef REPORT=$check_dir/max_slew_$mode.rpt \
+      openroad -exit -no_splash flow/slew_check.tcl > $check_dir/slew_check_$mode.log 2>@1
+    set channel [open $check_dir/max_slew_$mode.rpt]
+    lappend lines {*}[split [read $channel] "\n"]
+    close $channel
+  }
   set nets {}
-  set channel [open $check_dir/max_slew.rpt]
-  foreach line [split [read $channel] "\n"] {
+  foreach line $lines {
     if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
       set iterm [$::block findITerm $pin_name]
       if {$iterm eq "NULL"} {
@@ -149,7 +150,6 @@ proc open_slew_check {} {
       }
     }
   }
-  close $channel
   return [lsort -unique $nets]
 }
 
@@ -196,13 +196,12 @@ while {[llength [set slow_nets [open_slew_check]]] > 0 && $slew_round < 2} {
 puts "eco: [llength $slow_nets] nets over their slew limit by the open timer after $slew_round rounds"
 
 # Antennas by the open checker
-# The kit's cell LEF gives diode_2 a gate area as well as its diffusion, so
-# the router's check counts each diode twice over. OpenROAD's check_antennas
-# is run on the LEFs that sign-off reads, whose diode has diffusion only, and
-# each gate it names gets diodes beside its pin: one for every 174 of
-# side-area ratio missed, plus 15%, since each diode's 0.43 um2 of diffusion
-# raises the allowed ratio by 400 per um2. At most ten go in at a time, since
-# the diodes load the net and can move its wires.
+# OpenROAD's check_antennas is run on the LEFs that sign-off reads, as a
+# check on the router's own, and each gate it names gets diodes beside its
+# pin: one for every 174 of side-area ratio missed, plus 15%, since each
+# diode's 0.43 um2 of diffusion raises the allowed ratio by 400 per um2. At
+# most ten go in at a time, since the diodes load the net and can move its
+# wires.
 proc open_antenna_check {} {
   lassign [open_check_files] check_dir lefs
   exec env LEFS=$lefs LAYOUT_DEF=$check_dir/$::design.def REPORT=$check_dir/antenna.rpt \
@@ -223,6 +222,7 @@ proc open_antenna_check {} {
 
 set diode_lib_master [[ord::get_db] findMaster $diode_master]
 set antenna_round 0
+set diode_count 0
 while {[llength [set misses [open_antenna_check]]] > 0 && $antenna_round < 3} {
   incr antenna_round
   set before_pins [net_pins]
@@ -239,8 +239,9 @@ while {[llength [set misses [open_antenna_check]]] > 0 && $antenna_round < 3} {
       lassign [$gate getLocation] x y
     }
     set count [expr {min(10, int(ceil((1.15 * $ratio - $required) / 174.0)))}]
+    # several gates of one net can miss, so the names are counted through
     for {set index 0} {$index < $count} {incr index} {
-      set diode [odb::dbInst_create $block $diode_lib_master antenna_eco_${antenna_round}_${index}_[$net getId]]
+      set diode [odb::dbInst_create $block $diode_lib_master antenna_eco_${antenna_round}_[incr diode_count]]
       $diode setLocation $x $y
       $diode setPlacementStatus PLACED
       [$diode findITerm DIODE] connect $net
@@ -261,6 +262,6 @@ write_layout $stage_dir
 if {$round + $slew_round + $antenna_round > 0} {
   extract_corners $stage_dir/spef
 }
-report_slack "eco"
+report_modes "eco"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area

@@ -1,16 +1,22 @@
 LAYOUT_DESIGN ?= martin_ble
 LAYOUT_DIR ?= build/$(LAYOUT_DESIGN)
 LAYOUT_NETLIST ?= $(LAYOUT_DIR)/synth/$(LAYOUT_DESIGN).v
-LAYOUT_SDC ?= constraints/clocks_func.sdc constraints/environment.sdc constraints/ports_func.sdc
+# Timing modes as sign-off has them: functional with scan_en held low, and scan shift on its own. Every stage times
+# and repairs both.
+LAYOUT_MODES ?= func shift
+LAYOUT_SDC_func ?= constraints/clocks_func.sdc constraints/scan_off.sdc constraints/environment.sdc constraints/ports_func.sdc
+LAYOUT_SDC_shift ?= constraints/clocks_shift.sdc constraints/environment.sdc constraints/ports_shift.sdc
+layout_sdc = $(sort $(foreach mode,$(LAYOUT_MODES),$(LAYOUT_SDC_$(mode))))
 LAYOUT_DONT_USE ?= $(LAYOUT_DIR)/cells/dont_use.txt
 LAYOUT_SRAM_LIB_DIR ?= $(LAYOUT_DIR)/views
 LAYOUT_SRAM_LEF_DIR ?= $(if $(SRAM_LEF_DIR),$(SRAM_LEF_DIR),$(LAYOUT_SRAM_LIB_DIR))
 LAYOUT_THREADS ?= 4
 
-layout_env = BUILD_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC_FILES="$(LAYOUT_SDC)" \
+layout_env = BUILD_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) MODES="$(LAYOUT_MODES)" \
+  $(foreach mode,$(LAYOUT_MODES),SDC_FILES_$(mode)="$(LAYOUT_SDC_$(mode))") \
   DONT_USE=$(LAYOUT_DONT_USE) SRAM_LIB_DIR=$(LAYOUT_SRAM_LIB_DIR) SRAM_LEF_DIR=$(LAYOUT_SRAM_LEF_DIR) \
   THREADS=$(LAYOUT_THREADS)
-layout_common = flow/setup.tcl $(LAYOUT_SDC) $(LAYOUT_DONT_USE)
+layout_common = flow/setup.tcl $(layout_sdc) $(LAYOUT_DONT_USE)
 
 # A stage reruns only when the content of its inputs or settings changes: its
 # stamp is rewritten only then.
@@ -25,7 +31,7 @@ define layout_run
 	@mkdir -p $(2)
 	$(layout_env) $(4) STAGE_DB=$(3) $(PNR) -exit $(1) > $(2)/$(notdir $(basename $(1))).log 2>&1 \
 	  || { tail -40 $(2)/$(notdir $(basename $(1))).log; exit 1; }
-	@grep -h -E '^(outline|scan chains|placement|placed|clk_core|clk_reg|clock tree|tree built|clock repair|global route|antennas|routed|eco):|^unit ' \
+	@grep -h -E '^(outline|scan chains|placement|placed|clk_core|clk_reg|clock tree|tree built|clock repair|global route|antennas|routed|eco):|^(unit|timing) ' \
 	  $(2)/$(notdir $(basename $(1))).log || true
 endef
 
@@ -74,7 +80,7 @@ eco_spef = $(if $(wildcard $(LAYOUT_ECO_SPEF_DIR)/*.spef),$(LAYOUT_ECO_SPEF_DIR)
 
 $(LAYOUT_DIR)/final/inputs.sha256: layout_force $(LAYOUT_DIR)/route/$(LAYOUT_DESIGN).odb
 	$(call layout_stamp,$(layout_common) $(LAYOUT_DIR)/route/$(LAYOUT_DESIGN).odb flow/post_tree.tcl flow/eco.tcl flow/antenna_check.tcl \
-	  flow/slew_check.tcl constraints/scan_off.sdc $(wildcard $(eco_spef)/*.spef))
+	  flow/slew_check.tcl $(wildcard $(eco_spef)/*.spef))
 
 $(LAYOUT_DIR)/final/$(LAYOUT_DESIGN).odb: $(LAYOUT_DIR)/final/inputs.sha256
 	$(call layout_run,flow/eco.tcl,$(@D),$(LAYOUT_DIR)/route/$(LAYOUT_DESIGN).odb,THREADS=$(LAYOUT_ROUTE_THREADS) ECO_SPEF_DIR=$(eco_spef))

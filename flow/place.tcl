@@ -23,25 +23,27 @@ foreach net_name {VDD VSS} {
 }
 puts "placement: [expr {[clock seconds] - $start}] s"
 
-# constraint gaps
+# constraint gaps, in every mode
 # The port-1 clocks of the memories are tied low, so they are the only
 # clock pins that may go unclocked.
-with_output_to_variable gaps {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}
 set gap_lines {}
-foreach line [split $gaps "\n"] {
-  if {[string trim $line] ne "" && ![regexp {/clk1$} [string trim $line]] && ![regexp {unclocked register} $line]} {
-    lappend gap_lines $line
+foreach mode $modes {
+  set_scene [mode_scene $mode $slow_corner]
+  with_output_to_variable gaps {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}
+  foreach line [split $gaps "\n"] {
+    if {[string trim $line] ne "" && ![regexp {/clk1$} [string trim $line]] && ![regexp {unclocked register} $line]} {
+      lappend gap_lines "$mode: $line"
+    }
   }
 }
+set_scene $slow_corner
 if {[llength $gap_lines] > 0} {
   puts [join $gap_lines "\n"]
   error "constraints leave gaps"
 }
 
 estimate_parasitics -placement
-puts [format "placed: worst slack %.3f ns, wns %.3f ns, tns %.3f ns at %s" \
-  [worst_slack -max -corner $slow_corner] [worst_negative_slack -max -corner $slow_corner] \
-  [total_negative_slack -max -corner $slow_corner] $slow_corner]
+report_modes placed
 report_design_area
 
 # unit clusters, by the first level of the cell names

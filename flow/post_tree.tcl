@@ -5,12 +5,6 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints
 
-proc report_slack {label} {
-  puts [format "%s: setup worst slack %.3f ns, tns %.3f ns at %s, hold worst slack %.3f ns at ff_n40C_1v95, %.3f ns at tt_025C_1v80" \
-    $label [worst_slack -max -corner $::slow_corner] [total_negative_slack -max -corner $::slow_corner] \
-    $::slow_corner [worst_slack -min -corner ff_n40C_1v95] [worst_slack -min -corner tt_025C_1v80]]
-}
-
 # Routed parasitics by the kit's rules: maximum at the slow corner, minimum at
 # the fast one, nominal at the typical one.
 proc extract_corners {spef_dir} {
@@ -20,13 +14,26 @@ proc extract_corners {spef_dir} {
     extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rc.calibre
     write_spef $spef_dir/$corner.spef
   }
+  read_corner_spefs $spef_dir
+}
+
+# one file for each corner, read into the scene of every mode
+proc read_corner_spefs {spef_dir} {
   foreach corner $::corners {
-    read_spef -corner $corner $spef_dir/$corner.spef
+    foreach mode $::modes {
+      read_spef -corner [mode_scene $mode $corner] $spef_dir/$corner.spef
+    }
   }
 }
 
 # physical cells
 set diode_master sky130_fd_sc_hd__diode_2
+
+# The kit's cell LEF gives the diode a gate area as well as its diffusion,
+# so the router would count each diode twice over and leave nets that
+# sign-off, whose LEF has the diffusion alone, finds over the ratio. The
+# diode's gate area is cleared here.
+[[[ord::get_db] findMaster $diode_master] findMTerm DIODE] createDefaultAntennaModel
 set fill_masters {}
 foreach name {decap_12 decap_8 decap_6 decap_4 decap_3 fill_8 fill_4 fill_2 fill_1} {
   lappend fill_masters sky130_fd_sc_hd__$name
@@ -41,18 +48,22 @@ proc write_layout {stage_dir} {
 
 # Detailed routing, then diodes on the nets that still break the antenna
 # rules, since long nets rerouted around others can break them again.
+# The router's own antenna cure is held to metal bridges, and the repair to
+# diodes: left to themselves both also hang repeaters and buffers with an
+# open output on a net, clock nets included, where many diodes would be
+# needed.
 proc route_in_detail {stage_dir} {
   detailed_route -output_drc $stage_dir/route_drc.rpt -bottom_routing_layer [lindex $::signal_layers 0] \
-    -top_routing_layer [lindex $::signal_layers end] -verbose 1
+    -top_routing_layer [lindex $::signal_layers end] -bridge_antennas -verbose 1
   set rounds 0
   while {[set count [check_antennas -report_file $stage_dir/antenna.rpt]] > 0 && $rounds < 3} {
     incr rounds
     puts "antennas: $count nets in round $rounds"
     remove_fillers
-    repair_antennas $::diode_master -ratio_margin 30
+    repair_antennas $::diode_master -ratio_margin 30 -diode_only
     filler_placement $::fill_masters
     global_connect
-    detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
+    detailed_route -output_drc $stage_dir/route_drc.rpt -bridge_antennas -verbose 1
   }
   puts "antennas: $count nets left after $rounds rounds"
 }

@@ -17,7 +17,7 @@ set start [clock seconds]
 global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
 puts "global route: [expr {[clock seconds] - $start}] s"
 estimate_parasitics -global_routing
-report_slack "global route"
+report_modes "global route"
 
 # repair on the global routes
 # The margins are those of the repair after the tree, since the global routes
@@ -33,11 +33,12 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-report_slack "global route repaired"
+report_modes "global route repaired"
 
 # antennas
 # The ratio margin covers what detailed routing adds to the global routes.
-repair_antennas $diode_master -ratio_margin 30
+# Diodes alone, for the reason given at route_in_detail.
+repair_antennas $diode_master -ratio_margin 30 -diode_only
 check_placement
 
 # Decap and fill go in ahead of detailed routing, so that no cell lands
@@ -59,6 +60,6 @@ foreach net_name {VDD VSS} {
 write_layout $stage_dir
 
 extract_corners $stage_dir/spef
-report_slack "routed"
+report_modes "routed"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area

@@ -31,13 +31,36 @@ set sram_lib_dir [setting SRAM_LIB_DIR $kit/sky130_sram_macros/lib]
 # paths at ss and ff are estimates.
 set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
 set slow_corner ss_100C_1v60
-define_corners {*}$corners
+set fast_corner ff_n40C_1v95
+set typical_corner tt_025C_1v80
 foreach corner $corners {
-  read_liberty -corner $corner $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
-  foreach master $sram_masters {
-    read_liberty -corner $corner [lindex [glob $sram_lib_dir/$master*.lib] 0]
+  read_liberty $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
+}
+set sram_libs [lmap master $sram_masters {lindex [glob $sram_lib_dir/$master*.lib] 0}]
+foreach sram_lib $sram_libs {
+  read_liberty $sram_lib
+}
+
+# modes
+# Each mode is timed at every corner in one session, as a scene of its own,
+# and every repair works on all scenes at once. The first mode is the main
+# one: its scenes keep the corners' names, so a step that names a corner
+# times that mode.
+set modes [setting MODES {func shift}]
+proc mode_scene {mode corner} {
+  if {$mode eq [lindex $::modes 0]} {
+    return $corner
+  }
+  return ${mode}_$corner
+}
+foreach mode $modes {
+  set_mode $mode
+  foreach corner $corners {
+    define_scene [mode_scene $mode $corner] -mode $mode \
+      -liberty [concat $cell_lib_dir/sky130_fd_sc_hd__$corner.lib $sram_libs]
   }
 }
+set_scene $slow_corner
 
 # design
 if {[setting STAGE_DB ""] ne ""} {
@@ -62,17 +85,53 @@ set dbu [$block getDbUnitsPerMicron]
 # constraints
 # A constraint that names nothing stops the run: its warnings are caught here.
 proc read_constraints {} {
-  foreach sdc_file [setting SDC_FILES constraints/$::design.sdc] {
-    with_output_to_variable messages {read_sdc $sdc_file}
-    if {$messages ne ""} {
-      puts -nonewline $messages
+  foreach mode $::modes {
+    set sdc_files [setting SDC_FILES_$mode ""]
+    if {$sdc_files eq ""} {
+      error "no constraints given for mode $mode (SDC_FILES_$mode)"
     }
-    if {[regexp {STA-(036[0-9]|047[0-9])\]} $messages]} {
-      error "$sdc_file names objects that do not exist"
+    set_scene [mode_scene $mode $::slow_corner]
+    foreach sdc_file $sdc_files {
+      with_output_to_variable messages {read_sdc $sdc_file}
+      if {$messages ne ""} {
+        puts -nonewline $messages
+      }
+      if {[regexp {STA-(036[0-9]|047[0-9])\]} $messages]} {
+        error "$sdc_file names objects that do not exist in mode $mode"
+      }
     }
   }
+  set_scene $::slow_corner
 }
 read_constraints
+
+# setup at the slow corner and hold at the fast and typical ones, a line for
+# each mode
+proc report_modes {label} {
+  foreach mode $::modes {
+    lassign [lmap corner [list $::slow_corner $::fast_corner $::typical_corner] {mode_scene $mode $corner}] slow fast typical
+    puts [format "timing %s %s: setup wns %+.3f tns %.3f (%s), hold wns %+.3f (%s) %+.3f (%s)" $mode $label \
+      [worst_slack -max -scene $slow] [total_negative_slack -max -scene $slow] $::slow_corner \
+      [worst_slack -min -scene $fast] $::fast_corner [worst_slack -min -scene $typical] $::typical_corner]
+  }
+}
+
+# setup missed at the slow corner or hold at the fast or typical one, in any mode
+proc timing_missed {} {
+  set setup 0
+  set hold 0
+  foreach mode $::modes {
+    if {[worst_slack -max -scene [mode_scene $mode $::slow_corner]] < 0} {
+      set setup 1
+    }
+    foreach corner [list $::fast_corner $::typical_corner] {
+      if {[worst_slack -min -scene [mode_scene $mode $corner]] < 0} {
+        set hold 1
+      }
+    }
+  }
+  return [list $setup $hold]
+}
 
 # cell use
 set dont_use_file [setting DONT_USE $build_dir/cells/dont_use.txt]
