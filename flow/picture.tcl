@@ -15,4 +15,12 @@ set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / doub
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
+
+# the clock picture keeps only the clock nets
+if {[info exists ::env(CLOCK_NETS_ONLY)]} {
+  foreach kind {Signal Power Ground Reset} {
+    gui::set_display_controls "Nets/$kind" visible false
+  }
+  gui::set_display_controls "Instances/StdCells/*" visible false
+}
 save_image -area $area -width 1600 $::env(PICTURE)

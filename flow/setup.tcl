@@ -198,11 +198,6 @@ set chain_balance 0.05
 # clock settings
 set insertion_limit 3.5
 set skew_limit 0.7
-set clock_tree_candidates {
-  {}
-  {-sink_clustering_size 40 -max_slew 0.35}
-  {-sink_clustering_size 32 -max_slew 0.3 -sink_clustering_max_diameter 150}
-}
 
 # routing needs the tracks, which the floorplan makes
 if {[llength [$block getTrackGrids]] > 0} {
