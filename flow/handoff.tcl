@@ -15,46 +15,96 @@ if {$view eq "lib"} {
 read_db $build_dir/final/$design.odb
 set block [ord::get_db_block]
 
-# abstract
-# Every met5 strap of the grid becomes part of its supply pin, not only the
-# strap ends, so that met5 holds no obstruction and the chip grid sees where
-# it can land. The change is never written back to the database.
-if {$view eq "lef"} {
-  set met5 [[[ord::get_db] getTech] findLayer met5]
-  foreach net_name {VDD VSS} {
-    set net [$block findNet $net_name]
-    set bterm [$block findBTerm $net_name]
-    foreach bpin [$bterm getBPins] {
-      odb::dbBPin_destroy $bpin
+# rectangles {x0 y0 x1 y1} of area minus a hole
+proc subtract_rect {rects hole} {
+  lassign $hole hx0 hy0 hx1 hy1
+  set result {}
+  foreach rect $rects {
+    lassign $rect x0 y0 x1 y1
+    if {$hx0 >= $x1 || $hx1 <= $x0 || $hy0 >= $y1 || $hy1 <= $y0} {
+      lappend result $rect
+      continue
     }
-    foreach swire [$net getSWires] {
-      foreach sbox [$swire getWires] {
-        if {![$sbox isVia] && [$sbox getTechLayer] eq $met5} {
-          set bpin [odb::dbBPin_create $bterm]
-          odb::dbBox_create $bpin $met5 [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
-          $bpin setPlacementStatus FIRM
-        }
-      }
-    }
+    if {$hx0 > $x0} { lappend result [list $x0 $y0 $hx0 $y1] }
+    if {$hx1 < $x1} { lappend result [list $hx1 $y0 $x1 $y1] }
+    set left [expr {max($x0, $hx0)}]
+    set right [expr {min($x1, $hx1)}]
+    if {$hy0 > $y0} { lappend result [list $left $y0 $right $hy0] }
+    if {$hy1 < $y1} { lappend result [list $left $hy1 $right $y1] }
   }
-  write_abstract_lef -bloat_occupied_layers $output.full
+  return $result
+}
 
-  # obstructions on met1 to met4 only
+# layers from the bottom of the stack up
+proc layer_order {first second} {
+  set tech [[ord::get_db] getTech]
+  expr {[[$tech findLayer $first] getNumber] - [[$tech findLayer $second] getNumber]}
+}
+
+# abstract
+if {$view eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $output.full
   set channel [open $output.full]
   set text [read $channel]
   close $channel
-  set start [string first "\n  OBS\n" $text]
-  if {$start < 0} {
-    error "the abstract has no obstructions"
-  }
-  set obstructions [string range $text $start end]
-  foreach layer {nwell pwell li1 met5} {
-    regsub -all "\n *LAYER $layer ;(\n *RECT \[^\n\]*;)*" $obstructions "" obstructions
-  }
-  set channel [open $output w]
-  puts -nonewline $channel [string range $text 0 [expr {$start - 1}]]$obstructions
-  close $channel
   file delete $output.full
+  set start [string first "\n  OBS\n" $text]
+  set end [string first "\nEND $design\n" $text]
+  if {$start < 0 || $end < $start} {
+    error "the abstract has no obstruction section"
+  }
+  set layer_names [lsort -unique -command layer_order [lmap {line name} \
+    [regexp -all -inline -line {^\s*LAYER (\S+) ;} [string range $text $start $end]] {set name}]]
+  foreach layer_name {li1 met1 met2 met3 met4 met5} {
+    if {$layer_name ni $layer_names} {
+      error "the abstract's writer left $layer_name unobstructed"
+    }
+  }
+
+  # pin shapes by layer, grown by the layer's spacing
+  set holes {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        set space [$layer getSpacing]
+        dict lappend holes [$layer getName] [list [expr {[$box xMin] - $space}] [expr {[$box yMin] - $space}] \
+          [expr {[$box xMax] + $space}] [expr {[$box yMax] + $space}]]
+      }
+    }
+  }
+
+  # Every layer that the writer found in use is closed over the whole die but for the pin shapes and one spacing
+  # round them. The ring is free of other nets' metal, since those keep that spacing from the pin, and too narrow
+  # for a wire of the chip, which therefore can only land on the pin.
+  set die [$block getDieArea]
+  set units [$block getDefUnits]
+  set obstructions "\n  OBS"
+  foreach layer_name $layer_names {
+    set rects [list [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]
+    if {[dict exists $holes $layer_name]} {
+      foreach hole [dict get $holes $layer_name] {
+        set rects [subtract_rect $rects $hole]
+      }
+    }
+    append obstructions "\n    LAYER $layer_name ;"
+    foreach rect [lsort -integer -index 1 [lsort -integer -index 0 $rects]] {
+      set microns [lmap value $rect {regsub {\.?0+$} [format %.3f [expr {double($value) / $units}]] {}}]
+      append obstructions "\n      RECT  [join $microns { }] ;"
+    }
+  }
+  append obstructions "\n  END"
+
+  set channel [open $output w]
+  puts -nonewline $channel [string range $text 0 [expr {$start - 1}]]$obstructions[string range $text $end end]
+  close $channel
+  set pin_count [llength [$block getBTerms]]
+  puts "handoff: abstract with $pin_count pins, obstructions on [join $layer_names {, }]"
+}
+
+# netlist with supply pins, every instance kept
+if {$view eq "supply_netlist"} {
+  write_verilog -include_pwr_gnd $output
 }
 
 # parasitics: maximum at the slow corner, minimum at the fast one
@@ -66,7 +116,6 @@ if {$view eq "spef"} {
 
 # timing model
 if {$view eq "lib"} {
-  set ::clock_tree_built 1
   foreach sdc_file $::env(SDC_FILES) {
     with_output_to_variable messages {read_sdc $sdc_file}
     puts -nonewline $messages
