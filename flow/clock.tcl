@@ -142,8 +142,11 @@ proc class_latest {root_cell} {
 }
 
 # A pair of small inverters at the pin delays the flop tree by about 0.2 ns.
+# Routing slows the flop tree, whose nets are longer, by about 0.2 ns more
+# than the gate tree (run 007), so the margin leaves the flop tree early by
+# up to that much here.
 set balance_cell sky130_fd_sc_hd__clkinv_2
-set balance_margin 0.15
+set balance_margin 0.25
 set balance_pairs_max 8
 
 # two trees from the pin

@@ -9,6 +9,23 @@ report_modes "tree built"
 # also keeps the long wire from the port off the antenna rules.
 buffer_ports -inputs -outputs
 
+# Setup repair takes out buffers it finds useless, and once took the buffer of
+# rst_core_n, which left the port on a flop directly. The input buffers are
+# kept as they are from here on. Output buffers stay free, since repair must
+# size them for the 50 fF of the tone-map ports.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
 # slew, load and fanout
 # The estimates from the technology LEF give about 40% of the wire
 # capacitance that the kit's extraction rules find on the routed layout, so

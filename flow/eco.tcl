@@ -123,13 +123,17 @@ proc open_check_files {} {
 }
 
 # Each mode is checked on its own, since their case analysis and port loads
-# differ.
+# differ. Sign-off's own extraction put two long wires 0.04 ns over the
+# 0.75 ns limit that this check had passed (run 007), so it holds them to
+# 0.70 ns. Port nets are left out: their load is the port's, which sign-off
+# holds to 0.75 ns with the same result as this check.
+set open_slew_limit 0.70
 proc open_slew_check {} {
   lassign [open_check_files] check_dir lefs
   set libs [concat $::cell_lib_dir/sky130_fd_sc_hd__$::slow_corner.lib $::sram_libs]
   set lines {}
   foreach mode $::modes {
-    exec env LEFS=$lefs LIBS=$libs LAYOUT_DEF=$check_dir/$::design.def SDC_FILES=[setting SDC_FILES_$mode ""] \
+    exec env LEFS=$lefs LIBS=$libs SLEW_LIMIT=$::open_slew_limit LAYOUT_DEF=$check_dir/$::design.def SDC_FILES=[setting SDC_FILES_$mode ""] \
       SPEF=$::stage_dir/spef/$::slow_corner.spef REPORT=$check_dir/max_slew_$mode.rpt \
       openroad -exit -no_splash flow/slew_check.tcl > $check_dir/slew_check_$mode.log 2>@1
     set channel [open $check_dir/max_slew_$mode.rpt]
@@ -138,14 +142,14 @@ proc open_slew_check {} {
   }
   set nets {}
   foreach line $lines {
-    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+    if {[regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
       set iterm [$::block findITerm $pin_name]
       if {$iterm eq "NULL"} {
         set iterm [$::block findITerm [string map {[ \\[ ] \\]} $pin_name]]
       }
       if {$iterm eq "NULL"} {
         puts "eco: no pin $pin_name in the database"
-      } elseif {[$iterm getNet] ne "NULL"} {
+      } elseif {[$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]] == 0} {
         lappend nets [[$iterm getNet] getName]
       }
     }

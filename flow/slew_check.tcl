@@ -9,5 +9,6 @@ set ::clock_tree_built 1
 foreach sdc_file $::env(SDC_FILES) {
   read_sdc $sdc_file
 }
+set_max_transition $::env(SLEW_LIMIT) [current_design]
 read_spef $::env(SPEF)
 report_check_types -max_slew -violators > $::env(REPORT)
