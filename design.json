@@ -41,6 +41,7 @@
       "+test=commit",
       "+test=framing",
       "+test=random +gaps +backpressure +seed=3",
+      "+test=one_group",
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_both",

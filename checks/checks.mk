@@ -2,7 +2,7 @@ include tools/sim.mk
 
 CHECKS_DIR := $(BUILD)/checks
 .PHONY: clock-report clock-report-signoff clock-report-bad scan-shift scan-shift-routed scan-shift-bad \
-	reset-x reset-x-rtl reset-x-synth reset-x-bad
+	reset-x reset-x-rtl reset-x-synth reset-x-bad mutant-proofs mutant-proofs-bad
 
 # clock tree at every corner
 CLOCK_DEF ?= $(CTS_DEF)
@@ -133,3 +133,20 @@ reset-x-bad: $(RTL) $(NETLIST) checks/reset_x_tb.sv
 		|| { echo "the reset check missed tm_valid or reg_ack unknown in the netlist"; exit 1; }
 	@grep '^RESET FAIL' $(RESET_BAD_DIR)/netlist.log
 	@echo "the reset check refused both bad inputs"
+
+# Surviving mutants of sign-off's default draw, each proved to change no output from reset. The proofs compare the
+# patched RTL with the netlist, so equiv must pass too. Only exit 0 is a proof: a time-out or no answer fails.
+MUTANT_PROOFS := 4 20 93 99
+
+mutant-proofs: $(BUILD)/eqcheck/synth.pass $(MUTANT_PROOFS:%=$(BUILD)/mutants/%/verdict.txt)
+	@status=0; for number in $(MUTANT_PROOFS); do \
+		echo "mutant $$number: $$(cat $(BUILD)/mutants/$$number/verdict.txt)"; \
+		grep -q '^exit 0 ' $(BUILD)/mutants/$$number/verdict.txt || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "not every mutant is proved"; fi; exit $$status
+
+# The bad patch moves ch_ready to another phase, which the proof must find as a difference (exit 1).
+mutant-proofs-bad: $(BUILD)/mutants/bad/verdict.txt
+	@echo "bad patch: $$(cat $<)"
+	@grep -q '^exit 1 ' $< || { echo "the mutant proof did not refuse a patch that changes ch_ready"; exit 1; }
+	@echo "the mutant proof refused the bad patch"

@@ -399,6 +399,32 @@ def short():
     return case
 
 
+def one_group():
+    case = CaseScript("one_group")
+    first = PowerlineChannel(seed=801)
+    second = PowerlineChannel(seed=802)
+
+    # N = 8 is a single group, whose re-evaluation waits only for its own winner
+    case.write(CARRIERS, 8)
+    case.write(CTRL, 1)
+    case.estimate(first.estimate(8, stride=512))
+    case.map_results()
+    case.estimate(second.estimate(8, stride=512, seed=803, noise=0.01))
+    case.map_results()
+    require_new_winners(case)
+    return case
+
+
+def require_new_winners(case):
+    """Each map's winner must differ from the one before it, and the first from entry 0."""
+    previous = 0
+    for summary in case.engine.maps:
+        winner = summary["winners"][0]
+        if winner == previous:
+            raise ModelError(f"{case.name}: map {summary['sequence']} keeps winner {winner}")
+        previous = winner
+
+
 def random_case():
     case = CaseScript("random")
     rng = np.random.default_rng(701)
@@ -452,7 +478,7 @@ def describe(name, maps):
     return f"{name}: {len(maps)} maps\n" + "\n".join(rows)
 
 
-BUILDERS = (workload, groups, budget, commit, framing, short, random_case)
+BUILDERS = (workload, groups, budget, commit, framing, short, random_case, one_group)
 
 
 def generate(folder):

@@ -89,11 +89,12 @@ reason = "test_mode bypasses the reset synchronizers, so the tester drives every
 [power]
 mode = "func"
 
-# The name-by-name comparison with the RTL reported different next states for 266 registers of the search control
-# (its slot tags and sum rings) in the first whole run, and left the cause open. The equivalence checker proves the
-# synthesized netlist equal to the RTL with registers paired freely, and the equiv check proves the final netlist
-# equal to the synthesized one, so the unit rests on that chain of proofs and on the random runs.
+# Nothing here is retimed. Synthesis names element k of the unpacked array tag_valid as tag_valid[k], while the rtl
+# check reads the RTL through slang, which keeps this array (its reset makes it no memory) as one vector with element
+# 0 at bit 7. Paired by name, each stage meets its mirror, which made 266 registers differ: the eight stages,
+# last_valid, snr_valid and the 256 sum ring bits, whose clock gate reads tag_valid[7]. Synthesis with slang's array
+# names also joins memory rows and leaves 1,099 registers without a partner, so the entry stays. On the netlist of
+# commit 91e500e the check passed with it, and with no entry once the eight names were reversed in a copy.
 [[retimed]]
-registers = ["u_search.*"]
-reason = "the search control's pipeline and sum rings are restructured by synthesis; the equivalence checker proves the synthesized netlist equal to the RTL, and the final netlist is proved equal to the synthesized one"
-
+registers = ["u_search.tag_valid*"]
+reason = "not retimed: the rtl check's reading numbers the bits of the unpacked array tag_valid from the last element, so pairing by name meets the wrong stage; the equivalence checker proved the synthesized netlist equal to the RTL register by register under the synthesis names"

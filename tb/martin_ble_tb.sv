@@ -200,6 +200,7 @@ module martin_ble_tb;
       "commit": test_case_only("commit");
       "framing": test_case_only("framing");
       "random": test_case_only("random");
+      "one_group": test_case_only("one_group");
       "reset_core": test_reset_core();
       "reset_reg": test_reset_reg();
       "reset_both": test_reset_both();
