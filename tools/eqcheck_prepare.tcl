@@ -1,9 +1,12 @@
 # tclsh tools/eqcheck_prepare.tcl run DIR top NAME netlist FILE reference FILE hints DIR liberty FILES clocks NAMES
-#     constants NAME=VALUE... remove PORTS threads N wall SECONDS
+#     constants NAME=VALUE... remove PORTS threads N wall SECONDS [mode MODE reset NAME=VALUE... reset_cycles N]
 # The run folder must be a real path, since eqcheck refuses links. The reference's .boxes and .findings lie beside it.
 foreach {key value} $argv { set option($key) $value }
 foreach key {run top netlist reference hints liberty clocks constants remove threads wall} {
     if {![info exists option($key)]} { error "eqcheck_prepare.tcl: $key is not given" }
+}
+foreach {key value} {mode replace reset {} reset_cycles 4} {
+    if {![info exists option($key)]} { set option($key) $value }
 }
 set run $option(run)
 if {[file normalize $run] ne $run} { error "eqcheck_prepare.tcl: $run must be an absolute path without links" }
@@ -45,11 +48,18 @@ close $channel
 
 set quoted [lmap file $option(liberty) { string cat ' [file normalize $file] ' }]
 set constants [lmap pair $option(constants) { string map {= ": "} $pair }]
-set map [list @TOP@ $option(top) @LIBERTY@ [join $quoted ", "] @GOLDEN_X@ $golden_x \
+
+# a proof from reset names the reset levels and how long they are held
+set reset ""
+if {$option(reset) ne ""} {
+    set levels [lmap pair $option(reset) { string map {= ": "} $pair }]
+    set reset "reset: {[join $levels ", "]}\nreset_cycles: $option(reset_cycles)"
+}
+set map [list @TOP@ $option(top) @LIBERTY@ [join $quoted ", "] @GOLDEN_X@ $golden_x @MODE@ $option(mode) @RESET@ $reset \
     @CLOCKS@ [join [lmap clock $option(clocks) { string cat ' $clock ' }] ", "] \
     @CONSTANTS@ [join $constants ", "] @THREADS@ $option(threads) @WALL@ $option(wall)]
 set channel [open [file join [file dirname [info script]] eqcheck_job.yaml]]
-set job [string map $map [read $channel]]
+set job [regsub -all {\n\n+} [string map $map [read $channel]] "\n"]
 close $channel
 set channel [open $run/job.yaml w]
 puts -nonewline $channel $job

@@ -52,3 +52,30 @@ $(eval $(call equivalence,place,$(PLACED_NETLIST)))
 
 equiv: $(BUILD)/eqcheck/synth.pass
 equiv-place: $(BUILD)/eqcheck/place.pass
+
+# Sequential proof from reset that an RTL patch in tests/cases/mutants changes no output. The patched RTL is the
+# reference and the netlist of the unpatched RTL the other side, so the proof rests on equiv for the rest of the
+# chain. Registers pair freely, both designs start from both resets held together, and scan_en and test_mode are 0.
+MUTANT_WALL ?= 1800
+
+$(BUILD)/mutants/%/ref/$(DESIGN).v: tests/cases/mutants/%.patch $(RTL) $(SLOW_LIB) $(SRAM_LIBS)
+	rm -rf $(@D) && mkdir -p $(@D)/rtl && cp $(RTL) $(@D)/rtl/
+	patch -s -d $(@D) -p1 < $<
+	@if diff -q -r rtl $(@D)/rtl > /dev/null; then echo "$< changes nothing"; exit 1; fi
+	$(SYNTH) ref --top $(DESIGN) -G LANES=$(LANES) --lib $(SLOW_LIB) $(SRAM_LIBS:%=--lib %) \
+		--remove-port scan_out --findings $@.findings -o $@ $(RTL:%=$(@D)/%) > $(@D)/ref.log 2>&1 || { cat $(@D)/ref.log; exit 1; }
+
+# verdict.txt holds the exit code, the time and the verdict line, whatever the outcome
+.PRECIOUS: $(BUILD)/mutants/%/ref/$(DESIGN).v
+
+$(BUILD)/mutants/%/verdict.txt: $(BUILD)/mutants/%/ref/$(DESIGN).v $(NETLIST) tools/eqcheck_prepare.tcl tools/eqcheck_job.yaml
+	@rm -f $@
+	run=$$(realpath -m $(@D))/run; \
+	tclsh tools/eqcheck_prepare.tcl run $$run top $(DESIGN) netlist $(NETLIST) reference $< \
+		hints $(SYNTH_DIR)/hints liberty "$(SLOW_LIB) $(SRAM_LIBS)" clocks "$(CLOCKS)" \
+		constants "scan_en=0 test_mode=0" remove scan_out threads $(THREADS) wall $(MUTANT_WALL) \
+		mode reset reset "rst_core_n=0 rst_reg_n=0" reset_cycles 4 || exit 1; \
+	cd $$run || exit 1; \
+	start=$$(date +%s); $(EQUIV) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	echo "exit $$status after $$(( $$(date +%s) - start )) s: $$(grep -o 'Verdict.*' eqcheck.out || echo 'no verdict')" \
+		> $(abspath $@)
