@@ -37,7 +37,8 @@ First round
      - One clock gate per flop with the unit enable folded in, and a trunk
        budgeted at 2.0 ns with 1.5 ns below it.
      - trial clock tree report at ss; the clock report script on every
-       routed run. Still open: the routed tree measures 5.111 ns at ss
+       routed run. Still open: the routed tree measures 3.666 ns at ss in
+       run 007 (see C1)
    * - R3
      - A core reset in mid-estimate shifts every later map, and a reset in a
        tone map leaves the MAC with a map that has no end.
@@ -143,3 +144,70 @@ Second round
        no reset. Only the handshake control is reset.
      - bench run ``reset_transfer``; sign-off crossing check, passed in run
        003
+
+Clock structure
+---------------
+
+The clock structure changed after the RTL freeze (gate copies in banks of at
+most 24 flops, separate gate and flop trees), so it was reviewed again by one
+reviewer who saw only the requirements and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The budget table counted four distribution levels where the builder
+       makes nine to eleven, added a bank stage that the gate figure already
+       held, and gave 0.3 ns per mm where the stated stage delays give about
+       0.22. Recomputed, the gate tree comes to about 3.75 ns at ss.
+     - high
+     - The budget now compares the latest path stage by stage with the
+       measured tree: eight inverter levels where six would meet 3.5 ns.
+       Not met; the miss stays listed as pending with its figure.
+     - the clock report at every corner on sign-off's parasitics, run 007:
+       3.666 ns and 0.273 ns at ss
+   * - C2
+     - A gate copy does not invert, the tree holds inverters only, and the
+       bank tree was given as one or two inverters, so a bank could clock
+       its flops on the falling edge.
+     - high
+     - Every sink sees an even number of inversions from the pin, and each
+       bank tree has two inverters. The specification says so.
+     - sign-off equiv check, which compares each register's clock and edge
+       with the synthesized netlist, and the rtl check, both passed in
+       run 007; the scan shift simulation of the routed netlist
+   * - C3
+     - The requirements allow only clock buffers and clock inverters in the
+       tree, and the gate copies are tool-inserted cells that are not.
+     - medium
+     - None in this release. The copies are the netlist's own clock gate
+       cell, which the approved list keeps for the clock gates, and each
+       gated flop still sees exactly one gate. Splitting the banks in the
+       RTL would give the same cells at the same places.
+     - approved-list check of the final DEF, which allows clock gates on the
+       clock network, passed in run 007
+   * - C4
+     - The clock pins of ``u_bits_2`` and ``u_bits_3`` lie about 2.9 mm from
+       the pin, beyond the 2.6 mm of the distance table.
+     - low
+     - The table now gives the distances measured on the routed layout.
+     - specification, clock tree budget
+   * - C5
+     - The floorplan text says that every flop sees exactly one gate, while
+       5,000 flops have none.
+     - low
+     - Reworded: each gated flop sees one gate, and the ungated flops none.
+     - specification
+   * - C6
+     - Shift-mode port budgets were not stated, so a hold case of
+       ``scan_en`` at the west gate copies could not be checked.
+     - low
+     - The specification states the 40% budgets from the mean clock arrival,
+       with ``scan_en`` timed against ``clk_core``.
+     - sign-off slack check, shift mode, hold at ff, passed in run 007

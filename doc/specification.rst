@@ -445,6 +445,10 @@ balanced within 5%. Chain 8 holds the ``clk_reg`` flops and is short. No chain
 ends on a synchronizer's first stage. In the functional mode ``scan_en`` and
 ``test_mode`` are held at 0. In the shift mode ``test_mode`` is 1 and
 ``scan_en`` is free and timed, so shift and capture are both timed at 20 MHz.
+Every port is then budgeted at 40% of the 50 ns period, counted from the mean
+clock arrival like the functional budgets, and ``scan_en`` is timed against
+``clk_core`` alone, because the tester drives both clocks and ``scan_en`` from
+one timebase.
 
 The block is flat, so there is no timing across a hierarchy to check and the
 IR-drop limit is not shared with another level.
@@ -524,18 +528,87 @@ gives, so drop figures for the macros are estimates.
 Clock tree
 ~~~~~~~~~~
 
-``clk_core`` enters at the southwest corner. Its farthest sinks, the clock
-pin of ``u_snr_3`` and the tone-map registers, lie about 4 mm away along the
-tree. Insertion delay is at most 3.5 ns and skew at most 0.7 ns at every
-corner, counted over flops and SRAM clock pins, so the slow corner binds. The
-clock cells are ``clkbuf_1`` to ``clkbuf_8`` and ``clkinv_1`` to ``clkinv_8``.
-With one gate level under the root, a tree on the placed trial netlist gave
-3.148 ns of insertion and 0.310 ns of skew at ss, but that estimate used the
-technology LEF's wire capacitance, about 40% of what extraction gives. The
-routed tree measures 5.111 ns and 0.941 ns at ss on the sign-off parasitics,
-which misses the budget. Designed trunks were slower than the tree builder,
-and the trees behind the largest gates (512 to 632 flops) take 1.5 to 1.7 ns
-on their own, so closing the budget needs shallower trees behind those gates.
+``clk_core`` enters on the south edge 20 um from the southwest corner.
+Insertion delay is at most 3.5 ns and skew at most 0.7 ns at every corner,
+counted over flops and SRAM clock pins, so the slow corner binds. The clock
+network holds clock inverters (``clkinv_2`` to ``clkinv_8``) and the clock
+gates (``sdlclkp_4``) only.
+
+Every clock gate of the netlist is copied in the layout so that each copy
+clocks at most 24 flops within a box of 100 um (width plus height) and stands
+at their centre. Every copy has the clock, enable and test enable of its
+original, so each gated flop still sees one gate with the same enable, and
+the ungated flops see none. The copies are the netlist's own clock gate cell,
+which the approved list keeps and the approved-list check allows on the clock
+network, and the equivalence checks of sign-off compare each register's clock
+with the RTL. The tree is then built in three parts:
+
+============================= ================================================
+part                          content
+============================= ================================================
+bank trees                    two inverters behind each gate copy
+gate tree                     the clock pins of the 1,073 gate copies, behind
+                              a ``clkinv_8`` pair at the pin
+flop tree                     the ungated flops and the nine SRAM clock pins,
+                              behind a second ``clkinv_8`` pair at the pin
+============================= ================================================
+
+The bank trees are built first, so that the gate tree is built against their
+delay. The flop tree can come out shorter, and pairs of ``clkinv_2`` at the
+pin delay it until its latest sink is within 0.25 ns of the latest gated one
+on the placed database. The margin allows for routing, which slows the flop
+tree, whose nets are longer, by about 0.2 ns more than the gate tree.
+``clk_reg`` gets its own tree, built the same way.
+
+Budget
+^^^^^^
+
+The tree distance from the pin to each group of sinks follows from the
+floorplan and the placed clusters. The units are placed as clusters that fill
+the band from the west, so the farthest flops stand about 3.1 mm from the pin
+and the farthest sinks are the clock pins of ``u_snr_2`` and ``u_snr_3``.
+Distances are Manhattan, from the pin to the clock pins of the routed layout:
+
+============================================ ===============
+sinks                                        distance (mm)
+============================================ ===============
+register port and configuration              0.3 to 2.5
+front end                                    0.9 to 2.4
+search control and lanes                     1.3 to 2.8
+bit loader                                   1.8 to 2.8
+packer and tone-map registers                2.0 to 2.8
+memory wrapper registers                     2.1 to 3.1
+bit-table and precoder clock pins            1.3 to 3.0
+SNR clock pins                               2.2 to 3.8
+============================================ ===============
+
+At ss on the kit's maximum extraction rules, with the 5% late derate, a
+``clkinv_8`` driving a net of 1 to 2 mm takes 0.36 to 0.53 ns, about
+0.25 ns per mm of trunk, and one driving a short net of 100 to 170 fF in the
+distribution 0.25 to 0.38 ns. A gate copy takes 0.45 ns and its bank tree,
+two inverters, 0.28 ns. Every sink sees an even number of inversions from the
+pin, so every flop and memory clocks on the rising edge of ``clk_core``.
+
+The latest sinks are the gated flops, and their path sets the insertion
+delay. The table compares it with what the budget allows:
+
+================================================ ============ ============
+stage                                            budget (ns)  run 007 (ns)
+================================================ ============ ============
+``clkinv_8`` pair at the pin, with the pin       0.45         0.54
+gate tree, trunk and distribution                2.30         2.85
+gate copy                                        0.45         0.45
+bank tree, two inverters                         0.30         0.28
+total                                            3.50         3.67
+================================================ ============ ============
+
+The gate tree reaches the 1,073 gate copies through eight inverter levels,
+because the tree builder splits each level in two and pads every branch to
+the deepest one. Six levels of about 0.38 ns would meet the budget. The flop
+tree reaches the SNR clock pins, 3.8 mm away, in 3.34 ns through 15 levels,
+of which seven are single ``clkinv_4`` stages that only match the gate tree's
+delay. The insertion delay therefore misses the budget by 0.17 ns at ss, and
+the skew of 0.27 ns is well within 0.7 ns.
 
 RTL freeze
 ----------

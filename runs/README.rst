@@ -70,3 +70,12 @@ the slow corner (ss_100C_1v60) unless a column says otherwise.
      - 
      - 
      - best ss insertion 4.457 ns
+   * - 007 clock gate banks and two trees
+     - d25838a
+     - sign-off, whole, SIGNOFF PASS
+     - func +0.304, shift +1.072
+     - 0
+     - func +0.104 (ff), shift +0.104 (ff)
+     - 244 tracks (adjusted), 0 edges short
+     - 0
+     - cells 552,021

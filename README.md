@@ -10,67 +10,72 @@ kit SRAMs at 80 MHz on the fab's approved cell list.
 
 ![routed layout](doc/images/layout.png)
 
-The picture is the routed layout of run 004
-(`runs/004-clock-slew-antennas-long-wires.rst`), without fill and supply
-straps. Run 005 ran the whole sign-off on it with the constraints of commit
-10617df.
+The picture is the routed layout of run 007 (`runs/007-clock-gate-banks.rst`,
+commit d25838a), without fill and supply straps;
+`doc/images/clock_tree.png` shows its clock nets alone.
 
-**Status: not signed off.** The sign-off command gave SIGNOFF PASS with 29
-checks passed on that layout (run 005, `runs/005-signoff-pass.rst`), but the
-project's own checks miss the clock insertion delay and skew targets and find
-one antenna-load buffer on the clock network, so the design is not signed off.
-`signoff/pending` lists the three misses with their figures. A rebuild from a
-clean checkout (`make signoff`) reproduced the same GDS and the same results.
+**Status: not signed off.** The sign-off command gives SIGNOFF PASS with 29
+checks passed on the run 007 layout, and the project's approved-list, scan
+shift and reset X checks pass, but the clock report misses the insertion
+delay target at ss by 0.17 ns, so the design is not signed off.
+`signoff/pending` lists that miss and the four surviving mutants that no proof
+has settled, with their figures.
 
 ## Targets and results
 
-Figures are from run 005 (commit 10617df, the run 004 layout) unless the
-source column says otherwise. Every path into or out of an SRAM, and the
-SRAMs' share of power and drop, rests on their typical-only Liberty and is an
-estimate.
+Figures are from run 007 (commit d25838a, whole sign-off run and the
+project's own checks on the same layout) unless the source column says
+otherwise. Every path into or out of an SRAM, and the SRAMs' share of power
+and drop, rests on their typical-only Liberty and is an estimate.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, func | slack >= 0 at ss, tt, ff | +0.197 / +3.157 / +3.943 ns | sign-off |
-| hold, func | slack >= 0 at ss, tt, ff | +0.442 / +0.211 / +0.114 ns | sign-off |
-| setup, shift (20 MHz) | slack >= 0 | +1.189 ns at ss | sign-off |
-| hold, shift | slack >= 0 | +0.077 ns at ff | sign-off |
-| clock insertion delay | <= 3.5 ns at every corner | 5.111 / 2.758 / 1.777 ns (ss / tt / ff): **miss at ss** | clock report on the sign-off parasitics |
-| clock skew | <= 0.7 ns at every corner | 0.941 / 0.502 / 0.304 ns: **miss at ss** | clock report on the sign-off parasitics |
-| clock-pin slew at tt | <= 150 ps | 108.6 ps | sign-off |
+| setup, func | slack >= 0 at ss, tt, ff | +0.304 / +3.294 / +4.034 ns | sign-off |
+| hold, func | slack >= 0 at ss, tt, ff | +0.463 / +0.215 / +0.104 ns | sign-off |
+| setup, shift (20 MHz) | slack >= 0 | +1.072 ns at ss | sign-off |
+| hold, shift | slack >= 0 | +0.104 ns at ff | sign-off |
+| clock insertion delay | <= 3.5 ns at every corner | 3.666 / 2.014 / 1.348 ns (ss / tt / ff): **miss at ss** | clock report on the sign-off parasitics |
+| clock skew | <= 0.7 ns at every corner | 0.273 / 0.138 / 0.092 ns | clock report on the sign-off parasitics |
+| clock-pin slew at tt | <= 150 ps | 66.6 ps | sign-off |
 | removed cells in the routed netlist | 0 | 0 | approved-list check on the final DEF |
-| clock network cells | clock buffers, inverters and gates only | one antenna load (`buf_1`) on a `clk_core` net: **miss** | approved-list check on the final DEF |
-| static IR drop | <= 3% each rail | 0.118% (2.13 mV) on each rail, estimate | sign-off |
-| power at 80 MHz | | 36.6 mW, of which 16.5 mW SRAMs, estimate | sign-off, workload run |
+| clock network cells | clock buffers, inverters and gates only | `clkinv_4`, `clkinv_8`, `sdlclkp_4` and antenna diodes | approved-list check on the final DEF |
+| static IR drop | <= 3% each rail | 0.151% (2.73 mV) on VDD, 0.149% on VSS, estimate | sign-off |
+| power at 80 MHz | | 43.6 mW, of which 16.5 mW SRAMs and 14.2 mW clock, estimate | sign-off, workload run |
 | cells | about 37,000 | 40,194 synthesized at `LANES` = 2 | synthesis, run 001 |
-| utilization | 45% at the start | 45.01% at the floorplan, 47.2% routed | floorplan, sign-off |
+| utilization | 45% at the start | 45.01% at the floorplan, 47.9% routed | floorplan, sign-off |
 | outline | 1.6:1 | 3,059.46 x 1,912.16 um (1.600), 5.850 mm2 | sign-off |
 | search of a 4,096-carrier map | <= 36,999 cycles | 36,919 | testbench, workload run |
 | greedy step | <= 6 cycles | 6 | testbench, workload run |
 | scan | 9 chains, eight balanced within 5% | 8 x 1,157-1,158 flops, 85 on `clk_reg`; every chain shifts | scan shift simulation of the routed netlist |
 | DRC, LVS, antennas | clean | 0 markers, 12 of 12, 0 | sign-off |
-| coverage, mutants | 90% lines and branches; bars | 99.3% / 99.0%; 27 of 30 and 18 of 20 caught | sign-off |
+| coverage, mutants | 90% lines and branches; bars | 99.3% / 99.0%; 28 of 30 and 18 of 20 caught | sign-off |
 
 ## What is closed and what is open
 
 Closed: the specification and interface documents, the bit-exact reference
 model with its cases, the full RTL at `LANES` = 2 (frozen at 5a9ef7f), the
-testbench (eleven runs), the constraints by mode, the approved cell list,
+testbench (twelve runs), the constraints by mode, the approved cell list,
 synthesis with an equivalence proof, the floorplan, power grid, scan,
-placement, clock tree, routing, ECO stage and GDS, and a whole sign-off run
-that gave SIGNOFF PASS.
+placement, the clock tree with gate banks and clock inverters only, routing,
+the ECO stage and GDS, the hand-off views with their read-back
+(`make handoff handoff-check`), and a whole sign-off run that gave SIGNOFF
+PASS. The flow times and repairs both modes as sign-off does, and every
+timing exception carries its true reason.
 
 Open:
 
-- The clock insertion delay (5.111 ns at ss) and skew (0.941 ns) miss the
-  specification's 3.5 ns and 0.7 ns. A study of the tree (run 006) reached
-  about 4.46 ns with clock buffers of drive 4 and 8 only, and found that
-  designed trunks were slower than the tree builder. The trees behind the
-  largest clock gates (512 to 632 flops) take 1.5 to 1.7 ns on their own.
-- Five mutants survive; the test plan gives the reason for each.
-- The routing stage's antenna repair hung one antenna load (`antload47`, a
-  `buf_1`) on a `clk_core` net, so the clock network holds one cell that is
-  not a clock buffer, inverter or gate.
+- The clock insertion delay is 3.666 ns at ss against 3.5 ns. Four
+  approaches were tried (run 006 and run 007): the tree builder with clock
+  buffers (4.46 ns placed), with clock inverters (3.92 ns placed), a designed
+  median-split tree (3.97 to 5.4 ns), and gate copies in banks of 24 flops
+  with separate gate and flop trees, which is in the flow. The builder's
+  binary gate tree of eight inverter levels limits it; six would meet the
+  budget.
+- Four mutants survive (4, 20, 93 and 99). `make mutant-proofs` proves none
+  of them: three proofs are undecided and one stops at the SRAM's data pins.
+  The testbench notes give the written argument for each.
+- The gate copies are made in the layout, not in the RTL; the clock structure
+  review (`doc/design_review.rst`, C3) keeps that as a listed case.
 
 ## Building
 
@@ -86,7 +91,8 @@ signed off.
 | `make synth`, `make lanes` | synthesis, and the per-unit cell count at two and three lanes |
 | `make floorplan place cts final gds` | the layout stages, each saving its database |
 | `make signoff` | everything from a clean checkout to GDS, the whole sign-off run, then the project's own checks on the same layout |
-| `make handoff` | the hand-off views: GDS, abstract LEF, Liberty and SPEF per corner, routed netlist and SDC by mode |
+| `make handoff`, `make handoff-check` | the hand-off views (GDS, abstract LEF, DEF, routed netlist with and without supplies, Liberty and SPEF per corner, SDC by mode and corner), and their read-back |
+| `make mutant-proofs` | sequential proofs of the surviving mutants (fails while any is open) |
 
 `build/` holds every result and is never committed.
 
@@ -100,7 +106,7 @@ signed off.
 | `tb/`, `tests/cases/` | the testbench and its generated case scripts |
 | `constraints/` | SDC by mode and interface |
 | `flow/` | floorplan, power grid, placement, scan, clock, routing, ECO and GDS scripts |
-| `checks/` | the project's own checks: clock report, scan shift, reset X |
+| `checks/` | the project's own checks: clock report, scan shift, reset X, hand-off read-back |
 | `tools/` | the tool layer (see `tools/README.rst`) |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `runs/` | the runs table and a record of each run that decided something |
