@@ -593,7 +593,7 @@ The latest sinks are the gated flops, and their path sets the insertion
 delay. The table compares it with what the budget allows:
 
 ================================================ ============ ============
-stage                                            budget (ns)  run 007 (ns)
+stage                                            budget (ns)  routed (ns)
 ================================================ ============ ============
 ``clkinv_8`` pair at the pin, with the pin       0.45         0.54
 gate tree, trunk and distribution                2.30         2.85

@@ -79,3 +79,12 @@ the slow corner (ss_100C_1v60) unless a column says otherwise.
      - 244 tracks (adjusted), 0 edges short
      - 0
      - cells 552,021
+   * - 008 release 1.0, clean checkout
+     - 71ff03c
+     - sign-off, whole, SIGNOFF PASS; hand-off views
+     - func +0.304, shift +1.072
+     - 0
+     - func +0.104 (ff), shift +0.104 (ff)
+     - 244 tracks (adjusted), 0 edges short
+     - 0
+     - cells 552,021

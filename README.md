@@ -10,12 +10,15 @@ kit SRAMs at 80 MHz on the fab's approved cell list.
 
 ![routed layout](doc/images/layout.png)
 
-The picture is the routed layout of run 007 (`runs/007-clock-gate-banks.rst`,
-commit d25838a), without fill and supply straps;
-`doc/images/clock_tree.png` shows its clock nets alone.
+The picture is the routed layout of release 1.0 (commit 71ff03c), without
+fill and supply straps; `doc/images/clock_tree.png` shows its clock nets
+alone. The release run (run 008, `runs/008-release.rst`) rebuilt it from a
+clean checkout with `make signoff`, byte-identical to run 007
+(`runs/007-clock-gate-banks.rst`), and `make handoff` wrote and read back
+every hand-off view from it.
 
-**Status: not signed off.** The sign-off command gives SIGNOFF PASS with 29
-checks passed on the run 007 layout, and the project's approved-list, scan
+**Status: not signed off.** The sign-off command gives SIGNOFF PASS with 30
+checks passed on the release layout, and the project's approved-list, scan
 shift and reset X checks pass, but the clock report misses the insertion
 delay target at ss by 0.17 ns, so the design is not signed off.
 `signoff/pending` lists that miss and the four surviving mutants that no proof
@@ -23,9 +26,10 @@ has settled, with their figures.
 
 ## Targets and results
 
-Figures are from run 007 (commit d25838a, whole sign-off run and the
-project's own checks on the same layout) unless the source column says
-otherwise. Every path into or out of an SRAM, and the SRAMs' share of power
+Figures are from the release run, run 008 (commit 71ff03c, `make signoff`
+from a clean checkout: the whole sign-off run and the project's own checks on
+the same layout), unless the source column says otherwise; run 007 gave the
+same figures on the same layout. Every path into or out of an SRAM, and the SRAMs' share of power
 and drop, rests on their typical-only Liberty and is an estimate.
 
 | target | limit | measured | source |
