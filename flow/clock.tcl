@@ -17,9 +17,16 @@ set non_clock_drivers {sky130_fd_sc_hd__inv_* sky130_fd_sc_hd__buf_* sky130_fd_s
 # timer degrades the slew along the leaf wires more, so the trees aim lower.
 set clock_slew_limit 0.14
 
-# gate banks of at most 24 flops within 100 um, with separate trees for the
-# gates and for the flops that no gate clocks
-set clock_tree {two 24 100 {-sink_clustering_size 10 -max_sink_slew 0.14}}
+# gate banks of at most 24 flops within 100 um, each with a tree from the
+# builder, and designed trees for the gates and for the flops that no gate
+# clocks
+set clock_tree {24 100 {-sink_clustering_size 10 -max_sink_slew 0.14}}
+
+# leaves of at most 12 gates or 16 flops within 150 um (width plus height),
+# and the splits of each level from the top
+set gate_tree {12 {2 2 2 4 4}}
+set flop_tree {16 {2 2 2 4 4}}
+set leaf_span 150
 
 proc point_of {iterm} {
   lassign [$iterm getAvgXY] found x y
@@ -149,27 +156,211 @@ set balance_cell sky130_fd_sc_hd__clkinv_2
 set balance_margin 0.25
 set balance_pairs_max 8
 
+# designed trees
+# The builder's trees reach the gates through eight inverters after the pin
+# pair, two of them only to balance or to restore the polarity. Here the sinks
+# are first grouped into leaves of nearby sinks (a memory clock pin weighs as
+# much as ten flops), and the leaves are then split at their median along the
+# longer side, two or four ways at each level. Every inverter stands at its
+# parent's centre and drives the wire to the centre of its own part, where its
+# children stand. Every sink therefore sees the same number of stages, and no
+# net carries more than the wire of one part and four inverter inputs.
+proc tree_inverter {master name x y input_net} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set net [new_clock_net ${name}_net]
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+proc weight_of {records} {
+  return [tcl::mathop::+ 0 {*}[lmap record $records {lindex $record 3}]]
+}
+
+proc weighted_centre {records} {
+  set total [weight_of $records]
+  set x 0.0
+  set y 0.0
+  foreach record $records {
+    lassign $record px py - weight
+    set x [expr {$x + $px * $weight}]
+    set y [expr {$y + $py * $weight}]
+  }
+  return [list [expr {round($x / $total)}] [expr {round($y / $total)}]]
+}
+
+proc split_half {records} {
+  set xs [lmap record $records {lindex $record 0}]
+  set ys [lmap record $records {lindex $record 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set records [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $records]
+  set half [expr {[weight_of $records] / 2.0}]
+  set sum 0
+  set cut 1
+  foreach record [lrange $records 0 end-1] {
+    incr sum [lindex $record 3]
+    if {$sum >= $half} {
+      break
+    }
+    incr cut
+  }
+  set cut [expr {min($cut, [llength $records] - 1)}]
+  return [list [lrange $records 0 [expr {$cut - 1}]] [lrange $records $cut end]]
+}
+
+proc span_of {records} {
+  set xs [lmap record $records {lindex $record 0}]
+  set ys [lmap record $records {lindex $record 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc leaf_groups {records weight span} {
+  if {[llength $records] <= 1 || ([weight_of $records] <= $weight && [span_of $records] <= $span)} {
+    return [list $records]
+  }
+  set groups {}
+  foreach half [split_half $records] {
+    lappend groups {*}[leaf_groups $half $weight $span]
+  }
+  return $groups
+}
+
+proc split_parts {records count} {
+  set parts [list $records]
+  while {[llength $parts] < $count} {
+    set next {}
+    foreach part $parts {
+      if {[llength $part] > 1} {
+        lappend next {*}[split_half $part]
+      } else {
+        lappend next $part
+      }
+    }
+    if {[llength $next] == [llength $parts]} {
+      break
+    }
+    set parts $next
+  }
+  return $parts
+}
+
+proc grow_tree {prefix records splits x y input_net} {
+  set net [tree_inverter $::tree_root $prefix $x $y $input_net]
+  if {[llength $splits] == 0} {
+    foreach leaf $records {
+      lassign $leaf leaf_x leaf_y group
+      set leaf_net [tree_inverter $::tree_root ${prefix}_leaf_$::tree_leaves $leaf_x $leaf_y $net]
+      foreach record $group {
+        [lindex $record 2] disconnect
+        [lindex $record 2] connect $leaf_net
+      }
+      incr ::tree_leaves
+    }
+    return
+  }
+  lassign [weighted_centre $records] centre_x centre_y
+  set index 0
+  foreach part [split_parts $records [lindex $splits 0]] {
+    grow_tree ${prefix}_$index $part [lrange $splits 1 end] $centre_x $centre_y $net
+    incr index
+  }
+}
+
+proc designed_tree {prefix root_net leaf_weight splits} {
+  set records {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set weight [expr {[string match *sram* [[[$iterm getInst] getMaster] getName]] ? 10 : 1}]
+    lappend records [concat [point_of $iterm] [list $iterm $weight]]
+  }
+  set ::tree_leaves 0
+  set leaves {}
+  foreach group [leaf_groups $records $leaf_weight [expr {round($::leaf_span * $::dbu)}]] {
+    lappend leaves [concat [weighted_centre $group] [list $group 1]]
+  }
+  lassign [weighted_centre $leaves] centre_x centre_y
+  set index 0
+  foreach part [split_parts $leaves [lindex $splits 0]] {
+    grow_tree ${prefix}_$index $part [lrange $splits 1 end] $centre_x $centre_y $root_net
+    incr index
+  }
+  puts [format "clock tree: %s has %d sinks in %d leaves, splits {%s}, %d inverters from its root net to a sink" \
+    $prefix [llength $records] $::tree_leaves $splits [expr {[llength $splits] + 1}]]
+}
+
+# leaves whose earliest sink is more than the aim ahead of the latest sink of
+# the clock get pairs of small inverters ahead of them
+proc balance_leaves {aim} {
+  set latest 0.0
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || $arrival < -1e9 || $arrival > 1e9} {
+      continue
+    }
+    set latest [expr {max($latest, $arrival)}]
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+    for {set step 0} {$step < 4 && $driver ne ""} {incr step} {
+      set name [get_full_name $driver]
+      if {[string match *_tree_*leaf_* $name]} {
+        if {![info exists earliest($name)] || $arrival < $earliest($name)} {
+          set earliest($name) $arrival
+        }
+        break
+      }
+      set input [get_pins -of_objects $driver -filter "direction==input"]
+      set input [lsearch -inline -regexp [lmap p $input {get_full_name $p}] {/(A|CLK)$}]
+      if {$input eq ""} {
+        break
+      }
+      set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $input]] -filter "direction==output"]]
+    }
+  }
+  set master [[ord::get_db] findMaster $::balance_cell]
+  set inserted 0
+  foreach name [array names earliest] {
+    set pairs [expr {int(ceil(($latest - $aim - $earliest($name)) / $::leaf_pair_delay))}]
+    set pairs [expr {min($pairs, 3)}]
+    set leaf [$::block findInst $name]
+    lassign [$leaf getLocation] x y
+    for {set pair 0} {$pair < $pairs} {incr pair} {
+      set input_net [[$leaf findITerm A] getNet]
+      set first [odb::dbInst_create $::block $master ${name}_delay_a_$pair]
+      set second [odb::dbInst_create $::block $master ${name}_delay_b_$pair]
+      foreach inst [list $first $second] {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+      }
+      set middle [new_clock_net ${name}_delay_inverted_$pair]
+      set output [new_clock_net ${name}_delay_$pair]
+      [$leaf findITerm A] disconnect
+      [$first findITerm A] connect $input_net
+      [$first findITerm Y] connect $middle
+      [$second findITerm A] connect $middle
+      [$second findITerm Y] connect $output
+      [$leaf findITerm A] connect $output
+      incr inserted
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts [format "leaf balance: latest %.3f ns, %d pairs ahead of %d leaves" $latest $inserted [array size earliest]]
+}
+set leaf_aim 0.5
+set leaf_pair_delay 0.15
+
 # two trees from the pin
-# The gates and the flops that no gate clocks hang on trees of their own,
-# each behind a pair of inverters at the pin. The trees behind the gates are
-# built first, so that the gate tree is built against their delay, and the
-# flop tree, whose sinks have nothing behind them, comes out the shorter one.
-proc build_tree {kind bank_size bank_span options} {
+# The gates and the flops that no gate clocks hang on designed trees of their
+# own, each behind a pair of inverters at the pin. The builder makes the short
+# trees behind the gates.
+proc build_tree {bank_size bank_span options} {
   # The builder sizes its cells by load and would take inv_12 and the like,
   # which are no clock cells.
   set_dont_use $::non_clock_drivers
-  if {$kind eq "single"} {
-    clock_tree_synthesis -buf_list $::tree_cells -root_buf $::tree_root \
-      -max_skew [expr {$::skew_limit / 2.0}] {*}$options
-    unset_dont_use $::non_clock_drivers
-    set_dont_use $::dont_use
-    set_placement_padding -masters $::tie_master -left 1 -right 1
-    detailed_placement
-    set ::clock_tree_built 1
-    read_constraints
-    estimate_parasitics -placement
-    return
-  }
   set clock_net [$::block findNet clk_core]
   split_gate_banks $bank_size $bank_span
   set gated_nets [lmap gate [gates_on $clock_net] {[[$gate findITerm GCLK] getNet] getName}]
@@ -207,14 +398,31 @@ proc build_tree {kind bank_size bank_span options} {
   }
   set_placement_padding -masters $::tie_master -left 1 -right 1
   detailed_placement
-  foreach class {gate flop} {
-    clock_tree_synthesis -clk_nets [list clock_${class}_root] -buf_list $::tree_cells -root_buf $::tree_root \
-      -max_skew 0.3 {*}$options
-  }
 
-  # The flop tree comes out up to about 1 ns shorter than the gate tree and
-  # the trees behind the gates. Pairs of inverters at the pin delay it until
-  # its latest flop is within the balance margin of the latest gated one.
+  designed_tree clock_gate_tree $root(gate) {*}$::gate_tree
+  designed_tree clock_flop_tree $root(flop) {*}$::flop_tree
+  detailed_placement
+
+  # The second inverter of each pair stands halfway along the path from the
+  # pin to its tree's top, so that neither drives the whole 2 mm.
+  foreach class {gate flop} {
+    set second [$::block findInst clock_${class}_root_b]
+    foreach iterm [[[$second findITerm Y] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] top_x top_y
+      }
+    }
+    set half [expr {(abs($top_x - $pin_x) + abs($top_y - $pin_y)) / 2}]
+    set rise [expr {min($half, abs($top_y - $pin_y))}]
+    $second setLocation [expr {$pin_x + ($top_x > $pin_x ? 1 : -1) * ($half - $rise)}] \
+      [expr {$pin_y + ($top_y > $pin_y ? 1 : -1) * $rise}]
+  }
+  detailed_placement
+
+  # The flop tree has as many stages as the gate tree, so it comes out about
+  # 0.7 ns shorter than a gate and the tree behind it. Pairs of inverters at
+  # the pin delay it until its latest flop is within the balance margin of the
+  # latest gated one.
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set pairs 0
@@ -243,6 +451,7 @@ proc build_tree {kind bank_size bank_span options} {
     estimate_parasitics -placement
     incr pairs
   }
+  balance_leaves $::leaf_aim
   puts [format "clock tree: gate tree latest %.3f ns, flop tree latest %.3f ns after %d balance pairs" \
     [lindex [class_latest clock_gate_root_b] 0] [lindex [class_latest clock_flop_root_b] 0] $pairs]
 
@@ -258,20 +467,6 @@ proc build_tree {kind bank_size bank_span options} {
   detailed_placement
   set ::clock_tree_built 1
   read_constraints
-  estimate_parasitics -placement
-
-  # A memory's clock pin takes about 40 fF, so a drive-4 leaf alone on it
-  # can miss the slew aim.
-  foreach pin [get_pins -hierarchical */clk0] {
-    if {[get_property $pin slew_max] <= $::clock_slew_limit} {
-      continue
-    }
-    set driver [$::block findInst [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]]]
-    if {[[$driver getMaster] getName] ne [lindex $::tree_cells end]} {
-      $driver swapMaster [[ord::get_db] findMaster [lindex $::tree_cells end]]
-    }
-  }
-  detailed_placement
   estimate_parasitics -placement
 }
 

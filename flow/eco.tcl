@@ -125,8 +125,9 @@ proc open_check_files {} {
 # Each mode is checked on its own, since their case analysis and port loads
 # differ. Sign-off's own extraction put two long wires 0.04 ns over the
 # 0.75 ns limit that this check had passed (run 007), so it holds them to
-# 0.70 ns. Port nets are left out: their load is the port's, which sign-off
-# holds to 0.75 ns with the same result as this check.
+# 0.70 ns. Output port nets are left out: their load is the port's, which
+# sign-off holds to 0.75 ns with the same result as this check. An input port
+# net over the limit gets its buffer at the pin.
 set open_slew_limit 0.70
 proc open_slew_check {} {
   lassign [open_check_files] check_dir lefs
@@ -149,8 +150,11 @@ proc open_slew_check {} {
       }
       if {$iterm eq "NULL"} {
         puts "eco: no pin $pin_name in the database"
-      } elseif {[$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]] == 0} {
-        lappend nets [[$iterm getNet] getName]
+      } elseif {[$iterm getNet] ne "NULL"} {
+        set bterms [[$iterm getNet] getBTerms]
+        if {[llength $bterms] == 0 || [[lindex $bterms 0] getIoType] eq "INPUT"} {
+          lappend nets [[$iterm getNet] getName]
+        }
       }
     }
   }
@@ -160,8 +164,34 @@ proc open_slew_check {} {
 if {![file exists $stage_dir/spef/$slow_corner.spef] || ($round == 0 && $spef_dir ne "")} {
   extract_corners $stage_dir/spef
 }
+# The port's own driver is a buf_2, and sign-off read 0.83 ns on scan_in[2],
+# whose wire ran 527 um to a repair buffer, where this check read 0.63 ns
+# (run 009). Every input port whose first load stands farther than the limit
+# from its pin therefore gets a buffer at the pin as well.
+set port_wire_limit 150
+proc far_input_ports {} {
+  set nets {}
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - ([$pin xMin] + [$pin xMax]) / 2) + abs($y - ([$pin yMin] + [$pin yMax]) / 2)}]
+      if {$distance > $::port_wire_limit * $::dbu} {
+        lappend nets [$net getName]
+        break
+      }
+    }
+  }
+  return $nets
+}
+
 set slew_round 0
-while {[llength [set slow_nets [open_slew_check]]] > 0 && $slew_round < 2} {
+set slow_nets [lsort -unique [concat [open_slew_check] [far_input_ports]]]
+while {[llength $slow_nets] > 0 && $slew_round < 2} {
   incr slew_round
   set before_pins [net_pins]
   set before_masters [masters]
@@ -171,6 +201,18 @@ while {[llength [set slow_nets [open_slew_check]]] > 0 && $slew_round < 2} {
     set net [$block findNet $net_name]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
+      set bterm [lindex [$net getBTerms] 0]
+      if {$bterm eq ""} {
+        continue
+      }
+      set pin [[lindex [$bterm getBPins] 0] getBBox]
+      set core [$block getCoreArea]
+      set inset [expr {2 * $dbu}]
+      set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset) / double($dbu)}]
+      set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset) / double($dbu)}]
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $net_name -location [list $x $y] \
+        -buffer_name slew_eco -net_name slew_eco
+      puts "eco: slew of port net $net_name, buffer at [format {%.1f %.1f} $x $y]"
       continue
     }
     lassign [$driver getAvgXY] found driver_x driver_y
@@ -196,6 +238,7 @@ while {[llength [set slow_nets [open_slew_check]]] > 0 && $slew_round < 2} {
   }
   legalise_and_route $before_pins $before_masters
   extract_corners $stage_dir/spef
+  set slow_nets [open_slew_check]
 }
 puts "eco: [llength $slow_nets] nets over their slew limit by the open timer after $slew_round rounds"
 
