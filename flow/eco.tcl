@@ -135,7 +135,8 @@ proc open_slew_check {} {
   set lines {}
   foreach mode $::modes {
     exec env LEFS=$lefs LIBS=$libs SLEW_LIMIT=$::open_slew_limit LAYOUT_DEF=$check_dir/$::design.def SDC_FILES=[setting SDC_FILES_$mode ""] \
-      SPEF=$::stage_dir/spef/$::slow_corner.spef REPORT=$check_dir/max_slew_$mode.rpt \
+      EXTRACTION_RULES=$::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+      REPORT=$check_dir/max_slew_$mode.rpt \
       openroad -exit -no_splash flow/slew_check.tcl > $check_dir/slew_check_$mode.log 2>@1
     set channel [open $check_dir/max_slew_$mode.rpt]
     lappend lines {*}[split [read $channel] "\n"]

@@ -10,5 +10,13 @@ foreach sdc_file $::env(SDC_FILES) {
   read_sdc $sdc_file
 }
 set_max_transition $::env(SLEW_LIMIT) [current_design]
-read_spef $::env(SPEF)
+
+# extraction as sign-off runs it, with the kit's resistance of each cut
+foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+write_spef $::env(REPORT).spef
+read_spef $::env(REPORT).spef
 report_check_types -max_slew -violators > $::env(REPORT)
