@@ -2,7 +2,7 @@ include tools/sim.mk
 
 CHECKS_DIR := $(BUILD)/checks
 .PHONY: clock-report clock-report-signoff clock-report-bad scan-shift scan-shift-routed scan-shift-bad \
-	reset-x reset-x-rtl reset-x-synth reset-x-bad mutant-proofs mutant-proofs-bad
+	reset-x reset-x-rtl reset-x-synth reset-x-bad mutant-proofs mutant-proofs-bad mutant-miter mutant-miter-bad
 
 # clock tree at every corner
 CLOCK_DEF ?= $(CTS_DEF)
@@ -150,3 +150,45 @@ mutant-proofs-bad: $(BUILD)/mutants/bad/verdict.txt
 	@echo "bad patch: $$(cat $<)"
 	@grep -q '^exit 1 ' $< || { echo "the mutant proof did not refuse a patch that changes ch_ready"; exit 1; }
 	@echo "the mutant proof refused the bad patch"
+
+# The same mutants checked by a miter of one unit against its patched copy, with the open formal tools. Registers of
+# equal name are merged, except those that a mutant changes, which are left free and covered by its invariants.
+# Only a proof counts: a refusal, a time-out or no answer fails the target.
+MUTANT_MITER ?= 4 20 93 99
+MITER_DIR := $(CHECKS_DIR)/mutant_miter
+MITER_WALL ?= 1800
+MITER_SCRIPTS := $(wildcard checks/mutant_miter/*)
+
+miter_top_4 := ble_frontend
+miter_free_4 := ldet_exp ldet_man ldet
+miter_invariants_4 := checks/mutant_miter/invariants_4.sv
+miter_top_20 := loader_prec
+miter_extra_20 := checks/mutant_miter/loader_prec.sv
+miter_top_93 := loader_prec
+miter_extra_93 := checks/mutant_miter/loader_prec.sv
+miter_free_93 := u_loader.other_key u_loader.other_group u_loader.other_stream
+miter_invariants_93 := checks/mutant_miter/invariants_93.sv
+miter_top_99 := ble_frontend
+miter_free_99 := last_edge
+miter_top_bad := ble_frontend
+
+# verdict.txt holds the exit code, the time and the result line, whatever the outcome
+$(MITER_DIR)/%/verdict.txt: tests/cases/mutants/%.patch $(RTL) $(MITER_SCRIPTS)
+	MITER_FREE="$(miter_free_$*)" MITER_INVARIANTS="$(miter_invariants_$*)" MITER_EXTRA="$(miter_extra_$*)" \
+		MITER_PARAMETERS="$(miter_parameters_$*)" MITER_WALL=$(MITER_WALL) \
+		checks/mutant_miter/run.sh $(@D) $< $(miter_top_$*) $(RTL)
+
+mutant-miter: $(MUTANT_MITER:%=$(MITER_DIR)/%/verdict.txt)
+	@status=0; for number in $(MUTANT_MITER); do \
+		echo "mutant $$number: $$(head -1 $(MITER_DIR)/$$number/verdict.txt)"; \
+		sed -n '2,$$p' $(MITER_DIR)/$$number/verdict.txt; \
+		grep -q '^exit 0 .*DONE (PASS, rc=0)' $(MITER_DIR)/$$number/verdict.txt || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "not every mutant is proved"; fi; exit $$status
+
+# The bad patch moves ch_ready to another phase, which the miter must refuse with a failed check on ch_ready.
+mutant-miter-bad: $(MITER_DIR)/bad/verdict.txt
+	@cat $<
+	@grep -q '^exit 2 .*DONE (FAIL, rc=2)' $< && grep -q '^failed in step [0-9]*: .*ch_ready' $< \
+		|| { echo "the miter did not refuse a patch that changes ch_ready"; exit 1; }
+	@echo "the miter refused the bad patch"
