@@ -211,3 +211,87 @@ reviewer who saw only the requirements and the specification.
      - The specification states the 40% budgets from the mean clock arrival,
        with ``scan_en`` timed against ``clk_core``.
      - sign-off slack check, shift mode, hold at ff, passed in run 007
+
+Designed trees
+--------------
+
+The gate and flop trees were then designed rather than left to the tree
+builder (run 009), and the changed structure was reviewed again by one
+reviewer who saw only the requirements and the specification. Its stage
+figures were its own estimates, not read from the kit's Liberty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - With about 0.47 ns for each inverter of the pin pair over 2.5 mm,
+       0.33 to 0.38 ns for the first level and 0.25 to 0.35 ns for each of
+       the other five, a gate copy and its bank tree, the gated path comes to
+       3.28 to 3.83 ns at ss.
+     - high
+     - None needed. The budget table now gives the routed path stage by stage
+       (pin pair 0.76 ns over about 2 mm, tree 1.86 ns), well inside the
+       estimate's range. Dropping the bank trees was tried on the placed
+       database and left the flops at up to 0.38 ns of slew.
+     - the clock report at every corner on sign-off's parasitics, run 009
+   * - D2
+     - No layer or width is given for the 1 mm nets of the pin pair, so a
+       route on met2 would add about 0.1 ns of delay and 0.25 ns of slew to
+       each.
+     - medium
+     - None in this release. The routed tree measured within 0.02 ns of the
+       placed estimate on met4 wire, so the router keeps these nets high.
+       A non-default rule would be the next step if a later floorplan moved
+       them.
+     - the clock report, run 009
+   * - D3
+     - The gate and flop trees share only the pin, so a short path from an
+       early ungated flop to a late gated one gets no common-path credit and
+       can fail hold by 0.2 to 0.35 ns.
+     - medium
+     - The flow repairs hold in both modes at every corner after the tree
+       and after routing, and the leaf balance holds the spread to about
+       0.5 ns on the placed database.
+     - sign-off slack check, hold in both modes at every corner, run 009
+   * - D4
+     - In the shift mode both clocks come from the tester on one time base,
+       so paths from ``clk_reg`` flops (about 1.8 ns of insertion) to
+       ``clk_core`` flops (about 3.3 ns) are timed and could fail hold.
+     - medium
+     - These paths are timed as stated, and the flow's hold repair covers
+       them in the shift mode.
+     - sign-off slack check, shift hold at every corner, run 009
+   * - D5
+     - The gate copies are tool-inserted cells on the clock network that are
+       neither clock buffers nor clock inverters.
+     - medium
+     - As C3. The designed trees add clock inverters only.
+     - approved-list check of the final DEF, run 009
+   * - D6
+     - A builder tree of 24 flops or fewer may hold zero, one or two stages
+       and buffers, which would clock a bank early or on the falling edge.
+     - low
+     - The builder is given clock inverters only, and each bank tree has two
+       of them.
+     - approved-list check of the final DEF (clock network cells), sign-off
+       equiv check of each register's clock, run 009
+   * - D7
+     - The leaf box did not say whether 150 um is a side or width plus
+       height, the leaf inverters were said to stand where their parents'
+       children stand, and the distance table hid that every sink is reached
+       through the top of its tree.
+     - low
+     - Reworded in the specification.
+     - specification, clock tree
+   * - D8
+     - The SRAM clock pins are the farthest sinks, and their load and the
+       delay to them rest on the typical-only SRAM model.
+     - low
+     - Figures that involve the SRAM clock pins are marked as estimates.
+     - specification, clock tree budget

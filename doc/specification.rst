@@ -546,19 +546,34 @@ with the RTL. The tree is then built in three parts:
 ============================= ================================================
 part                          content
 ============================= ================================================
-bank trees                    two inverters behind each gate copy
-gate tree                     the clock pins of the 1,073 gate copies, behind
+bank trees                    two inverters behind each gate copy, from the
+                              tree builder
+gate tree                     the clock pins of the 1,071 gate copies, behind
                               a ``clkinv_8`` pair at the pin
-flop tree                     the ungated flops and the nine SRAM clock pins,
-                              behind a second ``clkinv_8`` pair at the pin
+flop tree                     the 1,348 ungated flops and the nine SRAM clock
+                              pins, behind a second ``clkinv_8`` pair
 ============================= ================================================
 
-The bank trees are built first, so that the gate tree is built against their
-delay. The flop tree can come out shorter, and pairs of ``clkinv_2`` at the
-pin delay it until its latest sink is within 0.25 ns of the latest gated one
-on the placed database. The margin allows for routing, which slows the flop
-tree, whose nets are longer, by about 0.2 ns more than the gate tree.
-``clk_reg`` gets its own tree, built the same way.
+The gate and flop trees are designed, not left to the tree builder. Their
+sinks are first grouped into leaves of nearby sinks: at most 12 gates or 16
+flops within a box of 150 um (width plus height), an SRAM clock pin counting
+as ten flops. The leaves are
+then split at their median along the longer side of their box, in two at each
+of the first three levels and in four at the last two. Each inverter of a level stands at
+its parent's centre and drives the wire to the centre of its own part, where
+the inverters of the next level stand. The inverters of the last level drive
+the wires to their leaf inverters, which stand at the centres of their sinks.
+Every sink of a tree therefore sees the same eight ``clkinv_8`` stages from
+the pin: the pin pair, five levels and the leaf. The second inverter of each
+pin pair stands halfway along the path from the pin to its tree's top, so that
+neither drives the whole 2 mm from the pin to the middle of the band.
+
+The flop tree then lacks a gate copy and its bank tree, about 0.7 ns. Pairs
+of ``clkinv_2`` at the pin delay it until its latest sink is within 0.25 ns
+of the latest gated one on the placed database, and a leaf whose earliest
+sink leads the latest sink of the clock by more than 0.5 ns gets up to three
+``clkinv_2`` pairs ahead of it, one for every 0.15 ns. ``clk_reg`` has about
+85 flops and two gates, and keeps trees from the builder.
 
 Budget
 ^^^^^^
@@ -567,7 +582,10 @@ The tree distance from the pin to each group of sinks follows from the
 floorplan and the placed clusters. The units are placed as clusters that fill
 the band from the west, so the farthest flops stand about 3.1 mm from the pin
 and the farthest sinks are the clock pins of ``u_snr_2`` and ``u_snr_3``.
-Distances are Manhattan, from the pin to the clock pins of the routed layout:
+Distances are Manhattan, from the pin to the clock pins of the routed layout.
+The tree reaches every sink through the top of its tree in the middle of the
+band, so the wire of a path is longer than its distance, about 2 mm from the
+pin to the top and up to 2 mm from there:
 
 ============================================ ===============
 sinks                                        distance (mm)
@@ -583,11 +601,11 @@ SNR clock pins                               2.2 to 3.8
 ============================================ ===============
 
 At ss on the kit's maximum extraction rules, with the 5% late derate, a
-``clkinv_8`` driving a net of 1 to 2 mm takes 0.36 to 0.53 ns, about
-0.25 ns per mm of trunk, and one driving a short net of 100 to 170 fF in the
-distribution 0.25 to 0.38 ns. A gate copy takes 0.45 ns and its bank tree,
-two inverters, 0.28 ns. Every sink sees an even number of inversions from the
-pin, so every flop and memory clocks on the rising edge of ``clk_core``.
+``clkinv_8`` driving a net of 1 mm takes about 0.4 ns, and one driving a
+short net with two to four inverter inputs in the distribution 0.25 to
+0.35 ns. A gate copy takes 0.45 ns and its bank tree, two inverters, 0.3 ns.
+Every sink sees an even number of inversions from the pin, so every flop and
+memory clocks on the rising edge of ``clk_core``.
 
 The latest sinks are the gated flops, and their path sets the insertion
 delay. The table compares it with what the budget allows:
@@ -595,20 +613,20 @@ delay. The table compares it with what the budget allows:
 ================================================ ============ ============
 stage                                            budget (ns)  routed (ns)
 ================================================ ============ ============
-``clkinv_8`` pair at the pin, with the pin       0.45         0.54
-gate tree, trunk and distribution                2.30         2.85
-gate copy                                        0.45         0.45
+pin and ``clkinv_8`` pair, to the top of the     0.80         0.76
+tree, about 2 mm
+gate tree, five levels and the leaf              1.95         1.86
+gate copy                                        0.45         0.41
 bank tree, two inverters                         0.30         0.28
-total                                            3.50         3.67
+total                                            3.50         3.30
 ================================================ ============ ============
 
-The gate tree reaches the 1,073 gate copies through eight inverter levels,
-because the tree builder splits each level in two and pads every branch to
-the deepest one. Six levels of about 0.38 ns would meet the budget. The flop
-tree reaches the SNR clock pins, 3.8 mm away, in 3.34 ns through 15 levels,
-of which seven are single ``clkinv_4`` stages that only match the gate tree's
-delay. The insertion delay therefore misses the budget by 0.17 ns at ss, and
-the skew of 0.27 ns is well within 0.7 ns.
+The routed figures are from the latest path of run 009 on sign-off's
+parasitics. The flop tree arrives up to 0.25 ns ahead of the gated path, and
+the SNR clock pins, whose load and delay rest on the typical-only SRAM model,
+are estimates. The skew of 0.61 ns at ss is the spread between the latest
+gated flop and an early gated flop whose leaf the placed database had within
+0.5 ns, and it falls to 0.33 ns at tt and 0.21 ns at ff.
 
 RTL freeze
 ----------

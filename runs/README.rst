@@ -88,3 +88,12 @@ the slow corner (ss_100C_1v60) unless a column says otherwise.
      - 244 tracks (adjusted), 0 edges short
      - 0
      - cells 552,021
+   * - 009 designed clock trees
+     - 074df53
+     - sign-off, whole, SIGNOFF PASS; clock report PASS
+     - func +0.441, shift +0.884
+     - 0
+     - func +0.101 (ff), shift +0.101 (ff)
+     - 290 tracks (adjusted), 0 edges short
+     - 0
+     - cells 556,284

@@ -10,43 +10,43 @@ kit SRAMs at 80 MHz on the fab's approved cell list.
 
 ![routed layout](doc/images/layout.png)
 
-The picture is the routed layout of release 1.0 (commit 71ff03c), without
-fill and supply straps; `doc/images/clock_tree.png` shows its clock nets
-alone. The release run (run 008, `runs/008-release.rst`) rebuilt it from a
-clean checkout with `make signoff`, byte-identical to run 007
-(`runs/007-clock-gate-banks.rst`), and `make handoff` wrote and read back
-every hand-off view from it.
+The picture is the routed layout of run 009 (commit 074df53,
+`runs/009-designed-clock-trees.rst`), without fill and supply straps;
+`doc/images/clock_tree.png` shows its clock nets alone. Release 1.0
+(commit 71ff03c, run 008) is the earlier layout, whose clock tree missed the
+insertion delay target.
 
-**Status: not signed off.** The sign-off command gives SIGNOFF PASS with 30
-checks passed on the release layout, and the project's approved-list, scan
-shift and reset X checks pass, but the clock report misses the insertion
-delay target at ss by 0.17 ns, so the design is not signed off.
-`signoff/pending` lists that miss and the four surviving mutants that no proof
-has settled, with their figures.
+**Status: signed off at the specification's targets on the run 009 layout.**
+The sign-off command gives SIGNOFF PASS (29 checks passed), and the project's
+clock report, approved-list check, scan shift simulation of the routed netlist
+and reset X check all pass on the same layout. One verification item stays in
+`signoff/pending`: three of the four surviving mutants (4, 20 and 93) have no
+proof, after three methods; the sign-off mutants check passes its bars. The
+run was made in the working tree of commit 074df53; a `make signoff` from a
+clean checkout of this layout has not been run yet.
 
 ## Targets and results
 
-Figures are from the release run, run 008 (commit 71ff03c, `make signoff`
-from a clean checkout: the whole sign-off run and the project's own checks on
-the same layout), unless the source column says otherwise; run 007 gave the
-same figures on the same layout. Every path into or out of an SRAM, and the SRAMs' share of power
+Figures are from run 009 (commit 074df53: the whole sign-off run and the
+project's own checks on the same layout), unless the source column says
+otherwise. Every path into or out of an SRAM, and the SRAMs' share of power
 and drop, rests on their typical-only Liberty and is an estimate.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, func | slack >= 0 at ss, tt, ff | +0.304 / +3.294 / +4.034 ns | sign-off |
-| hold, func | slack >= 0 at ss, tt, ff | +0.463 / +0.215 / +0.104 ns | sign-off |
-| setup, shift (20 MHz) | slack >= 0 | +1.072 ns at ss | sign-off |
-| hold, shift | slack >= 0 | +0.104 ns at ff | sign-off |
-| clock insertion delay | <= 3.5 ns at every corner | 3.666 / 2.014 / 1.348 ns (ss / tt / ff): **miss at ss** | clock report on the sign-off parasitics |
-| clock skew | <= 0.7 ns at every corner | 0.273 / 0.138 / 0.092 ns | clock report on the sign-off parasitics |
-| clock-pin slew at tt | <= 150 ps | 66.6 ps | sign-off |
+| setup, func | slack >= 0 at ss, tt, ff | +0.441 / +3.225 / +4.000 ns | sign-off |
+| hold, func | slack >= 0 at ss, tt, ff | +0.460 / +0.201 / +0.101 ns | sign-off |
+| setup, shift (20 MHz) | slack >= 0 | +0.884 ns at ss | sign-off |
+| hold, shift | slack >= 0 | +0.101 ns at ff | sign-off |
+| clock insertion delay | <= 3.5 ns at every corner | 3.296 / 1.802 / 1.202 ns (ss / tt / ff) | clock report on the sign-off parasitics |
+| clock skew | <= 0.7 ns at every corner | 0.610 / 0.325 / 0.210 ns | clock report on the sign-off parasitics |
+| clock-pin slew at tt | <= 150 ps | 78.5 ps | sign-off |
 | removed cells in the routed netlist | 0 | 0 | approved-list check on the final DEF |
-| clock network cells | clock buffers, inverters and gates only | `clkinv_4`, `clkinv_8`, `sdlclkp_4` and antenna diodes | approved-list check on the final DEF |
-| static IR drop | <= 3% each rail | 0.151% (2.73 mV) on VDD, 0.149% on VSS, estimate | sign-off |
-| power at 80 MHz | | 43.6 mW, of which 16.5 mW SRAMs and 14.2 mW clock, estimate | sign-off, workload run |
+| clock network cells | clock buffers, inverters and gates only | `clkinv_2`, `clkinv_4`, `clkinv_8`, `sdlclkp_4` and antenna diodes | approved-list check on the final DEF |
+| static IR drop | <= 3% each rail | 0.167% (3.01 mV) on VDD, 0.167% on VSS, estimate | sign-off |
+| power at 80 MHz | | 47.0 mW, estimate | sign-off, workload run |
 | cells | about 37,000 | 40,194 synthesized at `LANES` = 2 | synthesis, run 001 |
-| utilization | 45% at the start | 45.01% at the floorplan, 47.9% routed | floorplan, sign-off |
+| utilization | 45% at the start | 45.01% at the floorplan, 48.2% routed | floorplan, sign-off |
 | outline | 1.6:1 | 3,059.46 x 1,912.16 um (1.600), 5.850 mm2 | sign-off |
 | search of a 4,096-carrier map | <= 36,999 cycles | 36,919 | testbench, workload run |
 | greedy step | <= 6 cycles | 6 | testbench, workload run |
@@ -60,26 +60,27 @@ Closed: the specification and interface documents, the bit-exact reference
 model with its cases, the full RTL at `LANES` = 2 (frozen at 5a9ef7f), the
 testbench (twelve runs), the constraints by mode, the approved cell list,
 synthesis with an equivalence proof, the floorplan, power grid, scan,
-placement, the clock tree with gate banks and clock inverters only, routing,
-the ECO stage and GDS, the hand-off views with their read-back
-(`make handoff handoff-check`), and a whole sign-off run that gave SIGNOFF
-PASS. The flow times and repairs both modes as sign-off does, and every
+placement, the clock tree (gate copies in banks, designed inverter trees for
+the gates and the ungated flops, insertion and skew within their targets at
+every corner), routing, the ECO stage and GDS, the hand-off views with their
+read-back (`make handoff handoff-check`, HANDOFF CHECK PASS on the run 009
+layout), and a whole sign-off run with SIGNOFF PASS and every project check
+passing. The flow times and repairs both modes as sign-off does, and every
 timing exception carries its true reason.
 
 Open:
 
-- The clock insertion delay is 3.666 ns at ss against 3.5 ns. Four
-  approaches were tried (run 006 and run 007): the tree builder with clock
-  buffers (4.46 ns placed), with clock inverters (3.92 ns placed), a designed
-  median-split tree (3.97 to 5.4 ns), and gate copies in banks of 24 flops
-  with separate gate and flop trees, which is in the flow. The builder's
-  binary gate tree of eight inverter levels limits it; six would meet the
-  budget.
-- Four mutants survive (4, 20, 93 and 99). `make mutant-proofs` proves none
-  of them: three proofs are undecided and one stops at the SRAM's data pins.
-  The testbench notes give the written argument for each.
+- Mutants 4, 20 and 93 survive without a proof. `make mutant-proofs` (the
+  equivalence checker) and `make mutant-miter` (a miter on the open formal
+  tools, which proves mutant 99) leave them open: 4 and 93 time out, and 20
+  differs at the precoder SRAM's data pins. `tb/README.rst` gives the written
+  argument for each, and that mutant 93 is observable at the loader's own pins
+  when the map sequence is not assumed.
 - The gate copies are made in the layout, not in the RTL; the clock structure
-  review (`doc/design_review.rst`, C3) keeps that as a listed case.
+  reviews (`doc/design_review.rst`, C3 and D5) keep that as a listed case.
+- `make signoff` from a clean checkout has not been run on the run 009 layout.
+- Skew at ss is 0.610 ns against 0.7 ns, with less margin than the insertion
+  delay (0.20 ns).
 
 ## Building
 
@@ -96,7 +97,8 @@ signed off.
 | `make floorplan place cts final gds` | the layout stages, each saving its database |
 | `make signoff` | everything from a clean checkout to GDS, the whole sign-off run, then the project's own checks on the same layout |
 | `make handoff`, `make handoff-check` | the hand-off views (GDS, abstract LEF, DEF, routed netlist with and without supplies, Liberty and SPEF per corner, SDC by mode and corner), and their read-back |
-| `make mutant-proofs` | sequential proofs of the surviving mutants (fails while any is open) |
+| `make mutant-proofs` | sequential proofs of the surviving mutants with the equivalence checker (fails while any is open) |
+| `make mutant-miter`, `make mutant-miter-bad` | the same mutants by a miter on the open formal tools, and its refusal of a bad patch |
 
 `build/` holds every result and is never committed.
 
