@@ -97,3 +97,12 @@ the slow corner (ss_100C_1v60) unless a column says otherwise.
      - 290 tracks (adjusted), 0 edges short
      - 0
      - cells 556,284
+   * - 010 release 1.1, clean checkout
+     - f44526f
+     - sign-off, whole, SIGNOFF PASS; every project check PASS
+     - func +0.441, shift +0.884
+     - 0
+     - func +0.101 (ff), shift +0.101 (ff)
+     - 290 tracks (adjusted), 0 edges short
+     - 0
+     - cells 556,284

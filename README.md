@@ -10,25 +10,28 @@ kit SRAMs at 80 MHz on the fab's approved cell list.
 
 ![routed layout](doc/images/layout.png)
 
-The picture is the routed layout of run 009 (commit 074df53,
+The picture is the routed layout of release 1.1 (commit f44526f, run 009,
 `runs/009-designed-clock-trees.rst`), without fill and supply straps;
-`doc/images/clock_tree.png` shows its clock nets alone. Release 1.0
+`doc/images/clock_tree.png` shows its clock nets alone. The release run
+(run 010, `runs/010-release-designed-trees.rst`) rebuilt it from a clean
+checkout with `make signoff`, byte-identical to run 009, and `make handoff`
+wrote and read back every hand-off view from that layout. Release 1.0
 (commit 71ff03c, run 008) is the earlier layout, whose clock tree missed the
 insertion delay target.
 
-**Status: signed off at the specification's targets on the run 009 layout.**
-The sign-off command gives SIGNOFF PASS (29 checks passed), and the project's
-clock report, approved-list check, scan shift simulation of the routed netlist
-and reset X check all pass on the same layout. One verification item stays in
+**Status: signed off at the specification's targets.** One `make signoff`
+from a clean checkout of release 1.1 gives SIGNOFF PASS (30 checks passed,
+record compared), and the project's clock report at every corner,
+approved-list check, scan shift simulation of the routed netlist and reset X
+check all pass on the same layout. One verification item stays in
 `signoff/pending`: three of the four surviving mutants (4, 20 and 93) have no
-proof, after three methods; the sign-off mutants check passes its bars. The
-run was made in the working tree of commit 074df53; a `make signoff` from a
-clean checkout of this layout has not been run yet.
+proof after three methods, while the sign-off mutants check passes its bars.
 
 ## Targets and results
 
 Figures are from run 009 (commit 074df53: the whole sign-off run and the
-project's own checks on the same layout), unless the source column says
+project's own checks on the same layout), which the release run 010 repeated
+exactly from a clean checkout of commit f44526f, unless the source column says
 otherwise. Every path into or out of an SRAM, and the SRAMs' share of power
 and drop, rests on their typical-only Liberty and is an estimate.
 
@@ -64,8 +67,8 @@ placement, the clock tree (gate copies in banks, designed inverter trees for
 the gates and the ungated flops, insertion and skew within their targets at
 every corner), routing, the ECO stage and GDS, the hand-off views with their
 read-back (`make handoff handoff-check`, HANDOFF CHECK PASS on the run 009
-layout), and a whole sign-off run with SIGNOFF PASS and every project check
-passing. The flow times and repairs both modes as sign-off does, and every
+layout), and `make signoff` from a clean checkout with SIGNOFF PASS and every
+project check passing (run 010). The flow times and repairs both modes as sign-off does, and every
 timing exception carries its true reason.
 
 Open:
@@ -78,7 +81,6 @@ Open:
   when the map sequence is not assumed.
 - The gate copies are made in the layout, not in the RTL; the clock structure
   reviews (`doc/design_review.rst`, C3 and D5) keep that as a listed case.
-- `make signoff` from a clean checkout has not been run on the run 009 layout.
 - Skew at ss is 0.610 ns against 0.7 ns, with less margin than the insertion
   delay (0.20 ns).
 
