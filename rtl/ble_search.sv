@@ -254,7 +254,7 @@ module ble_search #(
   end
 
   // slot tags; stage k is seen k + 1 cycles after the issue, stage 7 with the lane outputs
-  logic       tag_valid   [8];
+  logic [7:0] tag_valid;
   logic       tag_reeval  [8];
   logic [2:0] tag_carrier [8];
   logic [3:0] tag_slot    [8];

@@ -89,12 +89,9 @@ reason = "test_mode bypasses the reset synchronizers, so the tester drives every
 [power]
 mode = "func"
 
-# Nothing here is retimed. Synthesis names element k of the unpacked array tag_valid as tag_valid[k], while the rtl
-# check reads the RTL through slang, which keeps this array (its reset makes it no memory) as one vector with element
-# 0 at bit 7. Paired by name, each stage meets its mirror, which made 266 registers differ: the eight stages,
-# last_valid, snr_valid and the 256 sum ring bits, whose clock gate reads tag_valid[7]. Synthesis with slang's array
-# names also joins memory rows and leaves 1,099 registers without a partner, so the entry stays. On the netlist of
-# commit 91e500e the check passed with it, and with no entry once the eight names were reversed in a copy.
-[[retimed]]
-registers = ["u_search.tag_valid*"]
-reason = "not retimed: the rtl check's reading numbers the bits of the unpacked array tag_valid from the last element, so pairing by name meets the wrong stage; the equivalence checker proved the synthesized netlist equal to the RTL register by register under the synthesis names"
+# Release 1.2 takes back most of the clock network's power that the designed trees of release 1.1 added (47.0 mW).
+# The goal is the project's own, at the typical corner with the workload's activity, and no limit of the
+# specification.
+[[goal]]
+figure = "power_mw"
+max = 40.0
