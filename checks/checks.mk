@@ -138,7 +138,7 @@ reset-x-bad: $(RTL) $(NETLIST) checks/reset_x_tb.sv
 # patched RTL with the netlist, so equiv must pass too. Only exit 0 is a proof: a time-out or no answer fails.
 MUTANT_PROOFS := 4 20 93 99
 
-mutant-proofs: $(BUILD)/eqcheck/synth.pass $(MUTANT_PROOFS:%=$(BUILD)/mutants/%/verdict.txt)
+mutant-proofs: equiv $(MUTANT_PROOFS:%=$(BUILD)/mutants/%/verdict.txt)
 	@status=0; for number in $(MUTANT_PROOFS); do \
 		echo "mutant $$number: $$(cat $(BUILD)/mutants/$$number/verdict.txt)"; \
 		grep -q '^exit 0 ' $(BUILD)/mutants/$$number/verdict.txt || status=1; \

@@ -37,8 +37,9 @@ First round
      - One clock gate per flop with the unit enable folded in, and a trunk
        budgeted at 2.0 ns with 1.5 ns below it.
      - trial clock tree report at ss; the clock report script on every
-       routed run. Still open: the routed tree measures 3.666 ns at ss in
-       run 007 (see C1)
+       routed run. Run 007 missed (3.666 ns at ss); the designed trees of
+       release 1.1 meet it, 3.296 ns and 0.610 ns of skew at ss in runs 009
+       and 010 (see C1 and D1 to D8)
    * - R3
      - A core reset in mid-estimate shifts every later map, and a reset in a
        tone map leaves the MAC with a map that has no end.
@@ -168,10 +169,12 @@ reviewer who saw only the requirements and the specification.
        0.22. Recomputed, the gate tree comes to about 3.75 ns at ss.
      - high
      - The budget now compares the latest path stage by stage with the
-       measured tree: eight inverter levels where six would meet 3.5 ns.
-       Not met; the miss stays listed as pending with its figure.
-     - the clock report at every corner on sign-off's parasitics, run 007:
-       3.666 ns and 0.273 ns at ss
+       measured tree. The builder's tree of run 007 missed it. The designed
+       gate and flop trees of release 1.1 give every sink eight inverter
+       stages from the pin and meet it.
+     - the clock report at every corner on sign-off's parasitics: run 007
+       missed (3.666 ns at ss); runs 009 and 010 meet it (3.296 ns and
+       0.610 ns at ss)
    * - C2
      - A gate copy does not invert, the tree holds inverters only, and the
        bank tree was given as one or two inverters, so a bank could clock

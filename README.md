@@ -38,7 +38,7 @@ and drop, rests on their typical-only Liberty and is an estimate.
 | target | limit | measured | source |
 |---|---|---|---|
 | setup, func | slack >= 0 at ss, tt, ff | +0.441 / +3.225 / +4.000 ns | sign-off |
-| hold, func | slack >= 0 at ss, tt, ff | +0.460 / +0.201 / +0.101 ns | sign-off |
+| hold, func | slack >= 0 at ss, tt, ff | +0.447 / +0.201 / +0.101 ns | sign-off |
 | setup, shift (20 MHz) | slack >= 0 | +0.884 ns at ss | sign-off |
 | hold, shift | slack >= 0 | +0.101 ns at ff | sign-off |
 | clock insertion delay | <= 3.5 ns at every corner | 3.296 / 1.802 / 1.202 ns (ss / tt / ff) | clock report on the sign-off parasitics |
