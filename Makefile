@@ -167,7 +167,7 @@ early-synth: $(NETLIST)
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(NETLIST)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(DESIGN) || status=1; \
-	$(MAKE) clock-report-signoff SIGNOFF_OUT=build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) clock-report-signoff power-groups SIGNOFF_OUT=build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) scan-shift-routed reset-x || status=1; \
 	$(MAKE) check-cells-layout CHECK_CELLS_DEF=$(FINAL_DEF) || status=1; \
 	exit $$status

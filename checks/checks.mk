@@ -2,7 +2,8 @@ include tools/sim.mk
 
 CHECKS_DIR := $(BUILD)/checks
 .PHONY: clock-report clock-report-signoff clock-report-bad scan-shift scan-shift-routed scan-shift-bad \
-	reset-x reset-x-rtl reset-x-synth reset-x-bad mutant-proofs mutant-proofs-bad mutant-miter mutant-miter-bad
+	reset-x reset-x-rtl reset-x-synth reset-x-bad mutant-proofs mutant-proofs-bad mutant-miter mutant-miter-bad \
+	power-groups power-groups-bad
 
 # clock tree at every corner
 CLOCK_DEF ?= $(CTS_DEF)
@@ -21,6 +22,25 @@ clock-report-signoff: $(SRAM_LIBS) $(SRAM_LEFS)
 	@mkdir -p $(CHECKS_DIR)/clock_signoff
 	$(call clock_report,$(SIGNOFF_OUT)/layout/final.def,$(SIGNOFF_OUT)/parasitics,$(CHECKS_DIR)/clock_signoff) \
 		| tee $(CHECKS_DIR)/clock_signoff/clock_report.txt
+
+# power by cell group and by part of the clock network, from the power check's per-instance table
+power-groups:
+	@mkdir -p $(CHECKS_DIR)/power
+	python3 checks/power_groups.py $(SIGNOFF_OUT)/power/instances.tsv | tee $(CHECKS_DIR)/power/power_groups.txt
+
+# The grouping must refuse a table with a row cut short and one with a power figure that is no number.
+power-groups-bad:
+	@mkdir -p $(CHECKS_DIR)/power_bad
+	printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\nu_a\tsky130_fd_sc_hd__inv_1\t1e-6\t1e-6\n' \
+		> $(CHECKS_DIR)/power_bad/short.tsv
+	printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\nu_a\tsky130_fd_sc_hd__inv_1\t1e-6\tnan?\t0\t1e-6\n' \
+		> $(CHECKS_DIR)/power_bad/word.tsv
+	@for table in short word; do \
+		if python3 checks/power_groups.py $(CHECKS_DIR)/power_bad/$$table.tsv > $(CHECKS_DIR)/power_bad/$$table.log 2>&1; then \
+			echo "the power grouping read a bad table ($$table)"; exit 1; fi; \
+		tail -1 $(CHECKS_DIR)/power_bad/$$table.log; \
+	done
+	@echo "the power grouping refused both bad tables"
 
 # The report must refuse a tree with one leaf buffer moved to the far corner of the die, and a folder without
 # parasitics.

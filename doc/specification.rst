@@ -531,49 +531,62 @@ Clock tree
 ``clk_core`` enters on the south edge 20 um from the southwest corner.
 Insertion delay is at most 3.5 ns and skew at most 0.7 ns at every corner,
 counted over flops and SRAM clock pins, so the slow corner binds. The clock
-network holds clock inverters (``clkinv_2`` to ``clkinv_8``) and the clock
-gates (``sdlclkp_4``) only.
+network of ``clk_core`` holds clock inverters (``clkinv_1`` in delay pairs,
+``clkinv_2`` to ``clkinv_8`` in the tree), non-inverting clock buffers
+(``clkbuf_2`` to ``clkbuf_8``, the bank buffers) and the clock gates
+(``sdlclkp_2`` and ``sdlclkp_4``) only, and that of ``clk_reg`` ``clkinv_4``
+and ``clkinv_8`` from the builder behind its own gates.
 
-Every clock gate of the netlist is copied in the layout so that each copy
-clocks at most 24 flops within a box of 100 um (width plus height) and stands
+The tree switches every cycle down to the clock gates, and the workload
+enables a gated flop in only 8% of the cycles (Clock power below), so the
+structure keeps as much of the network as it can behind the gates. Every gated
+flop hangs in a bank of at most 10 flops within a box of 60 um (width plus
+height), clocked by one ``clkbuf`` bank buffer at the bank's centre. At most
+five bank buffers within 150 um hang on one copy of their gate, which stands
 at their centre. Every copy has the clock, enable and test enable of its
 original, so each gated flop still sees one gate with the same enable, and
 the ungated flops see none. The copies are the netlist's own clock gate cell,
 which the approved list keeps and the approved-list check allows on the clock
 network, and the equivalence checks of sign-off compare each register's clock
-with the RTL. The tree is then built in three parts:
+with the RTL. The flops that no gate clocks and the nine SRAM clock pins hang
+in banks of at most 16 within 120 um, whose bank buffers are sinks of the tree
+themselves. The network has four parts:
 
 ============================= ================================================
 part                          content
 ============================= ================================================
-bank trees                    two inverters behind each gate copy, from the
-                              tree builder
-gate tree                     the clock pins of the 1,071 gate copies, behind
-                              a ``clkinv_8`` pair at the pin
-flop tree                     the 1,348 ungated flops and the nine SRAM clock
-                              pins, behind a second ``clkinv_8`` pair
+pin pair                      two ``clkinv_8`` from the pin to the top of the
+                              tree
+tree                          three levels of inverters and the leaf inverters,
+                              over the gate copies and the free-running bank
+                              buffers
+gate copies                   ``sdlclkp_2`` or ``sdlclkp_4``, each with up to
+                              five bank buffers
+bank buffers                  ``clkbuf_2`` to ``clkbuf_8``, each with up to 10
+                              gated or 16 free-running flops
 ============================= ================================================
 
-The gate and flop trees are designed, not left to the tree builder. Their
-sinks are first grouped into leaves of nearby sinks: at most 12 gates or 16
-flops within a box of 150 um (width plus height), an SRAM clock pin counting
-as ten flops. The leaves are
-then split at their median along the longer side of their box, in two at each
-of the first three levels and in four at the last two. Each inverter of a level stands at
-its parent's centre and drives the wire to the centre of its own part, where
-the inverters of the next level stand. The inverters of the last level drive
-the wires to their leaf inverters, which stand at the centres of their sinks.
-Every sink of a tree therefore sees the same eight ``clkinv_8`` stages from
-the pin: the pin pair, five levels and the leaf. The second inverter of each
-pin pair stands halfway along the path from the pin to its tree's top, so that
-neither drives the whole 2 mm from the pin to the middle of the band.
+The tree is designed, not left to the tree builder. Its sinks are first
+grouped into leaves of at most 16 nearby sinks within 150 um, the gate copies
+and the free-running bank buffers in leaves of their own. The leaves are then
+split at their median along the longer side, in four at each of three
+levels. Each inverter of a level stands at its parent's centre and drives the
+wire to the centre of its own part, where the inverters of the next level
+stand, and the last level drives its leaf inverters. Every gated flop
+therefore sees six inverters, a gate and a bank buffer from the pin, and
+every free-running flop six inverters and a bank buffer.
 
-The flop tree then lacks a gate copy and its bank tree, about 0.7 ns. Pairs
-of ``clkinv_2`` at the pin delay it until its latest sink is within 0.25 ns
-of the latest gated one on the placed database, and a leaf whose earliest
-sink leads the latest sink of the clock by more than 0.5 ns gets up to three
-``clkinv_2`` pairs ahead of it, one for every 0.15 ns. ``clk_reg`` has about
-85 flops and two gates, and keeps trees from the builder.
+The tree is then balanced against its latest sink, a flop or an SRAM clock
+pin, on the placed database at ss. The cells of an early branch take the
+smallest size that keeps the branch no later than the latest sink and its
+clock pins within 0.19 ns of slew at ss on the placed database. Sign-off
+judges clock-pin slew at tt, where 0.144 ns placed at ss read 95 ps, so
+0.19 ns comes to about 0.13 ns there, against the 0.15 ns limit. Where that is not enough, pairs of ``clkinv_1`` go ahead
+of the branch: on the upper levels and the leaves wherever a branch is early
+by a pair's delay, and ahead of a bank buffer that is still more than 0.5 ns
+ahead of the latest flop. The free-running banks lack the gate's delay and
+take most of these pairs. ``clk_reg`` has about 85 flops and two gates, and
+keeps trees from the builder.
 
 Budget
 ^^^^^^
@@ -627,6 +640,42 @@ the SNR clock pins, whose load and delay rest on the typical-only SRAM model,
 are estimates. The skew of 0.61 ns at ss is the spread between the latest
 gated flop and an early gated flop whose leaf the placed database had within
 0.5 ns, and it falls to 0.33 ns at tt and 0.21 ns at ff.
+
+Clock power
+^^^^^^^^^^^
+
+The clock network of release 1.1 draws 17.5 mW of the block's 47.0 mW
+(sign-off's power check, typical corner, workload activity, an estimate since
+the SRAMs' share rests on their typical-only model). At 1.8 V and 80 MHz a net
+that switches every cycle costs 0.26 uW per fF, so 1 mW is about 3.9 pF
+switched each cycle. The workload enables a gated flop in 8.0% of the cycles on
+average, weighted by flops: only 779 of the 7,910 gated flops sit behind
+gates that are enabled in more than a fifth of the cycles. Whatever lies
+behind a gate therefore costs about a twelfth of what the same capacitance
+costs ahead of it, and the saving must come from the parts that switch every
+cycle:
+
+==================================== ======= ========= =========================
+part (release 1.1)                   cells   mW        switches
+==================================== ======= ========= =========================
+gate tree, five levels and leaves    350     6.24      every cycle
+flop tree, five levels and leaves    362     4.73      every cycle
+``clkinv_2`` pairs ahead of leaves   482     1.81      every cycle
+gate copies (clock pin and latch)    1,073   2.96      every cycle
+bank trees behind the copies         2,420   1.45      when enabled
+pin pairs and ``clk_reg`` trees      45      0.27      every cycle
+==================================== ======= ========= =========================
+
+The two trees each carry their own wire over the whole band, and each of
+their 716 ``clkinv_8`` loads its parent with 20 fF. A gate copy's clock pin
+and latch cost about 2.8 uW whether or not it is enabled, so the 1,073 copies
+of 229 gates cost 3 mW before any flop is clocked. The flops' own clock pins
+(7.7 mW with their data) change only with the number of flops that no gate
+clocks, which is the RTL's. The structure that follows from this has fewer
+gate copies, each clocking more flops through small bank buffers behind it,
+one tree for the gate copies and for the ungated flops alike, and early
+branches slowed by smaller cells rather than by added pairs. Run 011 in
+runs/ measures the first such tree.
 
 RTL freeze
 ----------

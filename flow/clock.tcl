@@ -5,28 +5,40 @@ source flow/setup.tcl
 set extraction_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set_extraction_rules_file $extraction_rules_dir/rules.openrcx.sky130A.max.calibre
 
-# Clock inverters only. At ss a clkinv_8 stage into 160 fF takes 0.24 to
-# 0.32 ns against 0.44 to 0.51 ns for a clkbuf_8 into 126 fF.
+# The tree itself holds clock inverters. At ss a clkinv_8 stage into 160 fF
+# takes 0.24 to 0.32 ns against 0.44 to 0.51 ns for a clkbuf_8 into 126 fF.
+# The builder makes the trees of clk_reg from the same cells.
 set tree_cells {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8}
 set tree_root sky130_fd_sc_hd__clkinv_8
-set bank_cell sky130_fd_sc_hd__sdlclkp_4
 set non_clock_drivers {sky130_fd_sc_hd__inv_* sky130_fd_sc_hd__buf_* sky130_fd_sc_hd__bufinv_* sky130_fd_sc_hd__clkbuf_*}
 
-# Sign-off holds the clock pins to 150 ps at the typical corner. A tree at
-# 160 ps here, at the slow corner, read up to 168 ps there, because sign-off's
-# timer degrades the slew along the leaf wires more, so the trees aim lower.
-set clock_slew_limit 0.14
+# Sign-off holds the clock pins to 150 ps at the typical corner. The bank
+# nets are at most 120 um across, and on them 0.144 ns here, at the slow
+# corner on the placed database, read 95 ps there (run 011), so 0.19 ns here
+# leaves about 25 ps.
+set clock_slew_limit 0.19
 
-# gate banks of at most 24 flops within 100 um, each with a tree from the
-# builder, and designed trees for the gates and for the flops that no gate
-# clocks
-set clock_tree {24 100 {-sink_clustering_size 10 -max_sink_slew 0.14}}
+# Gated flops hang in banks of at most 10 within 60 um on a bank buffer
+# each, and at most five bank buffers within 150 um on one copy of their
+# gate. The flops that no gate clocks, and the memories' clock pins, hang in
+# banks of at most 16 within 120 um on bank buffers that are sinks of the
+# tree themselves. The gated banks switch only when enabled, so they stay
+# small for speed, while the free-running ones are made large to need fewer
+# buffers.
+set bank_flops 10
+set bank_span 60
+set free_bank_flops 16
+set free_bank_span 120
+set driver_banks 5
+set driver_span 150
+set bank_cell sky130_fd_sc_hd__clkbuf_8
+set gate_cell sky130_fd_sc_hd__sdlclkp_4
 
-# leaves of at most 12 gates or 16 flops within 150 um (width plus height),
-# and the splits of each level from the top
-set gate_tree {12 {2 2 2 4 4}}
-set flop_tree {16 {2 2 2 4 4}}
+# leaves of at most 16 sinks (gate copies or free-running bank buffers)
+# within 150 um (width plus height), and the splits of each level from the top
+set leaf_sinks 16
 set leaf_span 150
+set tree_splits {4 4 4}
 
 proc point_of {iterm} {
   lassign [$iterm getAvgXY] found x y
@@ -43,7 +55,7 @@ proc centre_of {points} {
     [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
 }
 
-# groups of at most count points {x y iterm}, each within span dbu (width
+# groups of at most count points {x y item ...}, each within span dbu (width
 # plus height), by cuts at the median of the longer side
 proc split_groups {points count span} {
   set done {}
@@ -73,6 +85,13 @@ proc new_clock_net {name} {
   return $net
 }
 
+proc new_clock_cell {master name x y} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
 proc gates_on {net} {
   set gates {}
   foreach iterm [$net getITerms] {
@@ -84,91 +103,131 @@ proc gates_on {net} {
   return $gates
 }
 
-# gate banks
-# Behind a gate with hundreds of flops the builder's tree takes 1.3 to 1.7 ns
-# at ss. Each gate of clk_core is copied so that every copy clocks one bank of
-# nearby flops and stands at its centre. Every copy has the clock, enable and
-# test enable of its original, so each flop still sees one gate and the same
-# enable.
-proc split_gate_banks {count span} {
-  set gates 0
-  set banks 0
-  foreach gate [gates_on [$::block findNet clk_core]] {
-    $gate swapMaster [[ord::get_db] findMaster $::bank_cell]
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [concat [point_of $iterm] [list $iterm]]
+    }
+  }
+  return $loads
+}
+
+# banks
+# Each group of flops gets a bank buffer at its centre, and each group of
+# bank buffers a driver at theirs. new_driver gets a prefix, the group's
+# index and centre, and returns the driver's input pin and output net. The
+# input pins are returned as tree sinks {x y iterm weight}.
+proc build_banks {loads prefix new_driver} {
+  set banks {}
+  foreach group [split_groups $loads $::bank_flops [expr {round($::bank_span * $::dbu)}]] {
+    lappend banks [concat [centre_of $group] [list $group $::bank_cell]]
+  }
+  set sinks {}
+  set index 0
+  foreach driver_group [split_groups $banks $::driver_banks [expr {round($::driver_span * $::dbu)}]] {
+    lassign [centre_of $driver_group] x y
+    lassign [{*}$new_driver $prefix $index $x $y] input driven_net
+    set bank_index 0
+    foreach bank $driver_group {
+      lassign $bank bank_x bank_y group master
+      set buffer [new_clock_cell $master clock_bank_buffer_${prefix}_${index}_$bank_index $bank_x $bank_y]
+      [$buffer findITerm A] connect $driven_net
+      set net [new_clock_net clock_bank_${prefix}_${index}_$bank_index]
+      [$buffer findITerm X] connect $net
+      foreach load $group {
+        [lindex $load 2] disconnect
+        [lindex $load 2] connect $net
+      }
+      incr bank_index
+      incr ::bank_buffers
+    }
+    lappend sinks [list $x $y $input 1]
+    incr index
+  }
+  return $sinks
+}
+
+# The gate drives its first group of banks and a copy of it each further
+# group. Every copy has the clock, enable and test enable of its original,
+# so each gated flop still sees one gate with the same enable.
+proc gate_driver {gate prefix index x y} {
+  set driver $gate
+  if {$index > 0} {
+    set driver [odb::dbInst_create $::block [$gate getMaster] clock_gate_copy_[$gate getId]_$index]
+    foreach pin_name {CLK GATE SCE} {
+      [$driver findITerm $pin_name] connect [[$gate findITerm $pin_name] getNet]
+    }
+    incr ::gate_copies
+  }
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+  set net [new_clock_net clock_gated_${prefix}_$index]
+  [$driver findITerm GCLK] connect $net
+  return [list [$driver findITerm CLK] $net]
+}
+
+# The flops that no gate clocks, and the memories, hang on bank buffers that
+# are sinks of the tree themselves, in leaves of their own. Their leaves get
+# the delay of the gate that they lack from the balance below.
+proc free_banks {loads} {
+  set sinks {}
+  set index 0
+  foreach group [split_groups $loads $::free_bank_flops [expr {round($::free_bank_span * $::dbu)}]] {
+    lassign [centre_of $group] x y
+    set buffer [new_clock_cell $::bank_cell clock_bank_buffer_free_$index $x $y]
+    set net [new_clock_net clock_bank_free_$index]
+    [$buffer findITerm X] connect $net
+    foreach load $group {
+      [lindex $load 2] disconnect
+      [lindex $load 2] connect $net
+    }
+    lappend sinks [list $x $y [$buffer findITerm A] 1]
+    incr index
+    incr ::bank_buffers
+  }
+  return $sinks
+}
+
+proc build_drivers {clock_net} {
+  set ::bank_buffers 0
+  set ::gate_copies 0
+  set sinks {}
+  set gates [gates_on $clock_net]
+  foreach gate $gates {
+    $gate swapMaster [[ord::get_db] findMaster $::gate_cell]
     set gated_net [[$gate findITerm GCLK] getNet]
-    set loads {}
-    foreach iterm [$gated_net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        lappend loads [concat [point_of $iterm] [list $iterm]]
-      }
-    }
-    set index 0
-    foreach group [split_groups $loads $count [expr {round($span * $::dbu)}]] {
-      set bank $gate
-      if {$index > 0} {
-        set bank [odb::dbInst_create $::block [$gate getMaster] clock_bank_[$gate getId]_$index]
-        foreach pin_name {CLK GATE SCE} {
-          [$bank findITerm $pin_name] connect [[$gate findITerm $pin_name] getNet]
-        }
-        set net [new_clock_net clock_bank_net_[$gate getId]_$index]
-        [$bank findITerm GCLK] connect $net
-        foreach load $group {
-          [lindex $load 2] disconnect
-          [lindex $load 2] connect $net
-        }
-        incr banks
-      }
-      lassign [centre_of $group] x y
-      $bank setLocation $x $y
-      $bank setPlacementStatus PLACED
-      incr index
-    }
-    incr gates
+    set loads [loads_of $gated_net]
+    [$gate findITerm GCLK] disconnect
+    odb::dbNet_destroy $gated_net
+    lappend sinks {*}[build_banks $loads [$gate getId] [list gate_driver $gate]]
   }
-  puts [format "clock tree: %d gates and %d copies, banks of at most %d flops within %.0f um" $gates $banks $count $span]
-}
-
-# latest arrival at ss over the flops and memory clock pins below a net,
-# through clock inverters and gates
-proc class_latest {root_cell} {
-  set latest 0.0
-  set work [get_pins -of_objects [get_cells $root_cell] -filter "direction==output"]
-  while {[llength $work] > 0} {
-    set driver [lindex $work end]
-    set work [lrange $work 0 end-1]
-    foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"] {
-      set cell [get_cells -of_objects $load]
-      if {![regexp {df|sram} [get_property $cell ref_name]]} {
-        lappend work [get_pins -of_objects $cell -filter "direction==output"]
-      } else {
-        set latest [expr {max($latest, [get_property $load arrival_max_rise])}]
-      }
+  set free_loads {}
+  foreach load [loads_of $clock_net] {
+    if {![string match *dlclkp* [[[[lindex $load 2] getInst] getMaster] getName]]} {
+      lappend free_loads $load
     }
   }
-  return [list $latest]
+  set free_sinks [free_banks $free_loads]
+  foreach sink $sinks {
+    set input [lindex $sink 2]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+  }
+  puts [format "clock tree: %d gates with %d copies, %d free-running banks, %d bank buffers" \
+    [llength $gates] $::gate_copies [llength $free_sinks] $::bank_buffers]
+  return [list $sinks $free_sinks]
 }
 
-# A pair of small inverters at the pin delays the flop tree by about 0.2 ns.
-# Routing slows the flop tree, whose nets are longer, by about 0.2 ns more
-# than the gate tree (run 007), so the margin leaves the flop tree early by
-# up to that much here.
-set balance_cell sky130_fd_sc_hd__clkinv_2
-set balance_margin 0.25
-set balance_pairs_max 8
-
-# designed trees
-# The builder's trees reach the gates through eight inverters after the pin
-# pair, two of them only to balance or to restore the polarity. Here the sinks
-# are first grouped into leaves of nearby sinks (a memory clock pin weighs as
-# much as ten flops), and the leaves are then split at their median along the
-# longer side, two or four ways at each level. Every inverter stands at its
-# parent's centre and drives the wire to the centre of its own part, where its
-# children stand. Every sink therefore sees the same number of stages, and no
-# net carries more than the wire of one part and four inverter inputs.
+# designed tree
+# The drivers are first grouped into leaves of nearby drivers, and the
+# leaves are then split at their median along the longer side, four ways at
+# each level. Every inverter stands at its parent's centre and drives the
+# wire to the centre of its own part, where its children stand. Every driver
+# therefore sees the same number of stages from the pin.
 proc tree_inverter {master name x y input_net} {
-  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
+  set inst [new_clock_cell $master $name $x $y]
   [$inst findITerm A] connect $input_net
   set net [new_clock_net ${name}_net]
   [$inst findITerm Y] connect $net
@@ -254,7 +313,6 @@ proc grow_tree {prefix records splits x y input_net} {
       lassign $leaf leaf_x leaf_y group
       set leaf_net [tree_inverter $::tree_root ${prefix}_leaf_$::tree_leaves $leaf_x $leaf_y $net]
       foreach record $group {
-        [lindex $record 2] disconnect
         [lindex $record 2] connect $leaf_net
       }
       incr ::tree_leaves
@@ -269,19 +327,15 @@ proc grow_tree {prefix records splits x y input_net} {
   }
 }
 
-proc designed_tree {prefix root_net leaf_weight splits} {
-  set records {}
-  foreach iterm [$root_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set weight [expr {[string match *sram* [[[$iterm getInst] getMaster] getName]] ? 10 : 1}]
-    lappend records [concat [point_of $iterm] [list $iterm $weight]]
-  }
+proc designed_tree {prefix root_net classes splits} {
   set ::tree_leaves 0
   set leaves {}
-  foreach group [leaf_groups $records $leaf_weight [expr {round($::leaf_span * $::dbu)}]] {
-    lappend leaves [concat [weighted_centre $group] [list $group 1]]
+  set records {}
+  foreach class $classes {
+    lappend records {*}$class
+    foreach group [leaf_groups $class $::leaf_sinks [expr {round($::leaf_span * $::dbu)}]] {
+      lappend leaves [concat [weighted_centre $group] [list $group 1]]
+    }
   }
   lassign [weighted_centre $leaves] centre_x centre_y
   set index 0
@@ -289,171 +343,200 @@ proc designed_tree {prefix root_net leaf_weight splits} {
     grow_tree ${prefix}_$index $part [lrange $splits 1 end] $centre_x $centre_y $root_net
     incr index
   }
-  puts [format "clock tree: %s has %d sinks in %d leaves, splits {%s}, %d inverters from its root net to a sink" \
+  puts [format "clock tree: %s has %d drivers in %d leaves, splits {%s}, %d inverters from its root net to a driver" \
     $prefix [llength $records] $::tree_leaves $splits [expr {[llength $splits] + 1}]]
+  return [list $centre_x $centre_y]
 }
 
-# leaves whose earliest sink is more than the aim ahead of the latest sink of
-# the clock get pairs of small inverters ahead of them
-proc balance_leaves {aim} {
-  set latest 0.0
+# balance
+# The latest flop of the whole tree is the target. Early branches are slowed
+# first by smaller inverters on the upper levels, then by pairs of the
+# smallest inverter ahead of them, and last by smaller leaf inverters, gates
+# and bank buffers. Each cell takes the smallest size that keeps its latest
+# flop no later than the target and its slews within their limits, which
+# also cuts power.
+set tree_sizes {sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8}
+set gate_sizes {sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+set bank_sizes {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+set inner_slew_limit 0.3
+
+# The pairs that come after the sizing slow the bank buffers' input edges, and
+# with them their output edges by up to about 5 ps.
+set slew_margin 0.01
+
+# clock pins of the registers below each cell whose name, or cell type for
+# the gates, matches the regular expression
+proc sinks_below {pattern} {
+  set below [dict create]
   foreach pin [all_registers -clock clk_core -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival] || $arrival < -1e9 || $arrival > 1e9} {
-      continue
-    }
-    set latest [expr {max($latest, $arrival)}]
-    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
-    for {set step 0} {$step < 4 && $driver ne ""} {incr step} {
-      set name [get_full_name $driver]
-      if {[string match *_tree_*leaf_* $name]} {
-        if {![info exists earliest($name)] || $arrival < $earliest($name)} {
-          set earliest($name) $arrival
+    set net [get_nets -of_objects $pin]
+    for {set step 0} {$step < 20 && $net ne ""} {incr step} {
+      set driver [get_pins -of_objects $net -filter "direction==output"]
+      if {$driver eq ""} {
+        break
+      }
+      set cell [get_cells -of_objects $driver]
+      if {[regexp $pattern [get_full_name $cell]] || [regexp $pattern [get_property $cell ref_name]]} {
+        dict lappend below [get_full_name $cell] $pin
+        break
+      }
+      set net ""
+      foreach input [get_pins -of_objects $cell -filter "direction==input"] {
+        if {[regexp {/(A|CLK)$} [get_full_name $input]]} {
+          set net [get_nets -of_objects $input]
         }
-        break
       }
-      set input [get_pins -of_objects $driver -filter "direction==input"]
-      set input [lsearch -inline -regexp [lmap p $input {get_full_name $p}] {/(A|CLK)$}]
-      if {$input eq ""} {
-        break
-      }
-      set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $input]] -filter "direction==output"]]
     }
   }
-  set master [[ord::get_db] findMaster $::balance_cell]
-  set inserted 0
-  foreach name [array names earliest] {
-    set pairs [expr {int(ceil(($latest - $aim - $earliest($name)) / $::leaf_pair_delay))}]
-    set pairs [expr {min($pairs, 3)}]
-    set leaf [$::block findInst $name]
-    lassign [$leaf getLocation] x y
-    for {set pair 0} {$pair < $pairs} {incr pair} {
-      set input_net [[$leaf findITerm A] getNet]
-      set first [odb::dbInst_create $::block $master ${name}_delay_a_$pair]
-      set second [odb::dbInst_create $::block $master ${name}_delay_b_$pair]
-      foreach inst [list $first $second] {
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-      }
-      set middle [new_clock_net ${name}_delay_inverted_$pair]
-      set output [new_clock_net ${name}_delay_$pair]
-      [$leaf findITerm A] disconnect
-      [$first findITerm A] connect $input_net
-      [$first findITerm Y] connect $middle
-      [$second findITerm A] connect $middle
-      [$second findITerm Y] connect $output
-      [$leaf findITerm A] connect $output
-      incr inserted
-    }
-  }
-  detailed_placement
-  estimate_parasitics -placement
-  puts [format "leaf balance: latest %.3f ns, %d pairs ahead of %d leaves" $latest $inserted [array size earliest]]
+  return $below
 }
-set leaf_aim 0.5
-set leaf_pair_delay 0.15
 
-# two trees from the pin
-# The gates and the flops that no gate clocks hang on designed trees of their
-# own, each behind a pair of inverters at the pin. The builder makes the short
-# trees behind the gates.
-proc build_tree {bank_size bank_span options} {
+proc latest_of {pins} {
+  return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+}
+
+proc slew_of {pins} {
+  return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+}
+
+proc size_to_latest {pattern sizes target} {
+  set resized 0
+  dict for {name pins} [sinks_below $pattern] {
+    set cell [get_cells $name]
+    set output [get_pins -of_objects $cell -filter "direction==output"]
+    set slew_limit [expr {max($::clock_slew_limit - $::slew_margin, [slew_of $pins])}]
+    foreach size $sizes {
+      replace_cell $cell $size
+      if {[latest_of $pins] <= $target && [slew_of $pins] <= $slew_limit
+          && [get_property $output slew_max] <= $::inner_slew_limit} {
+        break
+      }
+    }
+    if {$size ne [lindex $sizes end]} {
+      incr resized
+    }
+  }
+  return $resized
+}
+
+# Pairs of small inverters ahead of an early branch, one for each pair delay
+# by which its latest flop leads the target. A branch that then comes out
+# later than the target loses pairs again, the last one first.
+proc insert_pair {inst pair} {
+  set name [$inst getName]
+  lassign [$inst getLocation] x y
+  set input_net [[$inst findITerm A] getNet]
+  set first [new_clock_cell $::pair_cell ${name}_delay_a_$pair $x $y]
+  set second [new_clock_cell $::pair_cell ${name}_delay_b_$pair $x $y]
+  set middle [new_clock_net ${name}_delay_inverted_$pair]
+  set output [new_clock_net ${name}_delay_$pair]
+  [$inst findITerm A] disconnect
+  [$first findITerm A] connect $input_net
+  [$first findITerm Y] connect $middle
+  [$second findITerm A] connect $middle
+  [$second findITerm Y] connect $output
+  [$inst findITerm A] connect $output
+}
+
+proc remove_pair {inst pair} {
+  set name [$inst getName]
+  set first [$::block findInst ${name}_delay_a_$pair]
+  set input_net [[$first findITerm A] getNet]
+  [$inst findITerm A] disconnect
+  foreach cell [list $first [$::block findInst ${name}_delay_b_$pair]] {
+    odb::dbInst_destroy $cell
+  }
+  foreach net_name [list ${name}_delay_inverted_$pair ${name}_delay_$pair] {
+    odb::dbNet_destroy [$::block findNet $net_name]
+  }
+  [$inst findITerm A] connect $input_net
+}
+
+proc delay_branches {pattern target} {
+  set below [sinks_below $pattern]
+  set counts [dict create]
+  dict for {name pins} $below {
+    set pairs [expr {min(int(floor(($target - [latest_of $pins]) / $::pair_delay)), $::pairs_max)}]
+    for {set pair 0} {$pair < $pairs} {incr pair} {
+      insert_pair [$::block findInst $name] $pair
+    }
+    dict set counts $name $pairs
+  }
+  estimate_parasitics -placement
+  dict for {name pins} $below {
+    set pairs [dict get $counts $name]
+    while {$pairs > 0 && [latest_of $pins] > $target} {
+      incr pairs -1
+      remove_pair [$::block findInst $name] $pairs
+      estimate_parasitics -placement
+    }
+    dict set counts $name $pairs
+  }
+  return [tcl::mathop::+ 0 {*}[lmap count [dict values $counts] {expr {max($count, 0)}}]]
+}
+set pair_cell sky130_fd_sc_hd__clkinv_1
+set branch_pair_delay 0.35
+set leaf_pair_delay 0.25
+set pair_delay $branch_pair_delay
+set skew_aim 0.5
+set pairs_max 5
+
+proc balance_by_size {} {
+  set target [latest_of [all_registers -clock clk_core -clock_pins]]
+  set upper {}
+  foreach pattern {{^clock_tree_\d+$} {^clock_tree_\d+_\d+$} {^clock_tree_\d+_\d+_\d+$}} {
+    lappend upper [size_to_latest $pattern $::tree_sizes $target]
+  }
+  set pairs {}
+  foreach pattern {{^clock_tree_\d+$} {^clock_tree_\d+_\d+$} {^clock_tree_\d+_\d+_\d+$} {_leaf_\d+$}} {
+    lappend pairs [delay_branches $pattern $target]
+  }
+  set resized {}
+  foreach {pattern sizes} [list {_leaf_\d+$} $::tree_sizes {sdlclkp} $::gate_sizes {^clock_bank_buffer_} $::bank_sizes] {
+    lappend resized [size_to_latest $pattern $sizes $target]
+  }
+  # Banks still more than the skew aim ahead of the latest get pairs of
+  # their own. Behind a gate they switch only when it is enabled.
+  set ::pair_delay $::leaf_pair_delay
+  lappend pairs [delay_branches {^clock_bank_buffer_} [expr {$target - $::skew_aim + $::pair_delay}]]
+  set ::pair_delay $::branch_pair_delay
+  puts [format "clock tree: made smaller %s (levels 1, 2, 3), %s delay pairs (levels 1, 2, 3, leaves, banks), made smaller %s (leaves, gates, bank buffers), latest %.3f ns" \
+    [join $upper /] [join $pairs /] [join $resized /] $target]
+}
+
+proc build_tree {options} {
   # The builder sizes its cells by load and would take inv_12 and the like,
   # which are no clock cells.
   set_dont_use $::non_clock_drivers
   set clock_net [$::block findNet clk_core]
-  split_gate_banks $bank_size $bank_span
-  set gated_nets [lmap gate [gates_on $clock_net] {[[$gate findITerm GCLK] getNet] getName}]
-  clock_tree_synthesis -clk_nets $gated_nets -buf_list $::tree_cells -root_buf $::tree_root \
-    -max_skew 0.1 {*}$options
+  set classes [build_drivers $clock_net]
 
+  # a pair of inverters from the pin to the top of the tree
   set box [[lindex [[$::block findBTerm clk_core] getBPins] 0] getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {[[$::block getCoreArea] yMin] + round(2 * $::dbu)}]
-  set master [[ord::get_db] findMaster $::tree_root]
-  foreach class {gate flop} {
-    set first [odb::dbInst_create $::block $master clock_${class}_root_a]
-    set second [odb::dbInst_create $::block $master clock_${class}_root_b]
-    foreach inst [list $first $second] {
-      $inst setLocation $pin_x $pin_y
-      $inst setPlacementStatus PLACED
-    }
-    set middle [new_clock_net clock_${class}_root_inverted]
-    set root($class) [new_clock_net clock_${class}_root]
-    [$first findITerm Y] connect $middle
-    [$second findITerm A] connect $middle
-    [$second findITerm Y] connect $root($class)
-    set root_input($class) [$first findITerm A]
-  }
-  foreach iterm [$clock_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set class [expr {[string match *dlclkp* [[[$iterm getInst] getMaster] getName]] ? "gate" : "flop"}]
-    $iterm disconnect
-    $iterm connect $root($class)
-  }
-  foreach class {gate flop} {
-    $root_input($class) connect $clock_net
-  }
+  set first [new_clock_cell $::tree_root clock_root_a $pin_x $pin_y]
+  set second [new_clock_cell $::tree_root clock_root_b $pin_x $pin_y]
+  set middle [new_clock_net clock_root_inverted]
+  set root [new_clock_net clock_root]
+  [$first findITerm A] connect $clock_net
+  [$first findITerm Y] connect $middle
+  [$second findITerm A] connect $middle
+  [$second findITerm Y] connect $root
+  lassign [designed_tree clock_tree $root $classes $::tree_splits] top_x top_y
+
+  # The second inverter stands halfway along the path from the pin to the
+  # tree's top, so that neither drives the whole 2 mm.
+  set half [expr {(abs($top_x - $pin_x) + abs($top_y - $pin_y)) / 2}]
+  set rise [expr {min($half, abs($top_y - $pin_y))}]
+  $second setLocation [expr {$pin_x + ($top_x > $pin_x ? 1 : -1) * ($half - $rise)}] \
+    [expr {$pin_y + ($top_y > $pin_y ? 1 : -1) * $rise}]
   set_placement_padding -masters $::tie_master -left 1 -right 1
   detailed_placement
-
-  designed_tree clock_gate_tree $root(gate) {*}$::gate_tree
-  designed_tree clock_flop_tree $root(flop) {*}$::flop_tree
-  detailed_placement
-
-  # The second inverter of each pair stands halfway along the path from the
-  # pin to its tree's top, so that neither drives the whole 2 mm.
-  foreach class {gate flop} {
-    set second [$::block findInst clock_${class}_root_b]
-    foreach iterm [[[$second findITerm Y] getNet] getITerms] {
-      if {![$iterm isOutputSignal]} {
-        lassign [[$iterm getInst] getLocation] top_x top_y
-      }
-    }
-    set half [expr {(abs($top_x - $pin_x) + abs($top_y - $pin_y)) / 2}]
-    set rise [expr {min($half, abs($top_y - $pin_y))}]
-    $second setLocation [expr {$pin_x + ($top_x > $pin_x ? 1 : -1) * ($half - $rise)}] \
-      [expr {$pin_y + ($top_y > $pin_y ? 1 : -1) * $rise}]
-  }
-  detailed_placement
-
-  # The flop tree has as many stages as the gate tree, so it comes out about
-  # 0.7 ns shorter than a gate and the tree behind it. Pairs of inverters at
-  # the pin delay it until its latest flop is within the balance margin of the
-  # latest gated one.
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-  set pairs 0
-  while {$pairs < $::balance_pairs_max} {
-    lassign [class_latest clock_gate_root_b] gate_latest
-    lassign [class_latest clock_flop_root_b] flop_latest
-    if {$gate_latest - $flop_latest <= $::balance_margin} {
-      break
-    }
-    set first [odb::dbInst_create $::block [[ord::get_db] findMaster $::balance_cell] clock_balance_a_$pairs]
-    set second [odb::dbInst_create $::block [[ord::get_db] findMaster $::balance_cell] clock_balance_b_$pairs]
-    foreach inst [list $first $second] {
-      $inst setLocation $pin_x $pin_y
-      $inst setPlacementStatus PLACED
-    }
-    set middle [new_clock_net clock_balance_inverted_$pairs]
-    set output [new_clock_net clock_balance_$pairs]
-    $root_input(flop) disconnect
-    [$first findITerm A] connect $clock_net
-    [$first findITerm Y] connect $middle
-    [$second findITerm A] connect $middle
-    [$second findITerm Y] connect $output
-    $root_input(flop) connect $output
-    set root_input(flop) [$first findITerm A]
-    detailed_placement
-    estimate_parasitics -placement
-    incr pairs
-  }
-  balance_leaves $::leaf_aim
-  puts [format "clock tree: gate tree latest %.3f ns, flop tree latest %.3f ns after %d balance pairs" \
-    [lindex [class_latest clock_gate_root_b] 0] [lindex [class_latest clock_flop_root_b] 0] $pairs]
+  balance_by_size
+  detailed_placement
 
   # clk_reg has about 85 flops and two gates: the trees behind its gates
   # first, then its own tree against them
@@ -467,8 +550,10 @@ proc build_tree {bank_size bank_span options} {
   detailed_placement
   set ::clock_tree_built 1
   read_constraints
+  set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 }
+set clk_reg_tree {-sink_clustering_size 10 -max_sink_slew 0.14}
 
 # latest arrival, spread and worst slew at the slow corner, over flops and
 # memory clock pins
@@ -492,13 +577,13 @@ proc measure_tree {} {
 }
 
 set start [clock seconds]
-build_tree {*}$clock_tree
+build_tree $clk_reg_tree
 check_placement
 global_connect
 foreach net_name {VDD VSS} {
   check_power_grid -net $net_name
 }
-puts "clock tree: {$clock_tree} in [expr {[clock seconds] - $start}] s"
+puts "clock tree: built in [expr {[clock seconds] - $start}] s"
 
 set missed 0
 foreach entry [measure_tree] {
@@ -509,11 +594,9 @@ foreach entry [measure_tree] {
   if {$skew > $skew_limit || $slew > $clock_slew_limit} {
     incr missed
   }
-  # Against the kit's wire capacitance every tree tried so far is over the
-  # insertion budget, so a miss there is reported and the flow goes on until
-  # the floorplan or the budget changes.
   if {$latest > $insertion_limit} {
     puts [format "clock tree: MISS %s insertion %.3f ns over the %.1f ns budget" $clock_name $latest $insertion_limit]
+    incr missed
   }
 }
 report_clock_skew -corner $slow_corner
@@ -526,5 +609,5 @@ file mkdir $stage_dir
 write_db $stage_dir/$design.odb
 write_def $stage_dir/$design.def
 if {$missed > 0} {
-  error "the tree misses its skew or slew limit on $missed clock(s)"
+  error "the tree misses its insertion, skew or slew limit on $missed clock(s)"
 }
