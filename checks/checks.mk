@@ -3,7 +3,7 @@ include tools/sim.mk
 CHECKS_DIR := $(BUILD)/checks
 .PHONY: clock-report clock-report-signoff clock-report-bad scan-shift scan-shift-routed scan-shift-bad \
 	reset-x reset-x-rtl reset-x-synth reset-x-bad mutant-proofs mutant-proofs-bad mutant-miter mutant-miter-bad \
-	power-groups power-groups-bad
+	power-groups power-groups-bad clock-power clock-power-bad
 
 # clock tree at every corner
 CLOCK_DEF ?= $(CTS_DEF)
@@ -41,6 +41,29 @@ power-groups-bad:
 		tail -1 $(CHECKS_DIR)/power_bad/$$table.log; \
 	done
 	@echo "the power grouping refused both bad tables"
+
+# Clock network power of the database after the tree, with placement parasitics and the enable activity of a
+# sign-off power run, to rank trees before routing.
+CLOCK_POWER_DB ?= $(BUILD)/clock/$(DESIGN).odb
+CLOCK_POWER_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
+clock_power = BUILD_DIR=$(CHECKS_DIR)/clock_power MODES=func SDC_FILES_func="$(LAYOUT_SDC_func)" DONT_USE=$(DONT_USE) \
+	SRAM_LIB_DIR=$(VIEWS) SRAM_LEF_DIR=$(VIEWS) THREADS=$(THREADS) STAGE_DB=$(1) ACTIVITY=$(2) REPORT=$(3) \
+	$(PNR) -exit checks/clock_power.tcl
+
+clock-power: $(CLOCK_POWER_DB)
+	@mkdir -p $(CHECKS_DIR)/clock_power
+	$(call clock_power,$<,$(CLOCK_POWER_ACTIVITY),$(CHECKS_DIR)/clock_power/instances.txt) \
+		> $(CHECKS_DIR)/clock_power/clock_power.log 2>&1 || { tail -5 $(CHECKS_DIR)/clock_power/clock_power.log; exit 1; }
+	@grep '^clock power:' $(CHECKS_DIR)/clock_power/clock_power.log
+
+# The estimate must refuse activity that lacks a clock gate.
+clock-power-bad: $(CLOCK_POWER_DB)
+	@mkdir -p $(CHECKS_DIR)/clock_power_bad
+	grep -F -v 'g_block\[0\].u_gate.u_cell.GCLK' $(CLOCK_POWER_ACTIVITY) > $(CHECKS_DIR)/clock_power_bad/activity.tcl
+	@if $(call clock_power,$<,$(CHECKS_DIR)/clock_power_bad/activity.tcl,$(CHECKS_DIR)/clock_power_bad/instances.txt) \
+		> $(CHECKS_DIR)/clock_power_bad/clock_power.log 2>&1; then echo "the estimate ran without a gate's activity"; exit 1; fi
+	@grep 'no enable activity' $(CHECKS_DIR)/clock_power_bad/clock_power.log
+	@echo "the estimate refused activity that lacks a clock gate"
 
 # The report must refuse a tree with one leaf buffer moved to the far corner of the die, and a folder without
 # parasitics.

@@ -298,3 +298,87 @@ figures were its own estimates, not read from the kit's Liberty.
      - low
      - Figures that involve the SRAM clock pins are marked as estimates.
      - specification, clock tree budget
+
+Bank-buffer tree
+----------------
+
+Release 1.2 replaced the two trees with one tree over gate copies and
+free-running bank buffers (run 011), to cut the clock network's power. The
+changed structure was reviewed by one reviewer who saw only the requirements
+and the specification. The budget figures in its cases were its own
+estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The budget still gave the stages of the two trees (ten inverters to a
+       gated flop) and the insertion and skew of run 009, while the new path
+       has six inverters, a gate and a bank buffer. The reviewer's own
+       estimate of the new path was about 3.0 ns at ss.
+     - high
+     - The budget table now gives the routed latest path of run 011 stage by
+       stage (3.27 ns at ss) with the skew at every corner.
+     - the clock report at every corner on sign-off's parasitics, run 011
+       and the release run
+   * - E2
+     - The opening sentence named ``clkinv_2`` to ``clkinv_8`` and
+       ``sdlclkp_4`` only, while the parts and the balance use ``clkbuf``,
+       ``sdlclkp_2`` and ``clkinv_1``. A bank buffer built as a single
+       inverter from that sentence would clock its flops on the falling edge.
+     - medium
+     - The specification lists every cell of each clock network once, and
+       says that the bank buffers are non-inverting ``clkbuf`` cells. The
+       flow takes its sizes from those lists only.
+     - approved-list check of the final DEF; sign-off equiv check of each
+       register's clock and edge
+   * - E3
+     - The gate copies are clock gates added by the layout, not clock buffers
+       or inverters.
+     - medium
+     - None in this release, as in C3 and D5: each copy is the netlist's own
+       gate cell with the original's clock, enable and test enable, so each
+       gated flop sees one gate. The new tree has 552 gates against 1,073.
+     - approved-list check of the final DEF; sign-off equiv and rtl checks
+   * - E4
+     - A free-running bank beside the latest gated flop is early by about
+       the gate delay, under the 0.5 ns pair threshold, so it gets no pair.
+       At ff that offset could break hold on scan hops from a free-running to
+       a gated flop that have only clock-to-output delay.
+     - medium
+     - None needed. Sizing already slows such banks (smaller leaf inverters
+       and bank buffers) before any pair, and the flow repairs hold on both
+       modes at every corner after the tree. Hold is met with +0.096 ns at
+       ff in both modes on sign-off's parasitics.
+     - sign-off slack check, both modes at every corner, run 011; scan shift
+       simulation of the routed netlist
+   * - E5
+     - The slew target of 0.19 ns was given without its corner. Against
+       0.15 ns it holds only if the limit is judged at tt.
+     - low
+     - The specification states that sign-off judges clock-pin slew at tt,
+       and gives the measured relation (0.144 ns placed at ss read 95 ps).
+     - sign-off clocks check, 118 ps at tt in run 011
+   * - E6
+     - Skew counts the SRAM clock pins, the farthest sinks, and balancing can
+       only slow branches, so an SRAM pin later than every flop could not be
+       pulled in.
+     - low
+     - The balance target is the latest sink, SRAM clock pins included; the
+       specification says so. Figures that involve those pins are marked as
+       estimates.
+     - the clock report, which counts the SRAM clock pins, run 011
+   * - E7
+     - Without a cell list the builder or a later repair could put plain
+       buffers on the ``clk_reg`` nets.
+     - low
+     - None needed: the builder is given ``clkinv_4`` and ``clkinv_8`` only,
+       with every non-clock driver barred while it runs.
+     - approved-list check of the final DEF, which checks every clock net's
+       cells after the ECO

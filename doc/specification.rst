@@ -614,32 +614,35 @@ SNR clock pins                               2.2 to 3.8
 ============================================ ===============
 
 At ss on the kit's maximum extraction rules, with the 5% late derate, a
-``clkinv_8`` driving a net of 1 mm takes about 0.4 ns, and one driving a
-short net with two to four inverter inputs in the distribution 0.25 to
-0.35 ns. A gate copy takes 0.45 ns and its bank tree, two inverters, 0.3 ns.
-Every sink sees an even number of inversions from the pin, so every flop and
-memory clocks on the rising edge of ``clk_core``.
+``clkinv_8`` driving a net of 1 mm takes about 0.4 ns, and the first level,
+which runs from the middle of the band to the middle of its quarter, about
+0.6 ns. A gate copy with its bank buffers takes about 0.5 ns and a bank
+buffer about 0.4 ns. Every sink sees six inverters from the pin, and the
+gates, bank buffers and pairs do not invert, so every flop and memory clocks
+on the rising edge of ``clk_core``.
 
-The latest sinks are the gated flops, and their path sets the insertion
-delay. The table compares it with what the budget allows:
+The latest sinks are gated flops far from the top of the tree, and their path
+sets the insertion delay. The table compares it with what the budget allows:
 
 ================================================ ============ ============
 stage                                            budget (ns)  routed (ns)
 ================================================ ============ ============
-pin and ``clkinv_8`` pair, to the top of the     0.80         0.76
+pin and ``clkinv_8`` pair, to the top of the     0.85         0.82
 tree, about 2 mm
-gate tree, five levels and the leaf              1.95         1.86
-gate copy                                        0.45         0.41
-bank tree, two inverters                         0.30         0.28
-total                                            3.50         3.30
+three levels of the tree                         1.45         1.34
+leaf inverter                                    0.30         0.22
+gate copy                                        0.50         0.49
+bank buffer                                      0.40         0.39
+total                                            3.50         3.27
 ================================================ ============ ============
 
-The routed figures are from the latest path of run 009 on sign-off's
-parasitics. The flop tree arrives up to 0.25 ns ahead of the gated path, and
-the SNR clock pins, whose load and delay rest on the typical-only SRAM model,
-are estimates. The skew of 0.61 ns at ss is the spread between the latest
-gated flop and an early gated flop whose leaf the placed database had within
-0.5 ns, and it falls to 0.33 ns at tt and 0.21 ns at ff.
+The routed figures are from the latest path of run 011 on sign-off's
+parasitics. The free-running banks lack the gate and arrive up to 0.5 ns
+early before the pairs ahead of them, and the SNR clock pins, whose load and
+delay rest on the typical-only SRAM model, are estimates. The skew of
+0.54 ns at ss is the spread between that latest gated flop and the earliest
+sinks that the balance left within 0.5 ns, and it falls to 0.28 ns at tt and
+0.20 ns at ff.
 
 Clock power
 ^^^^^^^^^^^
@@ -674,8 +677,9 @@ of 229 gates cost 3 mW before any flop is clocked. The flops' own clock pins
 clocks, which is the RTL's. The structure that follows from this has fewer
 gate copies, each clocking more flops through small bank buffers behind it,
 one tree for the gate copies and for the ungated flops alike, and early
-branches slowed by smaller cells rather than by added pairs. Run 011 in
-runs/ measures the first such tree.
+branches slowed by smaller cells rather than by added pairs. That is the
+structure of the clock tree section above. In run 011 it draws 9.0 mW of the
+block's 38.6 mW.
 
 RTL freeze
 ----------
