@@ -106,3 +106,12 @@ the slow corner (ss_100C_1v60) unless a column says otherwise.
      - 290 tracks (adjusted), 0 edges short
      - 0
      - cells 556,284
+   * - 011 clock power, bank-buffer tree
+     - 7d7a0bc
+     - sign-off parasitics, slack, electrical, clocks, power, ir; clock report PASS
+     - func +1.113, shift +1.440
+     - 0
+     - func +0.096 (ff), shift +0.096 (ff)
+     - 237 tracks (adjusted), 0 edges short
+     -
+     - power 38.55 mW

@@ -4,16 +4,16 @@ martin_ble,bench_search_cycles,36919
 martin_ble,bench_step_cycles,6
 martin_ble,bench_workload_end_ns,503983
 martin_ble,bench_workload_start_ns,358
-martin_ble,cell_area_um2,556284
+martin_ble,cell_area_um2,513320
 martin_ble,core_area_um2,5.74534e+06
 martin_ble,die_area_um2,5.85018e+06
-martin_ble,excepted_endpoints,8606
+martin_ble,excepted_endpoints,8422
 martin_ble,exceptions,15
-martin_ble,hold_slack_ns,0.100838
+martin_ble,hold_slack_ns,0.096101
 martin_ble,max_delays_ns,37.5
 martin_ble,period_ns,12.5
-martin_ble,power_mw,46.9811
-martin_ble,setup_slack_ns,0.441152
-martin_ble,synth_cells,40194
-martin_ble,timed_endpoints,55283
-martin_ble,wire_length_um,2.34034e+06
+martin_ble,power_mw,38.5501
+martin_ble,setup_slack_ns,1.11323
+martin_ble,synth_cells,39990
+martin_ble,timed_endpoints,53719
+martin_ble,wire_length_um,2.33195e+06
