@@ -115,3 +115,12 @@ the slow corner (ss_100C_1v60) unless a column says otherwise.
      - 237 tracks (adjusted), 0 edges short
      -
      - power 38.55 mW
+   * - 012 release 1.2, clean checkout
+     - 7d7a0bc, then dc7b591
+     - sign-off, whole: record FAIL on 7d7a0bc, SIGNOFF PASS on dc7b591; every project check PASS
+     - func +1.113, shift +1.440
+     - 0
+     - func +0.096 (ff), shift +0.096 (ff)
+     - 237 tracks (adjusted), 0 edges short
+     - 0
+     - cells 513,320

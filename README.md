@@ -10,8 +10,9 @@ kit SRAMs at 80 MHz on the fab's approved cell list.
 
 ![routed layout](doc/images/layout.png)
 
-The picture is the routed layout of release 1.2 (commit 7d7a0bc, run 011,
-`runs/011-clock-power.rst`), without fill and supply straps;
+The picture is the routed layout of release 1.2 (commit dc7b591, whose flow
+is that of commit 7d7a0bc and run 011, `runs/011-clock-power.rst`), without
+fill and supply straps;
 `doc/images/clock_tree.png` shows its clock nets alone. Release 1.2 keeps
 every target of release 1.1 and cuts the block's power from 47.0 to 38.6 mW
 with a new clock structure: one designed tree over fewer gate copies, each
@@ -36,8 +37,8 @@ mutants check passes its bars.
 
 ## Targets and results
 
-Figures are from the sign-off run of the release 1.2 layout (the flow of
-commit 7d7a0bc, rebuilt from a clean checkout, `runs/012-release-1.2.rst`:
+Figures are from the release run of release 1.2 (commit dc7b591, rebuilt
+from a clean checkout, `runs/012-release-1.2.rst`:
 the whole sign-off run and the project's own checks on the same layout), each
 taken from the named figure or item of the sign-off report. Every path into or out of an SRAM, and the SRAMs'
 share of power and drop, rests on their typical-only Liberty and is an
