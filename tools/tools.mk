@@ -6,13 +6,14 @@ EQUIV := eqcheck
 SYNTH_VERSION = $(shell $(SYNTH) --version)
 EQUIV_VERSION = $(shell $(EQUIV) --version)
 
-# synthesis into folder $(1) with LANES = $(2)
+# synthesis into folder $(1) with LANES = $(2), of the RTL $(3) (the design's own when empty), with the constraints
+# $(4) added to the flow's
 define synthesis
-$(1)/inputs.sha256: $(SYNTH_INPUTS) tools/synth.tcl tools/unit_cells.tcl FORCE
+$(1)/inputs.sha256: $(or $(3),$(RTL)) $(filter-out $(RTL),$(SYNTH_INPUTS)) $(4) tools/synth.tcl tools/unit_cells.tcl FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^),lanes $(2) $$(SYNTH_VERSION))
 
 $(1)/$(DESIGN).v: $(1)/inputs.sha256
-	$(SYNTH) tools/synth.tcl out $(1) top $(DESIGN) lanes $(2) rtl "$(RTL)" sdc "$(FLOW_SDC)" \
+	$(SYNTH) tools/synth.tcl out $(1) top $(DESIGN) lanes $(2) rtl "$(or $(3),$(RTL))" sdc "$(strip $(FLOW_SDC) $(4))" \
 		liberty $(SLOW_LIB) macros "$(SRAM_LIBS)" lef "$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
 		cells $(CELLS_TCL) threads $(THREADS) > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
 	@grep -E '^(Note: \[(FLOW-04[0-2]|PROOF-001)\]|ERROR)' $(1)/synth.log || true
