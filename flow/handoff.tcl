@@ -12,7 +12,7 @@ if {$view eq "lib"} {
     read_liberty $sram_lib
   }
 }
-read_db $build_dir/final/$design.odb
+read_db [expr {[info exists ::env(HANDOFF_DB)] ? $::env(HANDOFF_DB) : "$build_dir/final/$design.odb"}]
 set block [ord::get_db_block]
 
 # rectangles {x0 y0 x1 y1} of area minus a hole

@@ -145,6 +145,8 @@ floorplan_check_bad: $(LAYOUT_DIR)/place/$(LAYOUT_DESIGN).odb
 # own corner alone, from that corner's functional constraints without their driving cells: the timing model would
 # otherwise count the clock driver into every arc.
 HANDOFF_DIR ?= $(LAYOUT_DIR)/handoff
+# the folder of the routed layout that is handed off
+HANDOFF_SOURCE ?= $(LAYOUT_DIR)/final
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_NAME := $(HANDOFF_DIR)/$(LAYOUT_DESIGN)
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -159,7 +161,8 @@ HANDOFF_FILES := $(addprefix $(HANDOFF_NAME),.gds .def .lef .v _supply.v $(HANDO
 handoff_liberty = $(LAYOUT_KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib
 
 handoff_run = @mkdir -p $(HANDOFF_WORK); \
-  BUILD_DIR=$(LAYOUT_DIR) SRAM_LIB_DIR=$(LAYOUT_SRAM_LIB_DIR) THREADS=$(LAYOUT_THREADS) OUTPUT=$@ $(1) \
+  BUILD_DIR=$(LAYOUT_DIR) HANDOFF_DB=$(HANDOFF_SOURCE)/$(LAYOUT_DESIGN).odb SRAM_LIB_DIR=$(LAYOUT_SRAM_LIB_DIR) \
+  THREADS=$(LAYOUT_THREADS) OUTPUT=$@ $(1) \
   $(PNR) -exit flow/handoff.tcl > $(HANDOFF_WORK)/$(notdir $@).log 2>&1 \
   || { tail -20 $(HANDOFF_WORK)/$(notdir $@).log; rm -f $@; exit 1; }
 
@@ -169,22 +172,22 @@ handoff_run = @mkdir -p $(HANDOFF_WORK); \
 handoff: $(HANDOFF_FILES)
 
 # the final GDS, which holds the kit's cell and SRAM layouts, and the routed DEF and netlist
-$(HANDOFF_NAME).gds: $(LAYOUT_DIR)/final/$(LAYOUT_DESIGN).gds
+$(HANDOFF_NAME).gds: $(HANDOFF_SOURCE)/$(LAYOUT_DESIGN).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_NAME).def $(HANDOFF_NAME).v: $(HANDOFF_NAME)%: $(LAYOUT_DIR)/final/$(LAYOUT_DESIGN)%
+$(HANDOFF_NAME).def $(HANDOFF_NAME).v: $(HANDOFF_NAME)%: $(HANDOFF_SOURCE)/$(LAYOUT_DESIGN)%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_NAME).lef: $(LAYOUT_DIR)/final/$(LAYOUT_DESIGN).odb flow/handoff.tcl
+$(HANDOFF_NAME).lef: $(HANDOFF_SOURCE)/$(LAYOUT_DESIGN).odb flow/handoff.tcl
 	$(call handoff_run,HANDOFF_VIEW=lef)
 	@grep '^handoff:' $(HANDOFF_WORK)/$(notdir $@).log
 
-$(HANDOFF_NAME)_supply.v: $(LAYOUT_DIR)/final/$(LAYOUT_DESIGN).odb flow/handoff.tcl
+$(HANDOFF_NAME)_supply.v: $(HANDOFF_SOURCE)/$(LAYOUT_DESIGN).odb flow/handoff.tcl
 	$(call handoff_run,HANDOFF_VIEW=supply_netlist)
 
-$(HANDOFF_NAME)_%.spef: $(LAYOUT_DIR)/final/$(LAYOUT_DESIGN).odb flow/handoff.tcl
+$(HANDOFF_NAME)_%.spef: $(HANDOFF_SOURCE)/$(LAYOUT_DESIGN).odb flow/handoff.tcl
 	$(call handoff_run,HANDOFF_VIEW=spef CORNER=$*)
 
 # Constraints that stand alone. The block's own constraints place each port budget at the mean clock arrival
