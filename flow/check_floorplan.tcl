@@ -304,6 +304,8 @@ if {[list [$low getName] [$high getName]] ne {met1 met4}} {
 } else {
   pass "signal routing met1 to met4"
 }
+set shape_iterator [odb::dbWireShapeItr]
+set shape [odb::dbShape]
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -312,8 +314,9 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    if {[[$shape getTechLayer] getRoutingLevel] > [lindex $signal_levels end]} {
+  $shape_iterator begin $wire
+  while {[$shape_iterator next $shape]} {
+    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > [lindex $signal_levels end]} {
       miss "[$net getName] is routed on [[$shape getTechLayer] getName]"
       break
     }
@@ -353,8 +356,9 @@ proc clock_port {iterm} {
   return ""
 }
 
+# hold repair of a routed layout puts delay gates on scan links too
 proc is_buffer {inst} {
-  return [regexp {__(buf|clkbuf|inv|clkinv)_[0-9]+$} [[$inst getMaster] getName]]
+  return [regexp {__(buf|clkbuf|inv|clkinv|bufinv|dlygate4sd[1-3])_[0-9]+$} [[$inst getMaster] getName]]
 }
 
 # input pins and output ports that a net reaches through buffers and inverters
