@@ -428,77 +428,82 @@ puts [format "scan: chains %s, spread %.2f%%" [join $lengths { }] \
   [expr {100.0 * ($longest - [tcl::mathfunc::min {*}$lengths]) / $longest}]]
 
 # clock
-# A new flop joins the nearest free-running bank that stays within the
-# tree's bank rules (16 sinks, width plus height of 120 um), or else a new
-# bank buffer beside it, fed from the same tree net as the nearest free bank.
+# The new flops hang on bank buffers of their own, built by the tree's rules
+# for free-running banks: at most 16 flops within a width plus height of
+# 120 um, a buffer at their centre. Start banks are left as they are, since
+# more flops on them would slow their clock edges past the slew limit. Each
+# new bank copies the nearest free-running bank whose feed has fewer than 16
+# sinks: the same net in (behind any delay pair of that bank) and the same
+# buffer cell, so that it arrives with the banks beside it.
 set free_bank_flops 16
 set free_bank_span [expr {120 * $dbu}]
-proc bank_span {net extra} {
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [centre [$iterm getInst]] x y
-      lappend xs $x
-      lappend ys $y
-    }
-  }
-  foreach inst $extra {
-    lassign [centre $inst] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-}
-set free_banks {}
-foreach net [$block getNets] {
-  if {[string match clock_bank_free_* [$net getName]]} {
-    lappend free_banks $net
-  }
-}
-set new_banks 0
-foreach flop $new_flops {
-  set best ""
-  set best_distance inf
-  foreach net $free_banks {
-    set driver [[$net getFirstOutput] getInst]
-    set sinks [expr {[llength [$net getITerms]] - 1}]
-    if {$sinks >= $free_bank_flops} {
+proc split_groups {points count span} {
+  set done {}
+  set work [list $points]
+  while {[llength $work] > 0} {
+    set group [lindex $work end]
+    set work [lrange $work 0 end-1]
+    set xs [lmap point $group {lindex $point 0}]
+    set ys [lmap point $group {lindex $point 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $group] <= $count && $width + $height <= $span} {
+      lappend done $group
       continue
     }
-    set d [distance $flop $driver]
-    if {$d < $best_distance && [bank_span $net [list $flop]] <= $free_bank_span} {
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set group [lsort -integer -index $axis $group]
+    set half [expr {[llength $group] / 2}]
+    lappend work [lrange $group 0 [expr {$half - 1}]] [lrange $group $half end]
+  }
+  return $done
+}
+
+set feeds {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_bank_buffer_free_\d+$} [$inst getName]]} {
+    lappend feeds [$inst findITerm A]
+  }
+}
+set points [lmap flop $new_flops {concat [centre $flop] [list $flop]}]
+set new_banks 0
+foreach group [split_groups $points $free_bank_flops $free_bank_span] {
+  set x [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / double([llength $group]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group]))}]
+  set best ""
+  set best_distance inf
+  foreach feed $feeds {
+    set net [$feed getNet]
+    if {[llength [$net getITerms]] - 1 >= 16} {
+      continue
+    }
+    lassign [centre [$feed getInst]] fx fy
+    set d [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$d < $best_distance} {
       set best $net
       set best_distance $d
+      set twin [[$feed getInst] getMaster]
     }
   }
   if {$best eq ""} {
-    set nearest_bank ""
-    set nearest_distance inf
-    foreach net $free_banks {
-      set driver [[$net getFirstOutput] getInst]
-      set d [distance $flop $driver]
-      if {$d < $nearest_distance} {
-        set nearest_bank $driver
-        set nearest_distance $d
-      }
-    }
-    incr new_banks
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2] clock_bank_buffer_eco_$new_banks]
-    lassign [centre $flop] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    lappend new_insts $buffer
-    [$buffer findITerm A] connect [[$nearest_bank findITerm A] getNet]
-    set best [odb::dbNet_create $block clock_bank_eco_$new_banks]
-    $best setSigType CLOCK
-    [$buffer findITerm X] connect $best
-    lappend free_banks $best
-    puts "clock: new bank buffer [$buffer getName] beside [$flop getName]"
+    error "clock: no tree net with room for a new bank near [format {%.1f %.1f} [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]"
   }
-  [$flop findITerm CLK] connect $best
+  incr new_banks
+  set buffer [odb::dbInst_create $block $twin clock_bank_buffer_eco_$new_banks]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend new_insts $buffer
+  [$buffer findITerm A] connect $best
+  set bank [odb::dbNet_create $block clock_bank_eco_$new_banks]
+  $bank setSigType CLOCK
+  [$buffer findITerm X] connect $bank
+  foreach point $group {
+    [[lindex $point 2] findITerm CLK] connect $bank
+  }
+  puts [format "clock: bank %d, %d flops, fed from %s %.0f um away" $new_banks [llength $group] [$best getName] \
+    [expr {$best_distance / double($dbu)}]]
 }
-puts "clock: [llength $new_flops] new flops on free-running banks, $new_banks new bank buffers"
+puts "clock: [llength $new_flops] new flops on $new_banks new free-running banks"
 global_connect
 if {$new_banks > 0} {
   legalise

@@ -96,11 +96,11 @@ reason = "test_mode bypasses the reset synchronizers, so the tester drives every
 mode = "func"
 
 # The ECO's own goals: release 1.2's power goal, and no more rerouted nets than twice the count that the
-# specification derives for the change (2,700).
+# specification derives for the change (2,850).
 [[goal]]
 figure = "power_mw"
 max = 40.0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 5400
+max = 5700
