@@ -382,3 +382,95 @@ estimates.
        with every non-clock driver barred while it runs.
      - approved-list check of the final DEF, which checks every clock net's
        cells after the ECO
+
+Bits per symbol and the functional ECO
+--------------------------------------
+
+Release 1.3 adds ``MAP_BITS`` and a revision in ``ID`` as a functional ECO on
+release 1.2's routed database. The change and its ECO plan were reviewed by
+one reviewer who saw only the requirements, the specification and the
+interface document, and who worked the listed cases through them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E8
+     - An 8-carrier map at S = 1 with ``tm_ready`` high: the last word is
+       transferred one edge after it completes (T), and its weighted sum
+       reaches the accumulator only at T+3. A ``MAP_BITS`` that copied the
+       accumulator at T+3 would load 0 instead of 240. The specification
+       also said that the accumulator was complete two cycles after the
+       transfer.
+     - high
+     - ``MAP_BITS`` loads the accumulator's next value, which holds the last
+       word's result at T+3. The specification gives the stage timing edge
+       by edge.
+     - the bench's ``registers`` sweep (reads with data at T-1 to T+4) and
+       its 24-map ``timing`` case with ``tm_ready`` high
+   * - E9
+     - A map at S = 3 whose last word goes out unstalled, with GROUP_SIZE 16
+       committed for the next estimate: its first carrier can load the
+       active copy before the last word's product stage runs, which would
+       then weight the word by 16 and give 1,410 for 240.
+     - high
+     - The group size is registered with stage 1, beside the word it
+       belongs to (108 flops in all).
+     - no test: with ``ch_ready`` released by the map-done pulse, the next
+       estimate's first carrier loads the active copy at T+2 at the
+       earliest, the edge at which the product stage registers, so the
+       bench passes 16 of 16 on the RTL without the fix as well; the fix
+       takes away the one-edge margin that this rested on
+   * - E10
+     - The specification asks for a clock gate on every register bank with
+       an enable, and the ECO adds no gate, so either the rule or the
+       equivalence of the clocks breaks.
+     - medium
+     - The specification states that the new registers load through hold
+       multiplexers on the free-running clock because the ECO adds no gate
+       copy to the frozen tree, and gives their cost (about 0.1 mW).
+     - sign-off's equiv check of each register's clock; the power goal
+   * - E11
+     - The cell table summed to about 1,070 cells while the net count took
+       970 new nets.
+     - low
+     - The derivation counts one net for each new cell (about 1,100) and
+       the 290 start nets whose pins change, with the router's share.
+     - the ECO sign-off's ``nets_rerouted`` goal
+   * - E12
+     - The claim that each stage holds one short carry chain fails on the
+       specification's own full-adder delay: the 17-bit accumulation alone
+       is a chain of twelve adders.
+     - low
+     - The specification gives the trials' misses and the 8 ns that
+       synthesis builds the new registers for, instead of a ripple count.
+     - sign-off slack on the ECO layout
+   * - E13
+     - A ``clk_core`` reset after the ``tm_last`` transfer but before the
+       ``MAP_BITS`` write leaves 0, while the definition asked for the last
+       map sent.
+     - low
+     - ``MAP_BITS`` is defined over the maps sent since the last
+       ``clk_core`` reset, with a row for this case.
+     - the bench's ``reset_core`` run (reads 0 after each cut)
+   * - E14
+     - Across the two clocks the read data is taken at the third or the
+       fourth ``clk_core`` edge, not always the third.
+     - low
+     - The interface says "third or fourth".
+     - the bench's ``registers`` sweep, which calibrates the edge with
+       ``STATUS`` reads
+
+The reviewer also worked these cases through and found them holding: N = 8
+with S = 3, 5, 7, 9 and 16; N = 4,096 with S = 3 (the largest value,
+122,880, with the subtraction in the last word's product stage); S = 1; the
+widths of every stage; the frozen read multiplexer's 0 at 0x086 and in bit
+0 of ``ID``; the approved cells of the read-data terms; a read in the write
+cycle and one edge later; reads after a read that saw busy clear; a long
+stall on the last word; back-to-back maps; a reset during the load words;
+the chain balance and where the new flops enter the chains.

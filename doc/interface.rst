@@ -167,9 +167,13 @@ address       name           access reset        fields
 0x084         ``SEARCH_CYCLES`` RO  0            [31:0] first carrier accepted to the
                                                  last group written
 0x085         ``POWER``      RO     0            [31:0] final power sum P
+0x086         ``MAP_BITS``   RO     0            [16:0] bits per symbol of the last
+                                                 map sent (release 1.3)
 ============= ============== ====== ============ =====================================
 
-The ``ID`` value is 0x424C_E000 + 16 x LANES. A segment of the mask covers 64
+The ``ID`` value is 0x424C_E000 + 16 x LANES + the revision in bits [3:0],
+which is 0 in release 1.2 and 1 in release 1.3 (0x424C_E021 at ``LANES`` =
+2). A segment of the mask covers 64
 carriers, so segment s applies to carriers 64s to 64s + 63. The reset values
 of ``REQ[1..15]`` are 56, 81, 101, 119, 135, 152, 168, 184, 200, 216, 232,
 248, 264, 280, 296, that is round(16 log2(2^b - 1)) + 56, and those of
@@ -181,7 +185,22 @@ min(max(N - N mod 8, 8), 4,096), and S as min(max(S, 1), 16).
 
 ``STEPS``, ``LOOP_CYCLES``, ``LONGEST`` and ``POWER`` are written at the end
 of each loading phase, ``SEARCH_CYCLES`` at the end of each search, and
-``SEQ`` when a header is sent. ``LOOP_CYCLES`` counts the cycles of the steps
+``SEQ`` when a header is sent.
+
+``MAP_BITS`` holds the bits that one symbol carries under the last map whose
+final word was transferred since the last ``clk_core`` reset: the sum over the map's groups of the stream 0
+and stream 1 loads times the group's carrier count. With N and S as the
+map's header gives them and G = ceil(N/S) groups, every group has S
+carriers but the last, which has N - S x (G - 1). The largest value is
+4,096 x 30 = 122,880. Bits [31:17] read 0. ``MAP_BITS`` takes its new value
+at the third rising edge of ``clk_core`` after the edge that transfers the
+word with ``tm_last``, two cycles after ``STATUS`` busy clears. A read of
+the register port takes its data at the third or fourth ``clk_core`` edge
+after the ``clk_reg`` edge at which the port first sees ``reg_req`` high
+(the request crosses a two-flop synchronizer). A read of ``MAP_BITS`` that
+follows a read that saw busy clear therefore returns the new value, since
+its request can only cross after the first read's acknowledge has crossed
+back and fallen. ``LOOP_CYCLES`` counts the cycles of the steps
 that moved a bit, so it equals 6 x ``STEPS`` when every step takes six
 cycles.
 
@@ -209,9 +228,18 @@ first access after ``rst_reg_n`` ends       accepted once the synchronized
                                             acknowledge has been low for two
                                             ``clk_reg`` cycles
 ``clk_core`` reset during a tone map        ``tm_valid`` falls at once; the map ends
-                                            without ``tm_last``
+                                            without ``tm_last``; ``MAP_BITS`` reads 0
+                                            until the next map is sent in full, and
+                                            that map counts alone
+``clk_core`` reset after a ``tm_last``      ``MAP_BITS`` reads 0 until the next map
+transfer, before ``MAP_BITS`` is written    is sent in full
 ``clk_core`` reset during an estimate       no beat is accepted while it is held; the
                                             first beat after it is carrier 0
+read of ``MAP_BITS`` in the cycle in which  the read returns the old value; a read
+it is written                               that takes its data one edge later returns
+                                            the new one
+framing error during an estimate            no tone map is sent and ``MAP_BITS``
+                                            keeps its value
 =========================================== ==========================================
 
 Resets

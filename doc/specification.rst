@@ -703,3 +703,152 @@ commit       change and reason
              because a probe from a random start state saw one fire before
              the first reset; the synthesized netlist is unchanged
 ============ ==============================================================
+
+Release 1.3: bits per symbol
+----------------------------
+
+Release 1.3 adds the read-only register ``MAP_BITS`` and a revision number in
+``ID`` (see the interface document). It is made as a functional ECO on the
+routed database of release 1.2, which stays frozen: ``rtl/``, the testbench
+and its case files are locked, and make still rebuilds release 1.2's layout
+byte for byte. The RTL, model and testbench changes are patches in ``eco/``
+that make applies to copies under ``build/eco/src``.
+
+Sum
+~~~
+
+The packer already holds every group's loads when it assembles a load word,
+so the sum is taken there, one load word at a time. In a map of N carriers
+and group size S there are G = ceil(N/S) groups, and every group but the last
+has S carriers. A load word holds eight groups, so every word but the last
+holds 8S carriers and the last group is the only one that can be short. With
+v(e) the sum of the two stream loads of entry e (0 for an entry past the last
+group)::
+
+    word(w)   = S x sum_e v(e) - x(w) x v(last)
+    MAP_BITS  = sum_w word(w)
+
+x(w) is 0 except in the map's last word, where it is the number of carriers
+that the last group lacks, S - (N mod S) when N mod S is not 0. The packer's
+offset counter already holds N mod S after the last row of the map, and its
+entry counter then points at the last group, so no division is needed.
+
+The largest word sum is 8 x 30 = 240 and the largest weighted word is
+16 x 240 = 3,840 (12 bits). The largest map is 4,096 x 30 = 122,880, which
+fits the 17-bit accumulator.
+
+The work is split into four stages. Trials with two and three stages missed
+setup after routing by up to 3.2 ns, on the word sum and on the
+accumulation, whose carries run through the kit's full adders at 0.8 to 0.9
+ns each at the slow corner. Four stages still missed by 0.8 ns on the
+accumulation until synthesis built the new logic for 8 ns (run 013):
+
+===== ===================================================== =================
+stage work                                                  registers
+===== ===================================================== =================
+1     v(e) for the eight entries, four sums of two entries, 4 x 6 + 5 + 4 + 5
+      v(last), x and the group size S
+2     word sum of the four pairs, and x x v(last)           8 + 9
+3     S x word sum - x x v(last)                            12
+4     accumulation                                          17
+===== ===================================================== =================
+
+Stage 3 takes S from stage 1, since the next estimate can load a new active
+group size before the last word of a map reaches stage 3. Stage 1 runs in
+the cycle after the packer completes a load word, from its assembly
+registers. The last word of a map can be transferred in the cycle after it
+completes (edge T), so its stage 3 result is registered at T+2 at the
+latest. ``MAP_BITS`` is written at T+3 from the accumulator's next value,
+which holds that result, two cycles after the map-done pulse. A new map
+clears the accumulator when the packer starts it. The change adds 108
+flip-flops: the stage registers, the accumulator, ``MAP_BITS``, four valid
+flags, the last-word flag and two delayed map-done flags. They load through
+hold multiplexers on the free-running clock, because the ECO adds no clock
+gate to the frozen tree. Their 108 clock pins switching every cycle cost
+about 0.1 mW.
+
+The register port's read multiplexer gets the entry at 0x086, and the ``ID``
+constant gets revision 1.
+
+Functional ECO
+~~~~~~~~~~~~~~
+
+The ECO is a stage of its own on release 1.2's final database
+(``flow/functional_eco.tcl``), fed by the difference of two netlists
+(``flow/eco_diff.py``):
+
+1. The patched RTL is synthesized with the frozen design's script and
+   settings. Its new registers, and only these, are also held to 8 ns by a
+   constraint of their own (``eco/synthesis.sdc``), because the change lands
+   in free sites around cells that stay put and its wires come out longer
+   than synthesis estimates.
+2. Registers pair by name. Registers that the new netlist has and the
+   routed one lacks are new (103). Registers whose inputs reach a new
+   register through logic alone are changed: the 17 read-data registers
+   ``cross_rdata[16:0]``.
+3. The fan-in of the new registers is copied from the new netlist. It ends
+   at registers, macros and ports, and at nets that an unchanged register
+   reads on the same pin in both netlists, which the database already has.
+4. A changed register keeps its frozen cone, since the frozen multiplexer
+   gives 0 at 0x086 and in bit 0 of ``ID``. An AND-OR cell in front of its D
+   pin adds ``MAP_BITS[k]`` at 0x086, and bit 0 also takes the revision at
+   0x000, behind a decoder of the held address. Copying the changed cones
+   instead would add 1,072 cells and take 1,266 start cells out.
+
+The difference of the patched RTL's netlist from the routed one
+(``make eco-patch``) gives the cells and nets that the change takes:
+
+========================================= ========== =================================
+part                                      cells      where
+========================================= ========== =================================
+new registers (scan flops)                108        packer, between its output
+                                                     registers and the register file
+their fan-in from the new netlist         753        beside them
+taps, one buffer on each start net that   105        beside the net's driver
+feeds the change (94 nets of the fan-in
+and the 12 address bits, one shared)
+read-data terms and address decoder       25         beside ``cross_rdata``
+bank buffers for the new flops            up to 7    beside the new flops, where no
+                                                     free-running bank has room
+repair buffers and delay cells            up to 100  on the new nets
+total                                     up to 1,100
+========================================= ========== =================================
+
+Each of these cells drives a net of its own, about 1,100 nets. The change
+also alters the pins of about 290 start nets: the 105 that gain a tap, the
+17 frozen read-data nets, one scan link for each new flop (108), and the
+scan-enable, clock-bank and reset nets that the new flops join (about 60).
+
+The free sites of a routed die lie under its wires, so the router must also
+move start wires that cover the new cells' pins. This term was missing from
+the first derivation, and run 013 measured it: 1,458 start nets have metal
+on li1 to met2 over the sites that the change takes, about 1.4 for each new
+cell. With it the change takes about 2,850 nets. The ECO's sign-off
+configuration holds ``nets_rerouted`` to twice that, 5,700.
+
+The stage then:
+
+- creates the cells and nets, with flops as their scan twins, and puts each
+  tap on the free site nearest its driver, so that the start paths on that
+  net see one small load;
+- starts each cone cell at the mean place of the cells it connects to and
+  lets global placement spread the cone into free sites, with every start
+  cell and tap held fixed, then legalizes with every start cell locked;
+- puts each new flop into the chain of the nearest start flop of
+  ``clk_core``, just ahead of it, among chains that stay within 40 flops of
+  the shortest, so that the eight core chains stay within the 5% balance;
+- clocks each new flop from the nearest free-running bank that stays within
+  the tree's bank rules (16 sinks, width plus height of 120 um), or from a
+  new ``clkbuf_2`` bank buffer beside it, fed from the tree net of the
+  nearest free-running bank;
+- repairs slew, capacitance, setup and hold in both modes at every corner
+  with start cells and the start nets that the change does not touch held,
+  routes the nets whose pins changed, and repeats the repair on extracted
+  parasitics until nothing is missed, at most three rounds;
+- fills, and writes the database, DEF, netlist and GDS.
+
+No start cell moves or goes: every step that legalizes locks them, and the
+stage counts any that moved. The router still moves start wires out of the
+way of the new ones, and routes the start nets first so that they give way
+last. A start net whose wire grew by more than a fifth, or that breaks a
+slew or capacitance limit, is left free for repair.
