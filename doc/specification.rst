@@ -808,8 +808,8 @@ taps, one buffer on each start net that   105        beside the net's driver
 feeds the change (94 nets of the fan-in
 and the 12 address bits, one shared)
 read-data terms and address decoder       25         beside ``cross_rdata``
-bank buffers for the new flops            up to 7    beside the new flops, where no
-                                                     free-running bank has room
+bank buffers for the new flops            7 or more  one for each group of up to 16
+                                                     new flops within 120 um
 repair buffers and delay cells            up to 100  on the new nets
 total                                     up to 1,100
 ========================================= ========== =================================
@@ -837,10 +837,13 @@ The stage then:
 - puts each new flop into the chain of the nearest start flop of
   ``clk_core``, just ahead of it, among chains that stay within 40 flops of
   the shortest, so that the eight core chains stay within the 5% balance;
-- clocks each new flop from the nearest free-running bank that stays within
-  the tree's bank rules (16 sinks, width plus height of 120 um), or from a
-  new ``clkbuf_2`` bank buffer beside it, fed from the tree net of the
-  nearest free-running bank;
+- gives the new flops free-running banks of their own by the tree's rules
+  (at most 16 flops within a width plus height of 120 um), each a copy of
+  the nearest free-running bank whose feed has fewer than 16 sinks: the
+  same feed net, behind any delay pair of that bank, and the same buffer
+  cell, so that it arrives with the banks beside it. Start banks take no
+  new flop, since added flops and wire slowed their clock edges past the
+  150 ps limit (run 013);
 - repairs slew, capacitance, setup and hold in both modes at every corner
   with start cells and the start nets that the change does not touch held,
   routes the nets whose pins changed, and repeats the repair on extracted
