@@ -7,7 +7,7 @@ ECO_BENCH := $(ECO_SRC)/tb/martin_ble_tb.sv
 ECO_MODEL := $(ECO_SRC)/model/ble_model.py
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml
 
-.PHONY: eco-sources eco-bench eco-synth eco-patch eco-layout eco-gds eco-floorplan-check eco-signoff eco-checks eco-ci
+.PHONY: eco-sources eco-bench eco-synth eco-patch eco-layout eco-gds eco-floorplan-check eco-signoff eco-checks eco-ci eco-picture
 
 $(ECO_SRC)/inputs.sha256: $(RTL) tb/martin_ble_tb.sv $(wildcard model/*.py) $(ECO_PATCHES) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
@@ -116,3 +116,13 @@ eco-checks: $(ECO_FINAL).def $(ECO_NETLIST) $(ECO_SRC)/cases.txt
 eco-ci: $(ECO_SRC)/cases.txt
 	$(MAKE) eco-model-check
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/eco_ci
+
+# pictures of the ECO layout
+$(ECO_FINAL).png $(ECO_FINAL)_clock.png: $(ECO_FINAL).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen SRAM_LEFS="$(wildcard $(LAYOUT_SRAM_LEF_DIR)/*.lef)" LAYOUT_DEF=$< PICTURE=$(ECO_FINAL).png \
+	  openroad -exit -no_splash -gui flow/picture.tcl > $(ECO_BUILD)/final/picture.log 2>&1 || { tail -20 $(ECO_BUILD)/final/picture.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen SRAM_LEFS="$(wildcard $(LAYOUT_SRAM_LEF_DIR)/*.lef)" LAYOUT_DEF=$< PICTURE=$(ECO_FINAL)_clock.png CLOCK_NETS_ONLY=1 \
+	  openroad -exit -no_splash -gui flow/picture.tcl > $(ECO_BUILD)/final/clock_picture.log 2>&1 || { tail -20 $(ECO_BUILD)/final/clock_picture.log; exit 1; }
+	@test -s $(ECO_FINAL).png && test -s $(ECO_FINAL)_clock.png
+
+eco-picture: $(ECO_FINAL).png

@@ -432,9 +432,9 @@ puts [format "scan: chains %s, spread %.2f%%" [join $lengths { }] \
 # for free-running banks: at most 16 flops within a width plus height of
 # 120 um, a buffer at their centre. Start banks are left as they are, since
 # more flops on them would slow their clock edges past the slew limit. Each
-# new bank copies the nearest free-running bank whose feed has fewer than 16
-# sinks: the same net in (behind any delay pair of that bank) and the same
-# buffer cell, so that it arrives with the banks beside it.
+# new bank takes its clock from the same net as the nearest free-running
+# bank whose feed has fewer than 16 sinks (behind any delay pair of that
+# bank), so that it arrives with the banks beside it.
 set free_bank_flops 16
 set free_bank_span [expr {120 * $dbu}]
 proc split_groups {points count span} {
@@ -482,14 +482,16 @@ foreach group [split_groups $points $free_bank_flops $free_bank_span] {
     if {$d < $best_distance} {
       set best $net
       set best_distance $d
-      set twin [[$feed getInst] getMaster]
     }
   }
   if {$best eq ""} {
     error "clock: no tree net with room for a new bank near [format {%.1f %.1f} [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]"
   }
   incr new_banks
-  set buffer [odb::dbInst_create $block $twin clock_bank_buffer_eco_$new_banks]
+  # The start banks' cells were sized for their own loads and places, so a
+  # new bank takes clkbuf_8 to keep its edges within the slew limit; it then
+  # arrives up to about 0.1 ns before the bank it copies.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] clock_bank_buffer_eco_$new_banks]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   lappend new_insts $buffer
@@ -500,8 +502,8 @@ foreach group [split_groups $points $free_bank_flops $free_bank_span] {
   foreach point $group {
     [[lindex $point 2] findITerm CLK] connect $bank
   }
-  puts [format "clock: bank %d, %d flops, fed from %s %.0f um away" $new_banks [llength $group] [$best getName] \
-    [expr {$best_distance / double($dbu)}]]
+  puts [format "clock: bank %d, %d flops, fed from %s %.0f um away" $new_banks [llength $group] \
+    [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 puts "clock: [llength $new_flops] new flops on $new_banks new free-running banks"
 global_connect
