@@ -124,3 +124,12 @@ the slow corner (ss_100C_1v60) unless a column says otherwise.
      - 237 tracks (adjusted), 0 edges short
      - 0
      - cells 513,320
+   * - 013 functional ECO, MAP_BITS
+     - 7f0c858
+     - ECO on release 1.2's routed database, ten attempts; sign-off of the ECO configuration, whole, SIGNOFF PASS; every project check PASS
+     - func +0.637, shift +1.105
+     - 0
+     - func +0.096 (ff), shift +0.096 (ff)
+     - incremental, 0 router violations
+     - 0
+     - cells 522,989; 1,066 added, 0 moved

@@ -10,62 +10,82 @@ kit SRAMs at 80 MHz on the fab's approved cell list.
 
 ![routed layout](doc/images/layout.png)
 
-The picture is the routed layout of release 1.2 (commit dc7b591, whose flow
-is that of commit 7d7a0bc and run 011, `runs/011-clock-power.rst`), without
-fill and supply straps;
-`doc/images/clock_tree.png` shows its clock nets alone. Release 1.2 keeps
-every target of release 1.1 and cuts the block's power from 47.0 to 38.6 mW
-with a new clock structure: one designed tree over fewer gate copies, each
-clocking its flops through small bank buffers. The release run
-(`runs/012-release-1.2.rst`) rebuilt it from a clean checkout with
-`make signoff`, and `make handoff handoff-check` wrote and read back every
-hand-off view from that layout.
+The picture is the routed layout of release 1.3 (commit 7f0c858, run 013,
+`runs/013-functional-eco.rst`), without fill and supply straps;
+`doc/images/clock_tree.png` shows its clock nets alone. Release 1.3 adds the
+read-only register `MAP_BITS` (bits per symbol of the last tone map) and a
+revision number in `ID` to release 1.2, as a functional ECO on release 1.2's
+frozen routed database: `rtl/`, the testbench and its cases stay locked,
+the change is a set of patches in `eco/`, and a scripted stage
+(`flow/functional_eco.tcl`) puts the difference of the patched netlist into
+the routed layout without moving or removing a single start cell.
+`make signoff` rebuilds release 1.2's layout byte for byte, signs it off,
+then builds the ECO and signs that off under its own configuration
+(`signoff/martin_ble_eco.toml`), and `make handoff handoff-check` writes and
+reads back the hand-off views of the ECO layout.
 
-Release 1.1 (commit f44526f, runs 009 and 010) stays reproducible from its
-commit: `git checkout f44526f` and `make signoff` in a clean checkout rebuild
-its layout and its sign-off run. Release 1.0 (commit 71ff03c, run 008) is the
-earlier layout, whose clock tree missed the insertion delay target.
+Release 1.2 (commit dc7b591, `runs/012-release-1.2.rst`) is the frozen
+layout under the ECO. Release 1.1 (commit f44526f, runs 009 and 010) stays
+reproducible from its commit: `git checkout f44526f` and `make signoff` in a
+clean checkout rebuild its layout and its sign-off run. Release 1.0 (commit
+71ff03c, run 008) is the earlier layout, whose clock tree missed the
+insertion delay target.
 
-**Status: signed off at the specification's targets, with the release's own
-power goal met.** One `make signoff` from a clean checkout of release 1.2
-gives SIGNOFF PASS (30 checks passed, record compared), and the project's
-clock report at every corner, approved-list check, scan shift simulation of
-the routed netlist and reset X check all pass on the same layout. One
-verification item stays in `signoff/pending`: three of the four surviving
-mutants (4, 20 and 93) have no proof after three methods, while the sign-off
-mutants check passes its bars.
+**Status: release 1.3 is signed off at the specification's targets, with
+the ECO's own goals met.** The ECO's sign-off run (`signoff run
+signoff/martin_ble_eco.toml --record`, 8 threads, on the layout of commit
+7f0c858) gives SIGNOFF PASS (30 checks passed, goals on power and rerouted
+nets met), and the project's clock report at every corner, approved-list
+check, scan shift simulation of the routed netlist, reset X check and
+floorplan and scan check all pass on the same layout, as does the hand-off
+read-back. The clean-checkout release run is recorded in
+`runs/014-release-1.3.rst`. One verification item stays in
+`signoff/pending`: three of the four surviving mutants have no proof after
+three methods, while the sign-off mutants check passes its bars.
 
 ## Targets and results
 
-Figures are from the release run of release 1.2 (commit dc7b591, rebuilt
-from a clean checkout, `runs/012-release-1.2.rst`:
-the whole sign-off run and the project's own checks on the same layout), each
-taken from the named figure or item of the sign-off report. Every path into or out of an SRAM, and the SRAMs'
+Release 1.3's figures are from the ECO's sign-off run on the layout of
+commit 7f0c858 (`build/signoff/martin_ble_eco`, recorded in
+`runs/signoff.csv` at commit 9bd50ec) and the project's own checks on that
+layout; release 1.2's are from its release run (commit dc7b591,
+`runs/012-release-1.2.rst`). Each is taken from the named figure or item of
+the sign-off report. Every path into or out of an SRAM, and the SRAMs'
 share of power and drop, rests on their typical-only Liberty and is an
 estimate.
 
-| target | limit | release 1.2 | release 1.1 | source |
+| target | limit | release 1.3 | release 1.2 | source |
 |---|---|---|---|---|
-| setup, func | slack >= 0 at ss, tt, ff | +1.113 / +3.411 / +4.138 ns | +0.441 / +3.225 / +4.000 ns | sign-off |
-| hold, func | slack >= 0 at ss, tt, ff | +0.448 / +0.195 / +0.096 ns | +0.447 / +0.201 / +0.101 ns | sign-off |
-| setup, shift (20 MHz) | slack >= 0 at ss, tt, ff | +1.440 / +7.020 / +9.174 ns | +0.884 / +6.682 / +8.908 ns | sign-off |
-| hold, shift | slack >= 0 at ss, tt, ff | +0.448 / +0.195 / +0.096 ns | +0.460 / +0.201 / +0.101 ns | sign-off |
-| clock insertion delay | <= 3.5 ns at every corner | 3.265 / 1.791 / 1.189 ns (ss / tt / ff) | 3.296 / 1.802 / 1.202 ns | clock report on the sign-off parasitics |
-| clock skew | <= 0.7 ns at every corner | 0.535 / 0.280 / 0.198 ns | 0.610 / 0.325 / 0.210 ns | clock report on the sign-off parasitics |
-| clock-pin slew at tt | <= 150 ps | 118.5 ps | 78.5 ps | sign-off |
-| power at 80 MHz, typical corner, workload activity | <= 40.0 mW (the release's own goal) | 38.55 mW, estimate | 46.98 mW, estimate | sign-off, workload run |
-| clock network power | | 9.02 mW | 17.47 mW | sign-off |
+| setup, func | slack >= 0 at ss, tt, ff | +0.637 / +3.412 / +4.133 ns | +1.113 / +3.411 / +4.138 ns | sign-off |
+| hold, func | slack >= 0 at ss, tt, ff | +0.448 / +0.195 / +0.096 ns | +0.448 / +0.195 / +0.096 ns | sign-off |
+| setup, shift (20 MHz) | slack >= 0 at ss, tt, ff | +1.105 / +6.936 / +9.105 ns | +1.440 / +7.020 / +9.174 ns | sign-off |
+| hold, shift | slack >= 0 at ss, tt, ff | +0.448 / +0.195 / +0.096 ns | +0.448 / +0.195 / +0.096 ns | sign-off |
+| clock insertion delay | <= 3.5 ns at every corner | 3.380 / 1.870 / 1.233 ns (ss / tt / ff) | 3.265 / 1.791 / 1.189 ns | clock report on the sign-off parasitics |
+| clock skew | <= 0.7 ns at every corner | 0.650 / 0.359 / 0.242 ns | 0.535 / 0.280 / 0.198 ns | clock report on the sign-off parasitics |
+| clock-pin slew at tt | <= 150 ps | 126.1 ps | 118.5 ps | sign-off |
+| power at 80 MHz, typical corner, workload activity | <= 40.0 mW (the releases' own goal) | 39.26 mW, estimate | 38.55 mW, estimate | sign-off, workload run |
+| clock network power | | 9.36 mW | 9.02 mW | sign-off |
 | removed cells in the routed netlist | 0 | 0 | 0 | approved-list check on the final DEF |
-| clock network cells | clock buffers, inverters and gates only | `clkinv_1` 420, `clkinv_2` 182, `clkinv_4` 65, `clkinv_8` 111, `clkbuf_2` 1,248, `clkbuf_4` 602, `clkbuf_8` 131, `sdlclkp_2` 404, `sdlclkp_4` 148, 12 antenna diodes | `clkinv_2` 486, `clkinv_4` 308, `clkinv_8` 2,869, `sdlclkp_4` 1,073 | approved-list check on the final DEF |
-| static IR drop | <= 3% each rail | 0.124% (2.22 mV) on VDD, 0.123% on VSS, estimate | 0.167% | sign-off |
-| cells | about 37,000 | 39,990 synthesized at `LANES` = 2 | 40,194 | synthesis |
-| utilization | 45% at the start | 45.01% at the floorplan, 47.2% routed | 48.2% routed | floorplan, sign-off |
+| clock network cells | clock buffers, inverters and gates only | as release 1.2, with 17 more `clkbuf_8` (148) | `clkinv_1` 420, `clkinv_2` 182, `clkinv_4` 65, `clkinv_8` 111, `clkbuf_2` 1,248, `clkbuf_4` 602, `clkbuf_8` 131, `sdlclkp_2` 404, `sdlclkp_4` 148, 12 antenna diodes | approved-list check on the final DEF |
+| static IR drop | <= 3% each rail | 0.126% (2.28 mV) on VDD, 0.127% (2.29 mV) on VSS, estimate | 0.124% / 0.123% | sign-off |
+| cells | about 37,000 | 39,990 synthesized, and 1,066 added by the ECO | 39,990 synthesized at `LANES` = 2 | synthesis, sign-off |
+| utilization | 45% at the start | 47.4% routed | 45.01% at the floorplan, 47.2% routed | sign-off |
 | outline | 1.6:1 | 3,059.46 x 1,912.16 um (1.600), 5.850 mm2 | same | sign-off |
 | search of a 4,096-carrier map | <= 36,999 cycles | 36,919 | 36,919 | testbench, workload run |
 | greedy step | <= 6 cycles | 6 | 6 | testbench, workload run |
-| scan | 9 chains, eight balanced within 5% | 8 x 1,157-1,158 flops, 85 on `clk_reg`; every chain shifts | same | scan shift simulation of the routed netlist |
+| scan | 9 chains, eight balanced within 5% | 1,157 to 1,197 flops (3.3%), 85 on `clk_reg`; every chain shifts | 8 x 1,157-1,158 flops, 85 on `clk_reg` | scan shift simulation of the routed netlist, floorplan and scan check |
 | DRC, LVS, antennas | clean | 0 markers, 12 of 12, 0 | same | sign-off |
 | coverage, mutants | 90% lines and branches; bars | 99.3% / 99.0%; 28 of 30 and 18 of 20 caught | same | sign-off |
+
+The ECO itself (release 1.3's sign-off run, `[frozen]` against release 1.2's
+final DEF, which keeps ports, pins, pin order, outline and placement):
+
+| figure | result | derived or limit |
+|---|---|---|
+| cells added | 1,066 (108 scan flops, 753 cells of their fan-in, 105 taps, 25 read-data cells, 17 bank buffers, repair cells) | up to 1,100 (specification) |
+| cells moved, removed, resized | 0, 0, 0 | 0 (placement kept) |
+| nets rerouted | 2,947 | 2,850 derived, goal 5,700 |
+| ECO stage run time | about 4 minutes (synthesis of the patched RTL 40 s, difference 2 s, the stage 176 s at 8 threads) | the full flow from synthesis to GDS takes about 10 minutes |
 
 ## What is closed and what is open
 
@@ -73,35 +93,37 @@ Closed: the specification and interface documents, the bit-exact reference
 model with its cases, the full RTL at `LANES` = 2 (frozen at 5a9ef7f), the
 testbench (twelve runs, locked), the constraints by mode, the approved cell
 list, synthesis with an equivalence proof, the floorplan, power grid, scan,
-placement, the clock tree (one designed tree over gate copies and
-free-running bank buffers, balanced by cell size and pairs, insertion and
-skew within their targets at every corner), routing, the ECO stage and GDS,
-the hand-off views with their read-back (`make handoff handoff-check`,
-HANDOFF CHECK PASS on the release 1.2 layout), and `make signoff` from a
-clean checkout with SIGNOFF PASS and every project check passing. The flow
-times and repairs both modes as sign-off does, and every timing exception
-carries its true reason. Release 1.2's power goal of 40 mW is met, and the
-power breakdown by cell group and clock part is `make power-groups`.
+placement, the clock tree, routing, the ECO stage and GDS of release 1.2;
+release 1.3's change as patches (RTL, model, testbench), its functional ECO
+stage with its own sign-off configuration, review (`doc/design_review.rst`,
+E8 to E14) and run record, the hand-off views of the ECO layout with their
+read-back (HANDOFF CHECK PASS), and `make signoff` from a clean checkout.
 
 RTL changes after freeze: 96014a9 (RTL assertions off while the core reset is
 held, release 1.0) and 26388a5 (release 1.2: the search's slot-valid tags are
-a packed vector, so that sign-off's rtl check and synthesis number the stages
-alike; the `[[retimed]]` entry that covered the mismatch is gone).
+a packed vector). Release 1.3's change is not an edit of `rtl/` but the patch
+`eco/rtl.patch`.
 
 Open:
 
-- Mutants 4, 20 and 93 survive without a proof. `make mutant-proofs` (the
-  equivalence checker) and `make mutant-miter` (a miter on the open formal
-  tools, which proves mutant 99) leave them open: 4 and 93 time out, and 20
-  differs at the precoder SRAM's data pins. `tb/README.rst` gives the written
-  argument for each, and that mutant 93 is observable at the loader's own pins
-  when the map sequence is not assumed.
-- The gate copies are made in the layout, not in the RTL; the clock structure
-  reviews (`doc/design_review.rst`, C3, D5 and E3) keep that as a listed case.
-- The skew margin at ss is 0.165 ns and the insertion margin 0.235 ns. The
-  free-running flops (1,348 that no gate clocks and the SRAM clock pins) keep
-  their bank buffers switching every cycle; gating them would be an RTL
-  change.
+- Mutants 4, 20 and 93 survive without a proof (numbered 3, 20 and 93 in the
+  ECO configuration's draw, which also keeps mutant 99 as a survivor). `make
+  mutant-proofs` and `make mutant-miter` leave them open: 4 and 93 time out,
+  and 20 differs at the precoder SRAM's data pins. `tb/README.rst` gives the
+  written argument for each. The sign-off draw put no mutant in the new lines;
+  fourteen hand-made mutants there were each caught by the ECO bench.
+- Margins at ss after the ECO: skew 0.050 ns (0.650 of 0.7), insertion 0.120
+  ns (3.380 of 3.5). The new flops' banks use `clkbuf_8`, which arrive early,
+  and the farthest is fed over 98 um.
+- The router moved the wires of about 1,230 start nets whose pins did not
+  change, to make way for the new cells under them (run 013); holding them
+  fixed shut new cells' pins in. Their count is part of the derivation.
+- Review row E9 (a new group size loaded before the last word's product) has
+  no test: before the fix the RTL was safe by one edge, and the bench cannot
+  tell the two apart.
+- The gate copies are made in the layout, not in the RTL
+  (`doc/design_review.rst`, C3, D5 and E3). The free-running flops, the 108
+  new ones among them, keep their bank buffers switching every cycle.
 
 ## Building
 
@@ -113,10 +135,11 @@ signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-check, `signoff run --only lock,design,bench,mutants,coverage`, synthesis, the flow through placement with its checks, the equivalence proof, `signoff run --early` on the placed DEF, the floorplan and scan check, the approved-list check, the reset X check and the scan shift simulation |
+| `make ci` | the test command: model self-check, `signoff run --only lock,design,bench,mutants,coverage`, synthesis, the flow through placement with its checks, the equivalence proof, `signoff run --early` on the placed DEF, the floorplan and scan check, the approved-list check, the reset X check and the scan shift simulation; then the patched model's tests and the ECO configuration's `lock,design,bench` |
 | `make synth`, `make lanes` | synthesis, and the per-unit cell count at two and three lanes |
 | `make floorplan place cts final gds` | the layout stages, each saving its database |
-| `make signoff` | everything from a clean checkout to GDS, the whole sign-off run, then the project's own checks on the same layout and the power breakdown |
+| `make signoff` | everything from a clean checkout: release 1.2's layout and its sign-off run, then the ECO (`make eco-layout`), its sign-off run and the project's own checks on the ECO layout |
+| `make eco-sources`, `make eco-synth`, `make eco-patch`, `make eco-layout`, `make eco-signoff` | the ECO's steps: patched copies under `build/eco/src`, synthesis of the patched RTL, the netlist difference, the ECO stage on the frozen routed database, and its sign-off with the project's checks |
 | `make power-groups`, `make clock-power` | power by cell group and clock part from a sign-off run, and the clock network's power estimated on a placed database to rank trees |
 | `make handoff`, `make handoff-check` | the hand-off views (GDS, abstract LEF, DEF, routed netlist with and without supplies, Liberty and SPEF per corner, SDC by mode and corner), and their read-back |
 | `make mutant-proofs` | sequential proofs of the surviving mutants with the equivalence checker (fails while any is open) |
@@ -136,5 +159,6 @@ signed off.
 | `flow/` | floorplan, power grid, placement, scan, clock, routing, ECO and GDS scripts |
 | `checks/` | the project's own checks: clock report, scan shift, reset X, hand-off read-back, power breakdown |
 | `tools/` | the tool layer (see `tools/README.rst`) |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations (release 1.2's layout and the ECO), the locked limits and the pending list |
+| `eco/` | release 1.3's change: patches of the RTL, model and testbench, the patched design file, the ECO's synthesis constraint and make rules |
 | `runs/` | the runs table and a record of each run that decided something |
