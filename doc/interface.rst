@@ -136,40 +136,40 @@ Any write to a pending configuration register clears ``COMMIT``, so that a
 half-written configuration never loads. A read of an unlisted address returns
 0, and a write to it or to a read-only field has no effect.
 
-============= ============== ====== ============ =====================================
-address       name           access reset        fields
-============= ============== ====== ============ =====================================
-0x000         ``ID``         RO     see below    [31:0] block identifier
-0x001         ``CTRL``       RW     0            [0] COMMIT: write 1 to set; reads
-                                                 1 while a commit is pending
-0x002         ``STATUS``     RW     0            [0] framing error, sticky, write 1
-                                                 to clear; [1] history valid, RO;
-                                                 [2] busy, RO; [3] step limit ended
-                                                 the last map's adding, RO; [4] bits
-                                                 were removed in the last map, RO
-0x010         ``CARRIERS``   RW     4096         [12:0] carrier count N
-0x011         ``GROUP_SIZE`` RW     1            [4:0] tone-map group size S
-0x012         ``MARGIN``     RW     0            [7:0] target margin m, 1/16 log2
-0x013         ``BUDGET``     RW     2,097,152    [31:0] power budget, 1/256 of one
-                                                 stream's nominal power
-0x014         ``STEP_LIMIT`` RW     0xFFFF       [15:0] adding steps at most
-0x015         ``SMOOTH``     RW     3            [2:0] smoothing shift k
-0x020 - 0x02F ``REQ[b]``     RW     see below    [8:0] REQ[b]; b = 0 is unused and
-                                                 reads 0
-0x030 - 0x03F ``INC[b]``     RW     16b + 56     [8:0] INC[b]; b = 15 is unused and
-                                                 reads 0
-0x040 - 0x04F ``MASK[4w..]`` RW     0            four 8-bit signed mask levels, segment
-                                                 4w in [7:0]; -128 notches a segment
-0x080         ``SEQ``        RO     0            [15:0] sequence number of the last map
-0x081         ``STEPS``      RO     0            [31:0] loader steps of the last map
-0x082         ``LOOP_CYCLES`` RO    0            [31:0] cycles spent in steps
-0x083         ``LONGEST``    RO     0            [7:0] longest step in cycles
-0x084         ``SEARCH_CYCLES`` RO  0            [31:0] first carrier accepted to the
-                                                 last group written
-0x085         ``POWER``      RO     0            [31:0] final power sum P
-0x086         ``MAP_BITS``   RO     0            [16:0] bits per symbol of the last
-                                                 map sent (release 1.3)
-============= ============== ====== ============ =====================================
+============= ================= ====== ============ =====================================
+address       name              access reset        fields
+============= ================= ====== ============ =====================================
+0x000         ``ID``            RO     see below    [31:0] block identifier
+0x001         ``CTRL``          RW     0            [0] COMMIT: write 1 to set; reads
+                                                    1 while a commit is pending
+0x002         ``STATUS``        RW     0            [0] framing error, sticky, write 1
+                                                    to clear; [1] history valid, RO;
+                                                    [2] busy, RO; [3] step limit ended
+                                                    the last map's adding, RO; [4] bits
+                                                    were removed in the last map, RO
+0x010         ``CARRIERS``      RW     4096         [12:0] carrier count N
+0x011         ``GROUP_SIZE``    RW     1            [4:0] tone-map group size S
+0x012         ``MARGIN``        RW     0            [7:0] target margin m, 1/16 log2
+0x013         ``BUDGET``        RW     2,097,152    [31:0] power budget, 1/256 of one
+                                                    stream's nominal power
+0x014         ``STEP_LIMIT``    RW     0xFFFF       [15:0] adding steps at most
+0x015         ``SMOOTH``        RW     3            [2:0] smoothing shift k
+0x020 - 0x02F ``REQ[b]``        RW     see below    [8:0] REQ[b]; b = 0 is unused and
+                                                    reads 0
+0x030 - 0x03F ``INC[b]``        RW     16b + 56     [8:0] INC[b]; b = 15 is unused and
+                                                    reads 0
+0x040 - 0x04F ``MASK[4w..]``    RW     0            four 8-bit signed mask levels, segment
+                                                    4w in [7:0]; -128 notches a segment
+0x080         ``SEQ``           RO     0            [15:0] sequence number of the last map
+0x081         ``STEPS``         RO     0            [31:0] loader steps of the last map
+0x082         ``LOOP_CYCLES``   RO     0            [31:0] cycles spent in steps
+0x083         ``LONGEST``       RO     0            [7:0] longest step in cycles
+0x084         ``SEARCH_CYCLES`` RO     0            [31:0] first carrier accepted to the
+                                                    last group written
+0x085         ``POWER``         RO     0            [31:0] final power sum P
+0x086         ``MAP_BITS``      RO     0            [16:0] bits per symbol of the last
+                                                    map sent (release 1.3)
+============= ================= ====== ============ =====================================
 
 The ``ID`` value is 0x424C_E000 + 16 x LANES + the revision in bits [3:0],
 which is 0 in release 1.2 and 1 in release 1.3 (0x424C_E021 at ``LANES`` =

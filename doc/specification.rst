@@ -401,17 +401,17 @@ of the next cycle. A unit that does not use a macro drives ``csb`` and ``web``
 high and every other request bit low, so the top level merges the requests of
 all units with AND and OR gates.
 
-============= ================================== ===== ===============================
-memory        macro                              count word
-============= ================================== ===== ===============================
-smoothed SNR  ``sky130_sram_2kbyte_1rw1r_32x512_8``  4  bank b, address g: carrier 8g+2b
-                                                         stream 0 [7:0], stream 1 [15:8];
-                                                         carrier 8g+2b+1 [23:16], [31:24]
-bit tables    ``sky130_sram_1kbyte_1rw1r_8x1024_8``  4  bank c mod 4, address c >> 2:
-                                                         stream 0 load [3:0], stream 1 [7:4]
-precoder      ``sky130_sram_1kbyte_1rw1r_32x256_8``  1  address g >> 1, group g even in
-                                                         [15:0], odd in [31:16]
-============= ================================== ===== ===============================
+============= ======================================== ===== ==================================
+memory        macro                                    count word
+============= ======================================== ===== ==================================
+smoothed SNR  ``sky130_sram_2kbyte_1rw1r_32x512_8``    4     bank b, address g: carrier 8g+2b
+                                                             stream 0 [7:0], stream 1 [15:8];
+                                                             carrier 8g+2b+1 [23:16], [31:24]
+bit tables    ``sky130_sram_1kbyte_1rw1r_8x1024_8``    4     bank c mod 4, address c >> 2:
+                                                             stream 0 load [3:0], stream 1 [7:4]
+precoder      ``sky130_sram_1kbyte_1rw1r_32x256_8``    1     address g >> 1, group g even in
+                                                             [15:0], odd in [31:16]
+============= ======================================== ===== ==================================
 
 A group's 16-bit precoder field holds the precoder index in [3:0], the
 candidate stream in [4], the candidate carrier in [7:5] and the candidate key
@@ -487,19 +487,19 @@ mouths carry soft blockages so that the placer does not fill them. The west
 438 um of the south row hold no macro and take the clock entry, the register
 port and its reset synchronizer.
 
-============ ===== ======== ======== ===========
+============ ====== ======== ======== ===========
 macro        orient x (um)   y (um)   row offset
-============ ===== ======== ======== ===========
-u_snr_0      MY    73.60    1,461.41 23.33
-u_snr_1      R0    816.50   1,461.41 23.33
-u_snr_2      MY    1,559.40 1,461.41 23.33
-u_snr_3      R0    2,302.30 1,461.41 23.33
-u_bits_0     R180  448.50   37.69    26.81
-u_bits_1     MX    963.70   37.69    26.81
-u_prec       MX    1,478.90 31.45    20.57
-u_bits_2     R180  2,018.48 37.69    26.81
-u_bits_3     MX    2,533.68 37.69    26.81
-============ ===== ======== ======== ===========
+============ ====== ======== ======== ===========
+u_snr_0      MY     73.60    1,461.41 23.33
+u_snr_1      R0     816.50   1,461.41 23.33
+u_snr_2      MY     1,559.40 1,461.41 23.33
+u_snr_3      R0     2,302.30 1,461.41 23.33
+u_bits_0     R180   448.50   37.69    26.81
+u_bits_1     MX     963.70   37.69    26.81
+u_prec       MX     1,478.90 31.45    20.57
+u_bits_2     R180   2,018.48 37.69    26.81
+u_bits_3     MX     2,533.68 37.69    26.81
+============ ====== ======== ======== ===========
 
 The channel pins (``ch_*``) are on the west edge and the tone-map pins
 (``tm_*``) on the east edge, both within the band. The register port, the
@@ -793,26 +793,28 @@ The ECO is a stage of its own on release 1.2's final database
    gives 0 at 0x086 and in bit 0 of ``ID``. An AND-OR cell in front of its D
    pin adds ``MAP_BITS[k]`` at 0x086, and bit 0 also takes the revision at
    0x000, behind a decoder of the held address. Copying the changed cones
-   instead would add 1,072 cells and take 1,266 start cells out.
+   instead would add 1,066 cells and take 1,266 start cells out.
 
 The difference of the patched RTL's netlist from the routed one
 (``make eco-patch``) gives the cells and nets that the change takes:
 
-========================================= ========== =================================
-part                                      cells      where
-========================================= ========== =================================
-new registers (scan flops)                108        packer, between its output
-                                                     registers and the register file
-their fan-in from the new netlist         753        beside them
-taps, one buffer on each start net that   105        beside the net's driver
-feeds the change (94 nets of the fan-in
-and the 12 address bits, one shared)
-read-data terms and address decoder       25         beside ``cross_rdata``
-bank buffers for the new flops            7 or more  one for each group of up to 16
-                                                     new flops within 120 um
-repair buffers and delay cells            up to 100  on the new nets
-total                                     up to 1,100
-========================================= ========== =================================
+=================================================== =========== ==============================
+part                                                cells       where
+=================================================== =========== ==============================
+new registers (scan flops)                          108         packer, between its output
+                                                                registers and the register
+                                                                file
+their fan-in from the new netlist                   753         beside them
+taps on the start nets that feed the change         105         beside each net's driver
+read-data terms and address decoder                 25          beside ``cross_rdata``
+bank buffers for the new flops                      7 or more   one for each group of up to
+                                                                16 new flops within 120 um
+repair buffers and delay cells                      up to 100   on the new nets
+total                                               up to 1,100
+=================================================== =========== ==============================
+
+The taps are one buffer for each of the 94 start nets of the fan-in and the
+12 address bits, one net shared.
 
 Each of these cells drives a net of its own, about 1,100 nets. The change
 also alters the pins of about 290 start nets: the 105 that gain a tap, the
