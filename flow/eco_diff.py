@@ -134,15 +134,16 @@ def main():
                              if directions[new.cells[cell]][pin2] == "OUTPUT")
 
     # nets that an unchanged register reads on the same pin in both netlists
+    # sorted, so that the same nets give the same patch in every run
     known = {}
-    for cell in registers_new & registers_frozen:
+    for cell in sorted(registers_new & registers_frozen):
         if cell in changed:
             continue
         for pin, net in new.pins[cell].items():
             if pin in CLOCK_PINS or directions[new.cells[cell]][pin] == "OUTPUT":
                 continue
             if pin in frozen.pins.get(cell, {}):
-                known.setdefault(net, (cell, pin))
+                known.setdefault(net, []).append((cell, pin))
 
     def cone(roots, stop_known=True):
         cells = set()
@@ -164,7 +165,7 @@ def main():
                 boundary[net] = ("new", cell, pin) if cell in added else ("pin", cell, pin)
                 continue
             if stop_known and net in known:
-                boundary[net] = ("pin",) + known[net]
+                boundary[net] = ("pin",) + known[net][0]
                 continue
             cells.add(cell)
             for pin2, net2 in new.pins[cell].items():
@@ -229,7 +230,11 @@ def main():
                     elif item[0] == "new":
                         ref = f"net {{eco_net_{net}}}"
                     else:
-                        ref = f"pin {{{item[1]}}} {item[2]}"
+                        # a net that several registers read is taken from one of the reading cell's own unit
+                        unit = name.split(".")[0]
+                        choices = known.get(net, [item[1:]])
+                        cell, cell_pin = next((c for c in choices if c[0].split(".")[0] == unit), choices[0])
+                        ref = f"pin {{{cell}}} {cell_pin}"
                 else:
                     if net not in new.driver:
                         sys.exit(f"FAIL: net {net} has no driver")
