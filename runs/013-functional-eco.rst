@@ -54,6 +54,8 @@ attempt      change                                       result after routing
                                                           of banks copied as ``clkbuf_2``
 10           every new bank buffer a ``clkbuf_8``         +0.127 / hold +0.091 ns, no slew
              (commit 7f0c858)                             or load violation; SIGNOFF PASS
+11           the difference takes boundary nets in        +0.146 / hold +0.062 ns; SIGNOFF
+             sorted order (commit b494876, run 014)       PASS
 ============ ============================================ ==================================
 
 Attempt 1 showed that the sum needs more pipeline than synthesis's estimate
@@ -87,7 +89,10 @@ Result
 ------
 
 The sign-off run of ``signoff/martin_ble_eco.toml`` with ``--record`` (8
-threads) on the layout of attempt 10 took 31 minutes::
+threads) on the layout of attempt 10 took 31 minutes (below). Run 014 found
+that the netlist difference was not repeatable; attempt 11 fixed it, and
+its sign-off run gave SIGNOFF PASS again, with the figures in the last
+column of the table::
 
   PASS  frozen       5 of 5 items passed, 246 s
   PASS  equiv        6 of 6 items passed, 282 s
@@ -98,25 +103,25 @@ threads) on the layout of attempt 10 took 31 minutes::
   PASS  goals        5 of 5 items passed, 0 s
   SIGNOFF PASS martin_ble_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-=========================== ============== ==============
-figure                      release 1.2    ECO layout
-=========================== ============== ==============
-setup, func, ss             +1.113 ns      +0.637 ns
-hold, func, ff              +0.096 ns      +0.096 ns
-power                       38.55 mW       39.26 mW
-clock network power         9.02 mW        9.36 mW
-clock insertion, ss         3.265 ns       3.380 ns
-clock skew, ss              0.535 ns       0.650 ns
-clock-pin slew, tt          118.5 ps       126.1 ps
-IR drop, VSS                0.123%         0.127%
-cells added                                1,066
-cells moved, removed,                      0, 0, 0
+=========================== ============ ============ ============
+figure                      release 1.2  attempt 10   attempt 11
+=========================== ============ ============ ============
+setup, func, ss             +1.113 ns    +0.637 ns    +0.643 ns
+hold, func, ff              +0.096 ns    +0.096 ns    +0.060 ns
+power                       38.55 mW     39.26 mW     39.21 mW
+clock network power         9.02 mW      9.36 mW      9.30 mW
+clock insertion, ss         3.265 ns     3.380 ns     3.411 ns
+clock skew, ss              0.535 ns     0.650 ns     0.682 ns
+clock-pin slew, tt          118.5 ps     126.1 ps     118.5 ps
+IR drop, VSS                0.123%       0.127%       0.127%
+cells added                              1,066        1,043
+cells moved, removed,                    0, 0, 0      0, 0, 0
 resized
-nets rerouted                              2,947 (goal 5,700)
-=========================== ============== ==============
+nets rerouted                            2,947        2,694
+=========================== ============ ============ ============
 
 The clock report on sign-off's parasitics, the approved-list check of the
-final DEF (0 removed cells, 148 ``clkbuf_8``), the scan shift simulation of
+final DEF (0 removed cells, 148 and 145 ``clkbuf_8``), the scan shift simulation of
 the routed netlist (9 chains, 9,451 flops, core chains 1,157 to 1,197), the
 reset X check of the patched RTL and its netlist, the floorplan and scan
 check of the routed database and ``make handoff handoff-check`` (HANDOFF
@@ -125,7 +130,8 @@ read a routed database before: it now follows delay gates and ``bufinv``
 cells on scan links and the scan_en tree, and passes on release 1.2's
 routed layout too.
 
-Weaknesses: the skew at ss is 0.050 ns under its limit and the insertion
-0.120 ns, both taken up by the new banks, which arrive early and late. The
+Weaknesses: on attempt 11 the skew at ss is 0.018 ns under its limit and
+the insertion 0.089 ns, both taken up by the new banks, which set the
+latest arrival. The
 new flops add 108 clock pins that switch every cycle. The router moved the
 wires of 1,229 start nets whose pins did not change.

@@ -22,16 +22,16 @@ martin_ble_eco,bench_search_cycles,36919
 martin_ble_eco,bench_step_cycles,6
 martin_ble_eco,bench_workload_end_ns,503983
 martin_ble_eco,bench_workload_start_ns,358
-martin_ble_eco,cell_area_um2,522989
+martin_ble_eco,cell_area_um2,522825
 martin_ble_eco,core_area_um2,5.74534e+06
 martin_ble_eco,die_area_um2,5.85018e+06
 martin_ble_eco,excepted_endpoints,8468
 martin_ble_eco,exceptions,15
-martin_ble_eco,hold_slack_ns,0.095666
+martin_ble_eco,hold_slack_ns,0.060209
 martin_ble_eco,max_delays_ns,37.5
 martin_ble_eco,period_ns,12.5
-martin_ble_eco,power_mw,39.2643
-martin_ble_eco,setup_slack_ns,0.637403
+martin_ble_eco,power_mw,39.2062
+martin_ble_eco,setup_slack_ns,0.642901
 martin_ble_eco,synth_cells,40848
 martin_ble_eco,timed_endpoints,54305
-martin_ble_eco,wire_length_um,2.41217e+06
+martin_ble_eco,wire_length_um,2.40729e+06

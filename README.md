@@ -10,7 +10,7 @@ kit SRAMs at 80 MHz on the fab's approved cell list.
 
 ![routed layout](doc/images/layout.png)
 
-The picture is the routed layout of release 1.3 (commit 7f0c858, run 013,
+The picture is the routed layout of release 1.3 (commit b494876, runs 013 and 014,
 `runs/013-functional-eco.rst`), without fill and supply straps;
 `doc/images/clock_tree.png` shows its clock nets alone. Release 1.3 adds the
 read-only register `MAP_BITS` (bits per symbol of the last tone map) and a
@@ -34,20 +34,26 @@ insertion delay target.
 **Status: release 1.3 is signed off at the specification's targets, with
 the ECO's own goals met.** The ECO's sign-off run (`signoff run
 signoff/martin_ble_eco.toml --record`, 8 threads, on the layout of commit
-7f0c858) gives SIGNOFF PASS (30 checks passed, goals on power and rerouted
+b494876) gives SIGNOFF PASS (30 checks passed, goals on power and rerouted
 nets met), and the project's clock report at every corner, approved-list
 check, scan shift simulation of the routed netlist, reset X check and
 floorplan and scan check all pass on the same layout, as does the hand-off
-read-back. The clean-checkout release run is recorded in
-`runs/014-release-1.3.rst`. One verification item stays in
+read-back. The clean-checkout run of commit 9bd50ec (`runs/014-release-1.3.rst`)
+rebuilt release 1.2's layout byte for byte and gave SIGNOFF PASS for both
+configurations, but its ECO layout differed from run 013's and missed the
+clock insertion and skew limits at ss by the project's clock report: the
+netlist difference took a reset net in hash order. Commit b494876 makes it
+deterministic; a clean-checkout run of that commit has not been made yet, so
+release 1.3 is signed off on the local build of b494876, not yet from a
+clean checkout. One verification item stays in
 `signoff/pending`: three of the four surviving mutants have no proof after
 three methods, while the sign-off mutants check passes its bars.
 
 ## Targets and results
 
 Release 1.3's figures are from the ECO's sign-off run on the layout of
-commit 7f0c858 (`build/signoff/martin_ble_eco`, recorded in
-`runs/signoff.csv` at commit 9bd50ec) and the project's own checks on that
+commit b494876 (`build/signoff/martin_ble_eco`, recorded in
+`runs/signoff.csv` at the commit that follows it) and the project's own checks on that
 layout; release 1.2's are from its release run (commit dc7b591,
 `runs/012-release-1.2.rst`). Each is taken from the named figure or item of
 the sign-off report. Every path into or out of an SRAM, and the SRAMs'
@@ -56,19 +62,19 @@ estimate.
 
 | target | limit | release 1.3 | release 1.2 | source |
 |---|---|---|---|---|
-| setup, func | slack >= 0 at ss, tt, ff | +0.637 / +3.412 / +4.133 ns | +1.113 / +3.411 / +4.138 ns | sign-off |
-| hold, func | slack >= 0 at ss, tt, ff | +0.448 / +0.195 / +0.096 ns | +0.448 / +0.195 / +0.096 ns | sign-off |
-| setup, shift (20 MHz) | slack >= 0 at ss, tt, ff | +1.105 / +6.936 / +9.105 ns | +1.440 / +7.020 / +9.174 ns | sign-off |
-| hold, shift | slack >= 0 at ss, tt, ff | +0.448 / +0.195 / +0.096 ns | +0.448 / +0.195 / +0.096 ns | sign-off |
-| clock insertion delay | <= 3.5 ns at every corner | 3.380 / 1.870 / 1.233 ns (ss / tt / ff) | 3.265 / 1.791 / 1.189 ns | clock report on the sign-off parasitics |
-| clock skew | <= 0.7 ns at every corner | 0.650 / 0.359 / 0.242 ns | 0.535 / 0.280 / 0.198 ns | clock report on the sign-off parasitics |
-| clock-pin slew at tt | <= 150 ps | 126.1 ps | 118.5 ps | sign-off |
-| power at 80 MHz, typical corner, workload activity | <= 40.0 mW (the releases' own goal) | 39.26 mW, estimate | 38.55 mW, estimate | sign-off, workload run |
-| clock network power | | 9.36 mW | 9.02 mW | sign-off |
+| setup, func | slack >= 0 at ss, tt, ff | +0.643 / +3.440 / +4.126 ns | +1.113 / +3.411 / +4.138 ns | sign-off |
+| hold, func | slack >= 0 at ss, tt, ff | +0.394 / +0.138 / +0.060 ns | +0.448 / +0.195 / +0.096 ns | sign-off |
+| setup, shift (20 MHz) | slack >= 0 at ss, tt, ff | +1.176 / +6.958 / +9.132 ns | +1.440 / +7.020 / +9.174 ns | sign-off |
+| hold, shift | slack >= 0 at ss, tt, ff | +0.394 / +0.138 / +0.060 ns | +0.448 / +0.195 / +0.096 ns | sign-off |
+| clock insertion delay | <= 3.5 ns at every corner | 3.411 / 1.884 / 1.234 ns (ss / tt / ff) | 3.265 / 1.791 / 1.189 ns | clock report on the sign-off parasitics |
+| clock skew | <= 0.7 ns at every corner | 0.682 / 0.373 / 0.243 ns | 0.535 / 0.280 / 0.198 ns | clock report on the sign-off parasitics |
+| clock-pin slew at tt | <= 150 ps | 118.5 ps | 118.5 ps | sign-off |
+| power at 80 MHz, typical corner, workload activity | <= 40.0 mW (the releases' own goal) | 39.21 mW, estimate | 38.55 mW, estimate | sign-off, workload run |
+| clock network power | | 9.30 mW | 9.02 mW | sign-off |
 | removed cells in the routed netlist | 0 | 0 | 0 | approved-list check on the final DEF |
-| clock network cells | clock buffers, inverters and gates only | as release 1.2, with 17 more `clkbuf_8` (148) | `clkinv_1` 420, `clkinv_2` 182, `clkinv_4` 65, `clkinv_8` 111, `clkbuf_2` 1,248, `clkbuf_4` 602, `clkbuf_8` 131, `sdlclkp_2` 404, `sdlclkp_4` 148, 12 antenna diodes | approved-list check on the final DEF |
-| static IR drop | <= 3% each rail | 0.126% (2.28 mV) on VDD, 0.127% (2.29 mV) on VSS, estimate | 0.124% / 0.123% | sign-off |
-| cells | about 37,000 | 39,990 synthesized, and 1,066 added by the ECO | 39,990 synthesized at `LANES` = 2 | synthesis, sign-off |
+| clock network cells | clock buffers, inverters and gates only | as release 1.2, with 14 more `clkbuf_8` (145) | `clkinv_1` 420, `clkinv_2` 182, `clkinv_4` 65, `clkinv_8` 111, `clkbuf_2` 1,248, `clkbuf_4` 602, `clkbuf_8` 131, `sdlclkp_2` 404, `sdlclkp_4` 148, 12 antenna diodes | approved-list check on the final DEF |
+| static IR drop | <= 3% each rail | 0.126% (2.27 mV) on VDD, 0.127% (2.28 mV) on VSS, estimate | 0.124% / 0.123% | sign-off |
+| cells | about 37,000 | 39,990 synthesized, and 1,043 added by the ECO | 39,990 synthesized at `LANES` = 2 | synthesis, sign-off |
 | utilization | 45% at the start | 47.4% routed | 45.01% at the floorplan, 47.2% routed | sign-off |
 | outline | 1.6:1 | 3,059.46 x 1,912.16 um (1.600), 5.850 mm2 | same | sign-off |
 | search of a 4,096-carrier map | <= 36,999 cycles | 36,919 | 36,919 | testbench, workload run |
@@ -82,10 +88,10 @@ final DEF, which keeps ports, pins, pin order, outline and placement):
 
 | figure | result | derived or limit |
 |---|---|---|
-| cells added | 1,066 (108 scan flops, 753 cells of their fan-in, 105 taps, 25 read-data cells, 17 bank buffers, repair cells) | up to 1,100 (specification) |
+| cells added | 1,043 (108 scan flops, 753 cells of their fan-in, 105 taps, 25 read-data cells, 14 bank buffers, repair cells) | up to 1,100 (specification) |
 | cells moved, removed, resized | 0, 0, 0 | 0 (placement kept) |
-| nets rerouted | 2,947 | 2,850 derived, goal 5,700 |
-| ECO stage run time | about 4 minutes (synthesis of the patched RTL 40 s, difference 2 s, the stage 176 s at 8 threads) | the full flow from synthesis to GDS takes about 10 minutes |
+| nets rerouted | 2,694 | 2,850 derived, goal 5,700 |
+| ECO stage run time | about 4 minutes (synthesis of the patched RTL 40 s, difference 2 s, the stage 119 s at 8 threads) | the full flow from synthesis to GDS took 8 minutes 16 seconds in run 014 |
 
 ## What is closed and what is open
 
@@ -112,10 +118,12 @@ Open:
   and 20 differs at the precoder SRAM's data pins. `tb/README.rst` gives the
   written argument for each. The sign-off draw put no mutant in the new lines;
   fourteen hand-made mutants there were each caught by the ECO bench.
-- Margins at ss after the ECO: skew 0.050 ns (0.650 of 0.7), insertion 0.120
-  ns (3.380 of 3.5). The new flops' banks use `clkbuf_8`, which arrive early,
-  and the farthest is fed over 98 um.
-- The router moved the wires of about 1,230 start nets whose pins did not
+- Release 1.3 has not yet been rebuilt from a clean checkout of b494876
+  (`runs/014-release-1.3.rst`).
+- Margins at ss after the ECO: skew 0.018 ns (0.682 of 0.7), insertion 0.089
+  ns (3.411 of 3.5). The new flops' banks set the latest arrival, and a
+  different placement of the cone (run 014) took both past their limits.
+- The router moved the wires of about 1,100 start nets whose pins did not
   change, to make way for the new cells under them (run 013); holding them
   fixed shut new cells' pins in. Their count is part of the derivation.
 - Review row E9 (a new group size loaded before the last word's product) has
