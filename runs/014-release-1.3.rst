@@ -54,3 +54,14 @@ the new banks set the latest arrival.
 Release 1.3's figures in the README come from the sign-off run of the ECO
 layout of commit b494876. A clean-checkout run of that commit is the next
 step.
+
+Clean checkout of the fix
+-------------------------
+
+A fresh clone of commit 3d643bd (the fix and these figures) was started
+with ``make signoff``. Its frozen layout was again byte-identical to release
+1.2's and gave ``SIGNOFF PASS martin_ble: 30 passed``, and its ECO layout was
+byte-identical to the local one of b494876 that signed off (DEF MD5
+``e40b0afae595b410bb92c67a650d37f3``), so the ECO is now repeatable. Its
+ECO sign-off run and the project's checks on it had not ended when this
+record was written; that run's verdict is still to be recorded.
