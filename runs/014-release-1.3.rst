@@ -62,6 +62,17 @@ A fresh clone of commit 3d643bd (the fix and these figures) was started
 with ``make signoff``. Its frozen layout was again byte-identical to release
 1.2's and gave ``SIGNOFF PASS martin_ble: 30 passed``, and its ECO layout was
 byte-identical to the local one of b494876 that signed off (DEF MD5
-``e40b0afae595b410bb92c67a650d37f3``), so the ECO is now repeatable. Its
-ECO sign-off run and the project's checks on it had not ended when this
-record was written; that run's verdict is still to be recorded.
+``e40b0afae595b410bb92c67a650d37f3``), so the ECO is now repeatable. The
+run ended with exit 0 after 84 minutes::
+
+  SIGNOFF PASS martin_ble: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS martin_ble_eco: 31 passed; not applicable: rebuilt, levels, faults
+  CLOCK PASS: build/signoff/martin_ble_eco/layout/final.def, parasitics from build/signoff/martin_ble_eco/parasitics
+  SCAN PASS: 9 chains, 9451 flops, each out after exactly its length
+  RESET PASS (the patched RTL and its netlist)
+  check_cells: PASS
+  floorplan check: pass
+
+The ECO sign-off compared its figures with the record of b494876. Commit
+3d643bd is release 1.3. The hand-off views were built and read back from
+the same ECO layout (HANDOFF CHECK PASS, local build of b494876).

@@ -134,8 +134,8 @@ the slow corner (ss_100C_1v60) unless a column says otherwise.
      - 0
      - cells 522,989; 1,066 added, 0 moved
    * - 014 release 1.3, clean checkout
-     - 9bd50ec, then b494876
-     - sign-off, whole, both configurations SIGNOFF PASS; clock report FAIL on the ECO layout (hash-ordered difference), fixed in b494876 and signed off locally
+     - 9bd50ec, then 3d643bd
+     - sign-off, whole, both configurations SIGNOFF PASS; clock report FAIL on the ECO layout of 9bd50ec (hash-ordered difference), fixed in b494876; clean checkout of 3d643bd: SIGNOFF PASS twice, every project check PASS, exit 0
      - func +0.643, shift +1.176 (b494876)
      - 0
      - func +0.060 (ff), shift +0.060 (ff)

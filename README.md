@@ -43,11 +43,11 @@ rebuilt release 1.2's layout byte for byte and gave SIGNOFF PASS for both
 configurations, but its ECO layout differed from run 013's and missed the
 clock insertion and skew limits at ss by the project's clock report: the
 netlist difference took a reset net in hash order. Commit b494876 makes it
-deterministic: a clean checkout of 3d643bd rebuilt release 1.2's layout byte
-for byte (SIGNOFF PASS) and an ECO layout byte-identical to the local one
-that signed off. That run's own ECO sign-off had not ended when this was
-written, so release 1.3 is signed off on the local build of b494876, and
-the clean-checkout ECO verdict is still open. One verification item stays in
+deterministic: `make signoff` from a clean checkout of 3d643bd, the release
+1.3 commit, rebuilt release 1.2's layout byte for byte and an ECO layout
+byte-identical to the local one, gave SIGNOFF PASS for both configurations,
+passed every project check on the ECO layout and ended with exit 0 in 84
+minutes. One verification item stays in
 `signoff/pending`: three of the four surviving mutants have no proof after
 three methods, while the sign-off mutants check passes its bars.
 
@@ -120,9 +120,6 @@ Open:
   and 20 differs at the precoder SRAM's data pins. `tb/README.rst` gives the
   written argument for each. The sign-off draw put no mutant in the new lines;
   fourteen hand-made mutants there were each caught by the ECO bench.
-- The clean-checkout ECO sign-off of 3d643bd is not yet recorded
-  (`runs/014-release-1.3.rst`); its layout is byte-identical to the one that
-  signed off locally.
 - Margins at ss after the ECO: skew 0.018 ns (0.682 of 0.7), insertion 0.089
   ns (3.411 of 3.5). The new flops' banks set the latest arrival, and a
   different placement of the cone (run 014) took both past their limits.
