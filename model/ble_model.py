@@ -1,7 +1,8 @@
 import numpy as np
 
 LANES = 2
-ID_VALUE = 0x424CE000 + 16 * LANES
+REVISION = 1
+ID_VALUE = 0x424CE000 + 16 * LANES + REVISION
 
 MAX_CARRIERS = 4096
 MAX_GROUPS = MAX_CARRIERS // 8
@@ -47,6 +48,7 @@ LOOP_CYCLES = 0x082
 LONGEST = 0x083
 SEARCH_CYCLES = 0x084
 POWER = 0x085
+MAP_BITS = 0x086
 
 # script opcodes
 OP_END = 0x0
@@ -192,7 +194,7 @@ class Engine:
         self.error_since_map = False
         self.history_valid = False
         self.sequence = 0
-        self.counters = {SEQ: 0, STEPS: 0, LOOP_CYCLES: 0, LONGEST: 0, POWER: 0}
+        self.counters = {SEQ: 0, STEPS: 0, LOOP_CYCLES: 0, LONGEST: 0, POWER: 0, MAP_BITS: 0}
         self.limit_hit = False
         self.removed = False
         self.estimate = []
@@ -507,10 +509,14 @@ class Engine:
                     value |= precoder[group] << (4 * position)
             index_words.append(value)
 
+        # bits per symbol, with the last group cut to N - S x (G - 1) carriers
         entries = []
+        map_bits = 0
         for start in range(0, carriers, size):
             weakest = loads[start:start + size].min(axis=0)
             entries.append(int(weakest[0]) | int(weakest[1]) << 4)
+            map_bits += int(weakest.sum()) * min(size, carriers - start)
+        check_width("MAP_BITS", map_bits, 17, False)
         load_words = []
         for word in range(0, len(entries), 8):
             value = 0
@@ -522,9 +528,11 @@ class Engine:
         status = (int(self.map_history) | int(self.removed) << 1 | int(self.limit_hit) << 2
                   | int(self.error_since_map) << 3)
         header = (self.sequence | count << 16 | size << 32 | status << 40 | carriers << 48)
-        summary.update(sequence=self.sequence, words=count, error_since_map=self.error_since_map)
+        summary.update(sequence=self.sequence, words=count, error_since_map=self.error_since_map,
+                       map_bits=map_bits)
 
         self.counters[SEQ] = self.sequence
+        self.counters[MAP_BITS] = map_bits
         self.sequence = (self.sequence + 1) & 0xFFFF
         self.error_since_map = False
 

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import copy
 import math
 import sys
 from pathlib import Path
@@ -6,8 +7,8 @@ from pathlib import Path
 import numpy as np
 
 from ble_model import (
-    BUDGET, CARRIERS, CTRL, GROUP_SIZE, ID, INC, LONGEST, LOOP_CYCLES, MARGIN, MASK, NO_KEY, POWER,
-    REQ, SEARCH_CYCLES, SEQ, SMOOTH, STATUS, STEP_LIMIT, STEPS, Engine, ModelError, beat_line,
+    BUDGET, CARRIERS, CTRL, GROUP_SIZE, ID, INC, LONGEST, LOOP_CYCLES, MAP_BITS, MARGIN, MASK, NO_KEY,
+    POWER, REQ, SEARCH_CYCLES, SEQ, SMOOTH, STATUS, STEP_LIMIT, STEPS, Engine, ModelError, beat_line,
     check_script, end_line, format_script, pack_channel, read_line, wait_line, wait_map_line,
     word_line, write_line,
 )
@@ -147,6 +148,8 @@ class CaseScript:
         self.read(LONGEST)
         self.read(POWER)
         self.read(SEARCH_CYCLES, 0)
+        self.read(MAP_BITS)
+        self.read(ID)
 
     def save(self, folder):
         self.lines.append(end_line())
@@ -356,6 +359,7 @@ def framing():
     case.estimate(other.estimate(64, stride=64), last_at=19)
     case.wait(64)
     case.read(STATUS, 0x3)
+    case.read(MAP_BITS)
     case.estimate(other.estimate(64, stride=64, seed=502), last_at=0)
     case.estimate(other.estimate(64, stride=64, seed=503), last_at=62)
     case.estimate(channel.estimate(64, stride=64, seed=504, noise=0.01))
@@ -369,6 +373,7 @@ def framing():
                   extra=other.estimate(100, stride=40, seed=506))
     case.wait(64)
     case.read(STATUS, 0x3)
+    case.read(MAP_BITS)
     case.write(STATUS, 1)
     case.read(STATUS, 0x3)
     case.estimate(channel.estimate(64, stride=64, seed=507, noise=0.01))
@@ -462,6 +467,89 @@ def random_case():
     return case
 
 
+def sizes():
+    case = CaseScript("sizes")
+    channel = PowerlineChannel(seed=901)
+
+    # N not a multiple of S, S above N, S = 1, and a clamped pair (45, 29) that loads as (40, 16)
+    shapes = ((8, 3), (16, 3), (104, 3), (8, 5), (24, 5), (32, 5), (16, 7), (48, 7), (8, 13), (24, 13),
+              (40, 13), (200, 13), (8, 16), (8, 9), (16, 15), (32, 11), (64, 6), (48, 14), (24, 1),
+              (45, 29))
+    for number, (written, size) in enumerate(shapes):
+        carriers = written - written % 8
+        case.write(CARRIERS, written)
+        case.write(GROUP_SIZE, size)
+        case.write(CTRL, 1)
+        case.estimate(channel.estimate(carriers, stride=1024 // carriers, seed=910 + number, noise=0.02))
+        case.map_results()
+        require_loaded_last_group(case)
+    return case
+
+
+def require_loaded_last_group(case):
+    """The last group must carry bits, so that its own carrier count shows in MAP_BITS."""
+    summary = case.engine.maps[-1]
+    carriers, size = summary["carriers"], summary["group_size"]
+    last = size * ((carriers - 1) // size)
+    if not case.engine.bits.read(slice(last, carriers)).min(axis=0).any():
+        raise ModelError(f"{case.name}: map {summary['sequence']} has no bits in its last group")
+
+
+def full_load():
+    case = CaseScript("full")
+    channel = PowerlineChannel(seed=951)
+
+    # REQ at 0 lets any stream carry 15 bits, which gives the largest MAP_BITS
+    for b in range(1, 16):
+        case.write(REQ + b, 0)
+    case.write(BUDGET, 0xFFFFFFFF)
+    case.write(GROUP_SIZE, 13)
+    case.write(CTRL, 1)
+    case.estimate(channel.estimate(4096, seed=952, noise=0.01))
+    case.map_results()
+    if case.engine.maps[-1]["map_bits"] != 4096 * 30:
+        raise ModelError(f"{case.name}: MAP_BITS {case.engine.maps[-1]['map_bits']} is not 122,880")
+    return case
+
+
+def timing():
+    case = CaseScript("timing")
+    channel = PowerlineChannel(seed=971)
+
+    # 24 maps of 8 carriers, each with a MAP_BITS that differs from the one before
+    case.write(CARRIERS, 8)
+    previous = 0
+    seed = 972
+    for number in range(24):
+        size = 1 + (5 * number) % 16
+        while True:
+            fields = channel.estimate(8, stride=128, seed=seed, drift=0.05, noise=0.05)
+            seed += 1
+            trial = copy.deepcopy(case.engine)
+            trial.write(GROUP_SIZE, size)
+            trial.write(CTRL, 1)
+            for position, row in enumerate(fields):
+                trial.beat(pack_channel(row), position == 7)
+            if trial.maps[-1]["map_bits"] != previous:
+                break
+        case.write(GROUP_SIZE, size)
+        case.write(CTRL, 1)
+        case.estimate(fields)
+        case.map_results()
+        previous = case.engine.maps[-1]["map_bits"]
+    require_new_map_bits(case)
+    return case
+
+
+def require_new_map_bits(case):
+    """Each map's MAP_BITS must differ from the one before it, and the first from 0."""
+    previous = 0
+    for summary in case.engine.maps:
+        if summary["map_bits"] == previous:
+            raise ModelError(f"{case.name}: map {summary['sequence']} keeps MAP_BITS {previous}")
+        previous = summary["map_bits"]
+
+
 def describe(name, maps):
     rows = []
     for summary in maps:
@@ -474,11 +562,11 @@ def describe(name, maps):
             f"removed {int(summary['removed'])} limit {int(summary['limit_hit'])} "
             f"power {summary['initial_power']} -> {summary['power']} budget {summary['budget']} "
             f"blocks {len({group // 4 for group in summary['step_groups']})} "
-            f"framing {int(summary['error_since_map'])}")
+            f"framing {int(summary['error_since_map'])} bits {summary['map_bits']}")
     return f"{name}: {len(maps)} maps\n" + "\n".join(rows)
 
 
-BUILDERS = (workload, groups, budget, commit, framing, short, random_case, one_group)
+BUILDERS = (workload, groups, budget, commit, framing, short, random_case, one_group, sizes, full_load, timing)
 
 
 def generate(folder):

@@ -11,7 +11,7 @@ import ble_model as bm  # noqa: E402
 import gen_cases  # noqa: E402
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
-CASE_NAMES = ("workload", "groups", "budget", "commit", "framing", "short", "random")
+CASE_NAMES = ("workload", "groups", "budget", "commit", "framing", "short", "random", "sizes", "full", "timing")
 
 
 def round_away(x):
@@ -82,7 +82,7 @@ def test_codebook():
 def test_reset_tables():
     assert bm.REQ_RESET[1:] == tuple(round_away(16 * math.log2(2 ** b - 1)) + 56 for b in range(1, 16))
     assert bm.INC_RESET[:15] == tuple(16 * b + 56 for b in range(15))
-    assert bm.ID_VALUE == 0x424CE020
+    assert bm.ID_VALUE == 0x424CE021
 
 
 # arithmetic
@@ -197,7 +197,7 @@ def test_unwritten_memory_refused():
 
 def test_register_rules():
     engine = bm.Engine()
-    assert engine.read(bm.ID)[0] == 0x424CE020
+    assert engine.read(bm.ID)[0] == 0x424CE021
     engine.write(bm.CTRL, 1)
     assert engine.read(bm.CTRL)[0] == 1
     engine.write(bm.MARGIN, 0x1FF)
@@ -213,8 +213,10 @@ def test_register_rules():
     engine.write(bm.ID, 0)
     engine.write(bm.POWER, 5)
     engine.write(0x123, 5)
-    assert engine.read(bm.ID)[0] == 0x424CE020
+    engine.write(bm.MAP_BITS, 5)
+    assert engine.read(bm.ID)[0] == 0x424CE021
     assert engine.read(bm.POWER)[0] == 0
+    assert engine.read(bm.MAP_BITS) == (0, 0xFFFFFFFF)
     assert engine.read(0x123)[0] == 0
     engine.write(bm.CTRL, 0)
     assert engine.read(bm.CTRL)[0] == 0
@@ -318,6 +320,56 @@ def test_adding_stops_at_budget():
     assert loads[0] == [3, 2]
 
 
+# bits per symbol
+
+def packed_bits(carriers, size, loads):
+    engine = bm.Engine()
+    engine.write(bm.CARRIERS, carriers)
+    engine.write(bm.GROUP_SIZE, size)
+    engine.write(bm.CTRL, 1)
+    engine.start_estimate()
+    engine.precoder.write(slice(0, carriers // 8), 0)
+    engine.bits.write(slice(0, carriers), np.array(loads, dtype=np.int64))
+    summary = {}
+    engine.pack(engine.active, summary)
+    return summary["map_bits"], engine
+
+
+def test_map_bits_groups():
+    # groups of 5, 5, 5, 5 and 4 carriers; the weakest stream of each group counts
+    loads = [[3, 2]] * 24
+    loads[7] = [1, 2]
+    loads[22] = [3, 0]
+    assert packed_bits(24, 5, loads)[0] == 5 * 5 + 3 * 5 + 5 * 5 + 5 * 5 + 3 * 4
+    # S above N is one group of N carriers
+    assert packed_bits(8, 16, [[4, 5]] * 8)[0] == 9 * 8
+    loads = [[b % 16, (3 * b) % 16] for b in range(16)]
+    assert packed_bits(16, 1, loads)[0] == sum(a + b for a, b in loads)
+    # N = 16 at S = 15 leaves a last group of one carrier
+    loads = [[2, 2]] * 15 + [[15, 15]]
+    assert packed_bits(16, 15, loads)[0] == 4 * 15 + 30
+    assert packed_bits(4096, 13, [[15, 15]] * 4096)[0] == 122880
+
+
+def test_map_bits_rules():
+    engine = bm.Engine()
+    engine.write(bm.CARRIERS, 16)
+    engine.write(bm.GROUP_SIZE, 3)
+    engine.write(bm.CTRL, 1)
+    run_lines(engine, flat_channel(16))
+    assert engine.read(bm.MAP_BITS)[1] == 0
+    engine.wait_map()
+    bits = engine.maps[-1]["map_bits"]
+    assert bits > 0 and engine.read(bm.MAP_BITS) == (bits, 0xFFFFFFFF)
+    # a framing error sends no map and keeps the value
+    assert run_lines(engine, flat_channel(16), last_at=9) == []
+    assert engine.read(bm.MAP_BITS)[0] == bits
+    engine.write(bm.MAP_BITS, 0)
+    assert engine.read(bm.MAP_BITS)[0] == bits
+    engine.reset_core()
+    assert engine.read(bm.MAP_BITS) == (0, 0xFFFFFFFF)
+
+
 # cases
 
 def read_case(name):
@@ -346,6 +398,11 @@ def test_replay_catches_errors():
     wrong = list(lines)
     del wrong[words[-1]]
     assert bm.check_script(wrong)
+    map_bits = [n for n, line in enumerate(lines)
+                if line >> 124 == bm.OP_READ and (line >> 32) & 0xFFF == bm.MAP_BITS]
+    wrong = list(lines)
+    wrong[map_bits[-1]] ^= 1 << 4
+    assert len(bm.check_script(wrong)) == 1
 
 
 def test_cases_regenerate():

@@ -30,7 +30,8 @@ module ble_packer (
   input  logic        tm_ready,
   output logic        header_sent,
   output logic [15:0] seq,
-  output logic        done
+  output logic        done,
+  output logic [16:0] map_bits
 );
 
   typedef enum logic [2:0] {
@@ -128,6 +129,24 @@ module ble_packer (
   logic        push_buffer;
   logic        out_gclk;
   logic        seq_gclk;
+
+  logic        word_done;
+  logic        word_final;
+  logic [4:0]  entry_bits [8];
+  logic [3:0]  excess;
+  logic [5:0]  pair_bits [4];
+  logic [4:0]  last_bits;
+  logic [3:0]  last_excess;
+  logic [4:0]  word_size;
+  logic        pairs_valid;
+  logic [7:0]  word_bits;
+  logic [8:0]  excess_bits;
+  logic        sum_valid;
+  logic [11:0] word_product;
+  logic        product_valid;
+  logic [16:0] map_sum;
+  logic [16:0] map_sum_next;
+  logic [1:0]  done_delayed;
 
   function automatic logic [3:0] nibble_min(input logic [3:0] a, input logic [3:0] b);
     return (a < b) ? a : b;
@@ -464,6 +483,83 @@ module ble_packer (
       tm_valid    <= !out_free || take_buffer || take_word;
       header_sent <= accepted && tm_first;
       done        <= accepted_last;
+    end
+  end
+
+  // bits per symbol
+  // A completed load word is added up in two steps, weighted by the group
+  // size in a third and added to the map's sum in a fourth, so MAP_BITS
+  // follows the map-done pulse by two cycles.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_done     <= 1'b0;
+      pairs_valid   <= 1'b0;
+      sum_valid     <= 1'b0;
+      product_valid <= 1'b0;
+      done_delayed  <= '0;
+    end else begin
+      word_done     <= pipe_valid[2] && pipe_load[2] && pipe_word_last[2];
+      pairs_valid   <= word_done;
+      sum_valid     <= pairs_valid;
+      product_valid <= sum_valid;
+      done_delayed  <= {done_delayed[0], done};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    word_final <= pipe_final[2];
+  end
+
+  for (genvar e = 0; e < 8; e++) begin : g_entry_bits
+    assign entry_bits[e] = touched[e] ? 5'(assembly[e][3:0]) + 5'(assembly[e][7:4]) : 5'd0;
+  end
+
+  // the last group of a map holds N mod S carriers when that is not zero, and
+  // entry_base then points at it
+  assign excess = (word_final && entry_offset != '0) ? 4'(size - 5'(entry_offset)) : 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (word_done) begin
+      for (int k = 0; k < 4; k++) begin
+        pair_bits[k] <= 6'(entry_bits[2 * k]) + 6'(entry_bits[2 * k + 1]);
+      end
+      last_bits   <= entry_bits[entry_base];
+      last_excess <= excess;
+      word_size   <= size;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pairs_valid) begin
+      word_bits   <= 8'(pair_bits[0]) + 8'(pair_bits[1]) + 8'(pair_bits[2]) + 8'(pair_bits[3]);
+      excess_bits <= 9'(last_excess) * 9'(last_bits);
+    end
+  end
+
+  // at most 16 x 240, and never below zero, since the last group's bits are
+  // part of the word's sum; the group size is the one taken with the word,
+  // since the next estimate can load a new one before this stage runs
+  always_ff @(posedge clk) begin
+    if (sum_valid) begin
+      word_product <= 12'(word_size) * 12'(word_bits) - 12'(excess_bits);
+    end
+  end
+
+  assign map_sum_next = product_valid ? map_sum + 17'(word_product) : map_sum;
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE && start) begin
+      map_sum <= '0;
+    end else begin
+      map_sum <= map_sum_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      map_bits <= '0;
+    end else if (done_delayed[1]) begin
+      map_bits <= map_sum_next;
     end
   end
 

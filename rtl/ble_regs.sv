@@ -25,6 +25,7 @@ module ble_regs #(
   input  logic         limit_hit,
   input  logic         header_sent,
   input  logic [15:0]  seq,
+  input  logic [16:0]  map_bits,
   output logic         frame_flag,
   output logic [12:0]  cfg_carriers,
   output logic [4:0]   cfg_group_size,
@@ -37,7 +38,8 @@ module ble_regs #(
   output logic [511:0] cfg_mask
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h424C_E000 + 32'(16 * LANES);
+  localparam logic [3:0]  REVISION = 4'd1;
+  localparam logic [31:0] ID_VALUE = 32'h424C_E000 + 32'(16 * LANES) + 32'(REVISION);
 
   localparam logic [12:0] CARRIERS_RESET   = 13'd4096;
   localparam logic [4:0]  GROUP_SIZE_RESET = 5'd1;
@@ -520,6 +522,7 @@ module ble_regs #(
           4'h3: read_data[7:0] = result_longest;
           4'h4: read_data = result_search_cycles;
           4'h5: read_data = result_power;
+          4'h6: read_data[16:0] = map_bits;
           default: read_data = '0;
         endcase
       end

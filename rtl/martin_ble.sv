@@ -47,6 +47,7 @@ module martin_ble #(
   logic        est_start;
   logic        frame_error;
   logic        map_done;
+  logic [16:0] map_bits;
   logic        search_done;
   logic [31:0] search_cycles;
   logic        hist_valid;
@@ -292,7 +293,8 @@ module martin_ble #(
     .tm_ready       (tm_ready),
     .header_sent    (header_sent),
     .seq            (seq),
-    .done           (map_done)
+    .done           (map_done),
+    .map_bits       (map_bits)
   );
 
   ble_regs #(
@@ -322,6 +324,7 @@ module martin_ble #(
     .limit_hit      (limit_hit),
     .header_sent    (header_sent),
     .seq            (seq),
+    .map_bits       (map_bits),
     .frame_flag     (frame_flag),
     .cfg_carriers   (cfg_carriers),
     .cfg_group_size (cfg_group_size),
