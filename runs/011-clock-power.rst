@@ -44,26 +44,46 @@ netlist, in a session of its own (4 threads), and judged at ss on placement
 parasitics under the maximum extraction rules. ``make clock-power``
 (``checks/clock_power.tcl``) gives the clock network's power at tt on
 placement parasitics under the nominal rules, with each gate's enable rate
-from a sign-off power run. On release 1.1's placed tree it read 18.1 mW
-against sign-off's 17.3 mW for the same cells, and on the two routed trees
-below 2 to 7% over sign-off, so it ranks trees and does not replace the
-check. The rows were measured with an earlier form of the script, which also
-counted the clock buffers in logic, and are given here without them.
+from a sign-off power run. On release 1.1's placed tree the earlier form
+described below read 18.1 mW, without the clock cells in logic, against
+sign-off's 17.3 mW for the same cells, and on the two routed trees below 2
+to 7% over sign-off, so it ranks trees and does not replace the
+check.
 
-======================================================== ====== ===== ===== ===== ========
-tree                                                     copies ins.  skew  slew  estimate
-                                                                (ns)  (ns)  (ns)  (mW)
-======================================================== ====== ===== ===== ===== ========
-release 1.1 trees                                        842    3.283 0.525 0.124 18.1
-one tree {4 4 4}, banks of 16 in 80 um, free drivers     365    3.286 0.872 0.233 11.0
-as above, sizing and pairs at level 3 and leaves         365    3.362 0.570 0.234 11.4
-free banks as tree sinks, four banks in 180 um           249    3.435 0.778 0.233 10.2
-four banks in 150 um                                     284    3.278 0.645 0.234 10.7
-banks of 10 in 70 um, five to a copy                     288    3.262 0.662 0.145 10.7
-as attempt 1, ``clkinv_1`` pairs, pairs at banks          321    3.306 0.508 0.142 10.3
-as above, free banks of 16 in 120 um, slew aim 0.19 ns    321    3.284 0.502 0.180 9.5
-as above, gated banks of 12 in 80 um                     235    3.450 0.578 0.184 9.1
-======================================================== ====== ===== ===== ===== ========
+The rows were measured in this run, before the script was committed in
+18ab65e, by an earlier form of it that was never committed. That form took
+every ``clkinv``, ``clkbuf`` and ``sdlclkp`` cell of the design, and printed
+one line for them (``POWER clock 9.794 mW (3475 cells)``) and one for the
+flops. Its cells include clock buffers and inverters placed in logic, which
+drive no net of the clock network and which the committed script leaves out.
+In the per-instance tables that it wrote, these came to 164 cells and 0.284
+or 0.285 mW in every new tree, and to 486 cells and 0.951 mW in release 1.1's
+tree. The estimate column is the printed figure less that part, rounded to
+0.1 mW. Both forms were run on the placed tree of commit 7d7a0bc. The earlier
+one printed 9.794 mW in 3,475 cells, less 0.284 mW in 164, and the committed
+one read 9.510 mW in 3,311 cells.
+
+======================================================== ====== ===== ===== ===== ======= ========
+tree                                                     copies ins.  skew  slew  printed estimate
+                                                                (ns)  (ns)  (ns)  (mW)    (mW)
+======================================================== ====== ===== ===== ===== ======= ========
+release 1.1 trees                                        842    3.283 0.525 0.124 19.071  18.1
+one tree {4 4 4}, banks of 16 in 80 um, free drivers     365    3.286 0.872 0.233 11.273  11.0
+as above, sizing and pairs at level 3 and leaves         365    3.362 0.570 0.234 11.724  11.4
+free banks as tree sinks, four banks in 180 um           249    3.435 0.778 0.233 10.528  10.2
+four banks in 150 um                                     284    3.278 0.645 0.234 10.981  10.7
+banks of 10 in 70 um, five to a copy                     288    3.262 0.662 0.145 11.024  10.7
+as attempt 1, ``clkinv_1`` pairs, pairs at banks         321    3.306 0.508 0.142 10.542  10.3
+as above, free banks of 16 in 120 um, slew aim 0.19 ns   321    3.284 0.502 0.180 9.794   9.5
+as above, gated banks of 12 in 80 um                     235    3.450 0.578 0.184 9.433   9.1
+======================================================== ====== ===== ===== ===== ======= ========
+
+The first row is the tree of the clock stage as committed in afa648a and
+unchanged up to 88ec310, built by the project's make at the start of this
+run. The row with free banks of 16 in 120 um is the tree of commit 7d7a0bc,
+whose clock stage wrote a DEF byte-identical to that tree's
+(``9b45ac09...``). The other rows were built by forms of the clock stage in
+the scratch copy that were never committed, so they name no commit.
 
 The single tree cut the power at once, but its four-way splits leave the
 inner parts of each level up to 0.5 ns ahead of the outer ones, and the
