@@ -15,6 +15,7 @@
     "rtl/ble_loader_tree.sv",
     "rtl/ble_loader.sv",
     "rtl/ble_packer.sv",
+    "rtl/ble_revision.sv",
     "rtl/ble_regs.sv",
     "rtl/ble_regport.sv",
     "rtl/martin_ble.sv"

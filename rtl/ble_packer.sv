@@ -147,6 +147,12 @@ module ble_packer (
   logic [16:0] map_sum;
   logic [16:0] map_sum_next;
   logic [1:0]  done_delayed;
+  logic        map_clear;
+  logic        pair_gclk;
+  logic        word_bits_gclk;
+  logic        product_gclk;
+  logic        map_sum_gclk;
+  logic        map_bits_gclk;
 
   function automatic logic [3:0] nibble_min(input logic [3:0] a, input logic [3:0] b);
     return (a < b) ? a : b;
@@ -518,47 +524,77 @@ module ble_packer (
   // entry_base then points at it
   assign excess = (word_final && entry_offset != '0) ? 4'(size - 5'(entry_offset)) : 4'd0;
 
-  always_ff @(posedge clk) begin
-    if (word_done) begin
-      for (int k = 0; k < 4; k++) begin
-        pair_bits[k] <= 6'(entry_bits[2 * k]) + 6'(entry_bits[2 * k + 1]);
-      end
-      last_bits   <= entry_bits[entry_base];
-      last_excess <= excess;
-      word_size   <= size;
+  ble_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (word_done),
+    .test_enable (scan_en),
+    .gclk        (pair_gclk)
+  );
+
+  always_ff @(posedge pair_gclk) begin
+    for (int k = 0; k < 4; k++) begin
+      pair_bits[k] <= 6'(entry_bits[2 * k]) + 6'(entry_bits[2 * k + 1]);
     end
+    last_bits   <= entry_bits[entry_base];
+    last_excess <= excess;
+    word_size   <= size;
   end
 
-  always_ff @(posedge clk) begin
-    if (pairs_valid) begin
-      word_bits   <= 8'(pair_bits[0]) + 8'(pair_bits[1]) + 8'(pair_bits[2]) + 8'(pair_bits[3]);
-      excess_bits <= 9'(last_excess) * 9'(last_bits);
-    end
+  ble_clock_gate u_word_bits_gate (
+    .clk         (clk),
+    .enable      (pairs_valid),
+    .test_enable (scan_en),
+    .gclk        (word_bits_gclk)
+  );
+
+  always_ff @(posedge word_bits_gclk) begin
+    word_bits   <= 8'(pair_bits[0]) + 8'(pair_bits[1]) + 8'(pair_bits[2]) + 8'(pair_bits[3]);
+    excess_bits <= 9'(last_excess) * 9'(last_bits);
   end
 
   // at most 16 x 240, and never below zero, since the last group's bits are
   // part of the word's sum; the group size is the one taken with the word,
   // since the next estimate can load a new one before this stage runs
-  always_ff @(posedge clk) begin
-    if (sum_valid) begin
-      word_product <= 12'(word_size) * 12'(word_bits) - 12'(excess_bits);
-    end
+  ble_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (sum_valid),
+    .test_enable (scan_en),
+    .gclk        (product_gclk)
+  );
+
+  always_ff @(posedge product_gclk) begin
+    word_product <= 12'(word_size) * 12'(word_bits) - 12'(excess_bits);
   end
 
   assign map_sum_next = product_valid ? map_sum + 17'(word_product) : map_sum;
+  assign map_clear    = state == IDLE && start;
 
-  always_ff @(posedge clk) begin
-    if (state == IDLE && start) begin
+  ble_clock_gate u_map_sum_gate (
+    .clk         (clk),
+    .enable      (map_clear || product_valid),
+    .test_enable (scan_en),
+    .gclk        (map_sum_gclk)
+  );
+
+  always_ff @(posedge map_sum_gclk) begin
+    if (map_clear) begin
       map_sum <= '0;
     end else begin
       map_sum <= map_sum_next;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  ble_clock_gate u_map_bits_gate (
+    .clk         (clk),
+    .enable      (done_delayed[1]),
+    .test_enable (scan_en),
+    .gclk        (map_bits_gclk)
+  );
+
+  always_ff @(posedge map_bits_gclk or negedge rst_n) begin
     if (!rst_n) begin
       map_bits <= '0;
-    end else if (done_delayed[1]) begin
+    end else begin
       map_bits <= map_sum_next;
     end
   end

@@ -39,7 +39,7 @@ module ble_regs #(
 );
 
   localparam logic [3:0]  REVISION = 4'd1;
-  localparam logic [31:0] ID_VALUE = 32'h424C_E000 + 32'(16 * LANES) + 32'(REVISION);
+  localparam logic [27:0] ID_PREFIX = 28'h424_CE00 + 28'(LANES);
 
   localparam logic [12:0] CARRIERS_RESET   = 13'd4096;
   localparam logic [4:0]  GROUP_SIZE_RESET = 5'd1;
@@ -53,6 +53,7 @@ module ble_regs #(
     9'd168, 9'd152, 9'd135, 9'd119, 9'd101, 9'd81,  9'd56
   };
 
+  logic [3:0] revision;
   logic req_sync;
   logic access;
   logic write;
@@ -485,6 +486,13 @@ module ble_regs #(
     end
   end
 
+  // revision in ID[3:0]
+  ble_revision #(
+    .VALUE (REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
+
   // read mux
   assign req_table = {pending_req, 9'd0};
   assign inc_table = {9'd0, pending_inc};
@@ -494,7 +502,7 @@ module ble_regs #(
     case (cross_addr[11:4])
       8'h00: begin
         case (cross_addr[3:0])
-          4'h0: read_data = ID_VALUE;
+          4'h0: read_data = {ID_PREFIX, revision};
           4'h1: read_data[0] = commit;
           4'h2: read_data[4:0] = {result_removed, result_limit_hit, map_busy, hist_valid, frame_sticky};
           default: read_data = '0;
