@@ -7,7 +7,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all cells views synth lanes equiv equiv-place check-cells check-cells-layout check-cells-fault \
-	early early-synth bench model-check signoff ci clean FORCE
+	early early-synth bench model-check signoff signoff-checks ci clean FORCE
 
 all: synth
 
@@ -106,13 +106,9 @@ LAYOUT_SRAM_LIB_DIR := $(VIEWS)
 LAYOUT_THREADS := $(THREADS)
 export SRAM_LEF_DIR := $(VIEWS)
 
-# Release 1.3 is the functional ECO on release 1.2's routed layout, so its layout is the one handed off.
-HANDOFF_SOURCE := $(BUILD)/eco/final
-
 include tools/tools.mk
 include flow/layout.mk
 include checks/checks.mk
-include eco/eco.mk
 
 # the flow reads and hashes the SRAM views, so they come first
 $(BUILD)/floorplan/inputs.sha256: $(SRAM_LIBS) $(SRAM_LEFS)
@@ -167,20 +163,27 @@ early: $(PLACED_DEF)
 early-synth: $(NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $(NETLIST) -j $(THREADS) --out build/signoff/early_synth
 
-# The frozen layout's sign-off run, then the ECO's layout, its sign-off run and the project's own checks on it.
-# Every one runs, and any miss fails.
+# The sign-off run, then the project's own checks on the same layout. Every one runs, and any miss fails.
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(NETLIST)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(DESIGN) || status=1; \
-	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) signoff-checks || status=1; \
+	exit $$status
+
+signoff-checks: $(FINAL_DEF) $(NETLIST)
+	status=0; \
+	$(MAKE) clock-report-signoff power-groups || status=1; \
+	$(MAKE) scan-shift-routed || status=1; \
+	$(MAKE) reset-x || status=1; \
+	$(MAKE) check-cells-layout CHECK_CELLS_DEF=$(FINAL_DEF) || status=1; \
+	$(MAKE) floorplan-check-final || status=1; \
 	exit $$status
 
 model-check:
 	python3 model/test_model.py
 
-ci: model-check bench early equiv-place floorplan_check check-cells-fault reset-x scan-shift
+ci: model-check bench early equiv-place floorplan_check floorplan_check_bad check-cells-fault reset-x scan-shift
 	$(MAKE) check-cells-layout CHECK_CELLS_DEF=$(PLACED_DEF)
-	$(MAKE) eco-ci
 
 clean:
 	rm -rf $(BUILD) build/signoff

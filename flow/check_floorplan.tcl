@@ -50,8 +50,6 @@ puts "check of [expr {$placed ? {a placed} : {an unplaced}}] design"
 
 # flow settings
 foreach {name value target} [list \
-  utilization $utilization [expr {$target_utilization / 100.0}] \
-  aspect_ratio $aspect_ratio $target_aspect \
   chain_count $chain_count $target_chains \
   core_chains $core_chains $target_core_chains \
   signal_layers $signal_layers {met1 met4}] {
@@ -392,10 +390,24 @@ proc reached {net} {
   return $found
 }
 
+# A spare cell is used once one of its outputs drives a net. Unused spare
+# flops stay off the chains.
+proc unused_spare {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 if {$placed} {
   set scan_flops {}
   foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL"} {
+    if {[$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL" && ![unused_spare $inst]} {
       lappend scan_flops $inst
     }
   }
@@ -488,7 +500,7 @@ if {$placed} {
   }
   set scan_gates 0
   foreach inst [$block getInsts] {
-    if {[$inst findITerm SCE] ne "NULL"} {
+    if {[$inst findITerm SCE] ne "NULL" && ![unused_spare $inst]} {
       incr scan_gates
     }
   }
@@ -521,6 +533,93 @@ if {$placed} {
     miss "a net of the scan_en tree drives $widest pins, more than $scan_enable_fanout_limit"
   } else {
     pass "scan_en tree drives at most $widest pins a net"
+  }
+}
+
+# spare cells by island and kind, against the specification's tables
+if {$placed} {
+  set spec_file doc/specification.rst
+  set spec [open $spec_file]
+  set kit {}
+  set islands {}
+  set in_section 0
+  foreach line [split [read $spec] "\n"] {
+    if {[regexp {^Spare cells$} $line]} {
+      set in_section 1
+    } elseif {$in_section && [regexp {^Revision in metal$} $line]} {
+      break
+    } elseif {$in_section && [regexp {^``([a-z0-9]+)``\s+``(sky130_fd_sc_hd__[a-z0-9_]+)``\s+([0-9]+)\s*$} $line -> kind master count]} {
+      lappend kit $kind $master $count
+    } elseif {$in_section && [regexp {^``([a-z0-9_]+)``\s+(``u_|band grid)} $line -> island]} {
+      lappend islands $island
+    }
+  }
+  close $spec
+  if {[llength $kit] == 0 || [llength $islands] == 0} {
+    miss "no spare kit or island table found in $spec_file"
+  }
+  set kit_masters {}
+  foreach {kind master count} $kit {
+    dict set kit_masters $kind $master
+  }
+  set by_length [lsort -command {apply {{a b} {expr {[string length $b] - [string length $a]}}}} $islands]
+  set found [dict create]
+  set spare_area 0.0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} {
+      continue
+    }
+    set island ""
+    foreach candidate $by_length {
+      if {[regexp "^spare_${candidate}_(\[a-z0-9\]+)_\[0-9\]+\$" $name -> kind]} {
+        set island $candidate
+        break
+      }
+    }
+    if {$island eq "" || ![dict exists $kit_masters $kind]} {
+      miss "spare cell $name belongs to no island and kind of the specification"
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {$master ne [dict get $kit_masters $kind]} {
+      miss "spare cell $name is a $master, target [dict get $kit_masters $kind]"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      miss "spare cell $name is not held in place"
+    }
+    if {$kind ne "tie" && [unused_spare $inst]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {$pin eq "CLK" && [$inst findITerm SCD] ne "NULL"} {
+          if {$net eq "NULL" || [clock_port $iterm] eq ""} {
+            miss "spare flop $name has no clock"
+          }
+        } elseif {$net eq "NULL" || [$net getName] ne "spare_${island}_low"} {
+          miss "input $pin of spare cell $name is not on its island's tie"
+        }
+      }
+    }
+    dict incr found "$island $kind"
+    set spare_area [expr {$spare_area + [microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}]
+  }
+  set spare_misses $misses
+  foreach island $islands {
+    foreach {kind master count} $kit {
+      set have [expr {[dict exists $found "$island $kind"] ? [dict get $found "$island $kind"] : 0}]
+      if {$have != $count} {
+        miss "island $island holds $have $kind, target $count"
+      }
+    }
+  }
+  set total [tcl::mathfunc::round [::tcl::mathop::+ 0 {*}[dict values $found]]]
+  if {$misses == $spare_misses} {
+    pass [format "%d spare cells in %d islands of the specification's kit, %.0f um2, %.3f%% of the core" $total \
+      [llength $islands] $spare_area [expr {100.0 * $spare_area / ([microns [$core dx]] * [microns [$core dy]])}]]
   }
 }
 

@@ -18,16 +18,6 @@ proc instances_of {master_name} {
   return [lmap name [lsort -dictionary $names] {$::block findInst $name}]
 }
 
-proc port_names {pattern} {
-  set names {}
-  foreach bterm [$::block getBTerms] {
-    if {[string match $pattern [$bterm getName]]} {
-      lappend names [$bterm getName]
-    }
-  }
-  return $names
-}
-
 # area as placed: scan twins in, taps and tree out
 set cell_area 0.0
 set macro_area 0.0
@@ -48,9 +38,10 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# The die is aspect_ratio times as wide as tall and the core is inset by the
-# same margin, rounded to whole sites and rows, so the core height solves
-# aspect_ratio * height^2 + excess * height = core area.
+# The die was sized at the first RTL freeze (the specification derives it
+# from that netlist at 45% utilization) and has been fixed since, so later
+# netlists keep the same core, memory places and pins. The core is inset by
+# the margin, rounded to whole sites and rows.
 set lib_site ""
 foreach lib [[ord::get_db] getLibs] {
   set found [$lib findSite $site]
@@ -62,16 +53,14 @@ set site_width [microns [$lib_site getWidth]]
 set row_height [microns [$lib_site getHeight]]
 set margin_x [expr {round($core_margin / $site_width) * $site_width}]
 set margin_y [expr {round($core_margin / $row_height) * $row_height}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set excess [expr {2.0 * $aspect_ratio * $margin_y - 2.0 * $margin_x}]
-set core_height [expr {(-$excess + sqrt($excess * $excess + 4.0 * $aspect_ratio * $core_area)) / (2.0 * $aspect_ratio)}]
-set rows [expr {round($core_height / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set core_width [expr {$aspect_ratio * ($core_height + 2.0 * $margin_y) - 2.0 * $margin_x}]
-set sites [expr {round($core_width / $site_width)}]
+lassign $die_size die_width die_height
+set sites [expr {round(($die_width - 2.0 * $margin_x) / $site_width)}]
+set rows [expr {round(($die_height - 2.0 * $margin_y) / $row_height)}]
 set core_width [expr {$sites * $site_width}]
-set die_width [expr {$core_width + 2.0 * $margin_x}]
-set die_height [expr {$core_height + 2.0 * $margin_y}]
+set core_height [expr {$rows * $row_height}]
+if {abs($core_width + 2.0 * $margin_x - $die_width) > 0.001 || abs($core_height + 2.0 * $margin_y - $die_height) > 0.001} {
+  error "die $die_width x $die_height um is no whole number of sites and rows inside the margin"
+}
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
@@ -236,19 +225,31 @@ tapcell -tapcell_master $tap_master -distance $tap_distance \
 
 # pins
 # Channel and tone-map ports face the band, the rest sit in the west gap of
-# the south edge with the core clock next to the southwest corner.
-set band_ly [expr {$south_uy + $macro_halo}]
-set band_uy [expr {$north_ly - $macro_halo}]
-set south_pins {}
-foreach pattern {rst_* clk_reg reg_* test_mode scan_*} {
-  set south_pins [concat $south_pins [port_names $pattern]]
+# the south edge with the core clock next to the southwest corner. Those
+# places were found for release 1.2 and are read back from release 1.3's
+# routed layout, so that chip integration sees the same abstract.
+proc pin_box {name layer_name lx ly ux uy} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "flow/pins.tcl names $name, which is no port"
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$::tech findLayer $layer_name] $lx $ly $ux $uy
+  $bpin setPlacementStatus PLACED
 }
-set_io_pin_constraint -pin_names [port_names ch_*] -region [format "left:%.2f-%.2f" $band_ly $band_uy]
-set_io_pin_constraint -pin_names [port_names tm_*] -region [format "right:%.2f-%.2f" $band_ly $band_uy]
-set_io_pin_constraint -pin_names $south_pins \
-  -region [format "bottom:%.2f-%.2f" [expr {2 * $clock_port_reach}] [expr {$south_lx - $macro_channel}]]
-place_pin -pin_name clk_core -layer $pin_layer_vertical -location [list [expr {$clock_port_reach / 2.0}] 0] -force_to_die_boundary
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance [expr {$clock_port_reach / 4.0}]
+
+if {$dbu != 1000} {
+  error "flow/pins.tcl is in units of 1/1000 um, the database in 1/$dbu um"
+}
+source flow/pins.tcl
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$bterm getBPins]] == 0} {
+    error "port [$bterm getName] has no place in flow/pins.tcl"
+  }
+}
 
 source flow/scan_swap.tcl
 source flow/pdn.tcl

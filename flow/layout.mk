@@ -35,18 +35,19 @@ define layout_run
 	  $(2)/$(notdir $(basename $(1))).log || true
 endef
 
-.PHONY: floorplan place cts clock_repair route final gds picture floorplan_check floorplan_check_bad layout_force
+.PHONY: floorplan place cts clock_repair route final gds picture floorplan_check floorplan_check_bad floorplan-check-final \
+	layout_force
 
 layout_force:
 
 $(LAYOUT_DIR)/floorplan/inputs.sha256: layout_force $(LAYOUT_NETLIST) $(LAYOUT_DONT_USE)
-	$(call layout_stamp,$(layout_common) $(LAYOUT_NETLIST) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl)
+	$(call layout_stamp,$(layout_common) $(LAYOUT_NETLIST) flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl)
 
 $(LAYOUT_DIR)/floorplan/$(LAYOUT_DESIGN).odb: $(LAYOUT_DIR)/floorplan/inputs.sha256
 	$(call layout_run,flow/floorplan.tcl,$(@D),)
 
 $(LAYOUT_DIR)/place/inputs.sha256: layout_force $(LAYOUT_DIR)/floorplan/$(LAYOUT_DESIGN).odb
-	$(call layout_stamp,$(layout_common) $(LAYOUT_DIR)/floorplan/$(LAYOUT_DESIGN).odb flow/place.tcl flow/scan_stitch.tcl)
+	$(call layout_stamp,$(layout_common) $(LAYOUT_DIR)/floorplan/$(LAYOUT_DESIGN).odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl)
 
 $(LAYOUT_DIR)/place/$(LAYOUT_DESIGN).odb: $(LAYOUT_DIR)/place/inputs.sha256
 	$(call layout_run,flow/place.tcl,$(@D),$(LAYOUT_DIR)/floorplan/$(LAYOUT_DESIGN).odb)
@@ -128,7 +129,12 @@ floorplan_check: $(LAYOUT_DIR)/floorplan/$(LAYOUT_DESIGN).odb $(LAYOUT_DIR)/plac
 	$(call layout_run,flow/check_floorplan.tcl,$(LAYOUT_DIR)/check/place,$(LAYOUT_DIR)/place/$(LAYOUT_DESIGN).odb)
 	@tail -1 $(LAYOUT_DIR)/check/place/check_floorplan.log
 
-# the check must fail on a corrupted copy, for both faults put in
+# the same check on the routed layout
+floorplan-check-final: $(LAYOUT_DIR)/final/$(LAYOUT_DESIGN).odb
+	$(call layout_run,flow/check_floorplan.tcl,$(LAYOUT_DIR)/check/final,$(LAYOUT_DIR)/final/$(LAYOUT_DESIGN).odb)
+	@tail -1 $(LAYOUT_DIR)/check/final/check_floorplan.log
+
+# the check must fail on a corrupted copy, for each of the three faults put in
 floorplan_check_bad: $(LAYOUT_DIR)/place/$(LAYOUT_DESIGN).odb
 	@mkdir -p $(LAYOUT_DIR)/check/bad
 	STAGE_DB=$< BAD_DB=$(LAYOUT_DIR)/check/bad/$(LAYOUT_DESIGN).odb $(PNR) -exit tests/cases/floorplan_bad.tcl \
@@ -138,6 +144,7 @@ floorplan_check_bad: $(LAYOUT_DIR)/place/$(LAYOUT_DESIGN).odb
 	  echo "floorplan check passed a corrupted design"; exit 1; fi
 	@grep -q 'MISS: .* is MX, target R0' $(LAYOUT_DIR)/check/bad/check_floorplan.log
 	@grep -q 'MISS: scan chain 0 holds flops of clk_core clk_reg' $(LAYOUT_DIR)/check/bad/check_floorplan.log
+	@grep -q 'MISS: island packer holds 1 mux2, target 2' $(LAYOUT_DIR)/check/bad/check_floorplan.log
 	@grep 'MISS' $(LAYOUT_DIR)/check/bad/check_floorplan.log
 	@echo "floorplan check failed on the corrupted copy, as it must"
 

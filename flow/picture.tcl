@@ -23,4 +23,8 @@ if {[info exists ::env(CLOCK_NETS_ONLY)]} {
   }
   gui::set_display_controls "Instances/StdCells/*" visible false
 }
+# the spare cell islands stand out in the highlight colour
+if {![info exists ::env(CLOCK_NETS_ONLY)]} {
+  select -type Inst -name spare_* -highlight 0
+}
 save_image -area $area -width 1600 $::env(PICTURE)

@@ -8,6 +8,7 @@ global_placement -timing_driven -density $placement_density
 puts "global placement: [expr {[clock seconds] - $start}] s"
 
 source flow/scan_stitch.tcl
+source flow/spares.tcl
 
 # electrical repair
 # scan_en and test_mode are held by case analysis in the functional mode but

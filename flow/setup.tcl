@@ -162,8 +162,7 @@ proc scan_twin {master_name} {
 }
 
 # floorplan settings
-set utilization 0.45
-set aspect_ratio 1.6
+set die_size {3059.46 1912.16}
 set core_margin 10
 set macro_row_offset 20.0
 set macro_channel 60.0
@@ -177,8 +176,6 @@ set route_cell 6.9
 set top_edge_phase {0.8 1.5}
 set clock_port_reach 40.0
 set signal_layers {met1 met4}
-set pin_layer_horizontal met3
-set pin_layer_vertical met2
 set tap_distance 14
 
 # power grid settings

@@ -82,12 +82,12 @@ modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the tester drives every clear from the pin with the clocks stopped"
 
 # IR drop at the typical corner, with the activity of the workload run.
-# POWER FEED: flow/pdn.tcl writes the met5 strap ends on the west and east edges to
-# build/martin_ble/floorplan/power_sources.toml. They move with the outline, so they are copied here as sources.VDD
-# and sources.VSS once the outline is frozen. Until then the grid is fed over its supply pins, which are those same
-# strap ends.
+# The grid is fed at the met5 strap ends on the west and east edges, which are its supply pins. The two lists below
+# are flow/pdn.tcl's power_sources.toml for the fixed outline, copied in unchanged.
 [power]
 mode = "func"
+sources.VDD = [["met5", 2.000, 1901.280], ["met5", 3057.460, 1901.280], ["met5", 2.000, 1846.880], ["met5", 3057.460, 1846.880], ["met5", 2.000, 1792.480], ["met5", 3057.460, 1792.480], ["met5", 2.000, 1738.080], ["met5", 3057.460, 1738.080], ["met5", 2.000, 1683.680], ["met5", 3057.460, 1683.680], ["met5", 2.000, 1629.280], ["met5", 3057.460, 1629.280], ["met5", 2.000, 1574.880], ["met5", 3057.460, 1574.880], ["met5", 2.000, 1520.480], ["met5", 3057.460, 1520.480], ["met5", 2.000, 1466.080], ["met5", 3057.460, 1466.080], ["met5", 2.000, 1411.680], ["met5", 3057.460, 1411.680], ["met5", 2.000, 1357.280], ["met5", 3057.460, 1357.280], ["met5", 2.000, 1302.880], ["met5", 3057.460, 1302.880], ["met5", 2.000, 1248.480], ["met5", 3057.460, 1248.480], ["met5", 2.000, 1194.080], ["met5", 3057.460, 1194.080], ["met5", 2.000, 1139.680], ["met5", 3057.460, 1139.680], ["met5", 2.000, 1085.280], ["met5", 3057.460, 1085.280], ["met5", 2.000, 1030.880], ["met5", 3057.460, 1030.880], ["met5", 2.000, 976.480], ["met5", 3057.460, 976.480], ["met5", 2.000, 922.080], ["met5", 3057.460, 922.080], ["met5", 2.000, 867.680], ["met5", 3057.460, 867.680], ["met5", 2.000, 813.280], ["met5", 3057.460, 813.280], ["met5", 2.000, 758.880], ["met5", 3057.460, 758.880], ["met5", 2.000, 704.480], ["met5", 3057.460, 704.480], ["met5", 2.000, 650.080], ["met5", 3057.460, 650.080], ["met5", 2.000, 595.680], ["met5", 3057.460, 595.680], ["met5", 2.000, 541.280], ["met5", 3057.460, 541.280], ["met5", 2.000, 486.880], ["met5", 3057.460, 486.880], ["met5", 2.000, 432.480], ["met5", 3057.460, 432.480], ["met5", 2.000, 378.080], ["met5", 3057.460, 378.080], ["met5", 2.000, 323.680], ["met5", 3057.460, 323.680], ["met5", 2.000, 269.280], ["met5", 3057.460, 269.280], ["met5", 2.000, 214.880], ["met5", 3057.460, 214.880], ["met5", 2.000, 160.480], ["met5", 3057.460, 160.480], ["met5", 2.000, 106.080], ["met5", 3057.460, 106.080], ["met5", 2.000, 51.680], ["met5", 3057.460, 51.680]]
+sources.VSS = [["met5", 2.000, 1874.080], ["met5", 3057.460, 1874.080], ["met5", 2.000, 1819.680], ["met5", 3057.460, 1819.680], ["met5", 2.000, 1765.280], ["met5", 3057.460, 1765.280], ["met5", 2.000, 1710.880], ["met5", 3057.460, 1710.880], ["met5", 2.000, 1656.480], ["met5", 3057.460, 1656.480], ["met5", 2.000, 1602.080], ["met5", 3057.460, 1602.080], ["met5", 2.000, 1547.680], ["met5", 3057.460, 1547.680], ["met5", 2.000, 1493.280], ["met5", 3057.460, 1493.280], ["met5", 2.000, 1438.880], ["met5", 3057.460, 1438.880], ["met5", 2.000, 1384.480], ["met5", 3057.460, 1384.480], ["met5", 2.000, 1330.080], ["met5", 3057.460, 1330.080], ["met5", 2.000, 1275.680], ["met5", 3057.460, 1275.680], ["met5", 2.000, 1221.280], ["met5", 3057.460, 1221.280], ["met5", 2.000, 1166.880], ["met5", 3057.460, 1166.880], ["met5", 2.000, 1112.480], ["met5", 3057.460, 1112.480], ["met5", 2.000, 1058.080], ["met5", 3057.460, 1058.080], ["met5", 2.000, 1003.680], ["met5", 3057.460, 1003.680], ["met5", 2.000, 949.280], ["met5", 3057.460, 949.280], ["met5", 2.000, 894.880], ["met5", 3057.460, 894.880], ["met5", 2.000, 840.480], ["met5", 3057.460, 840.480], ["met5", 2.000, 786.080], ["met5", 3057.460, 786.080], ["met5", 2.000, 731.680], ["met5", 3057.460, 731.680], ["met5", 2.000, 677.280], ["met5", 3057.460, 677.280], ["met5", 2.000, 622.880], ["met5", 3057.460, 622.880], ["met5", 2.000, 568.480], ["met5", 3057.460, 568.480], ["met5", 2.000, 514.080], ["met5", 3057.460, 514.080], ["met5", 2.000, 459.680], ["met5", 3057.460, 459.680], ["met5", 2.000, 405.280], ["met5", 3057.460, 405.280], ["met5", 2.000, 350.880], ["met5", 3057.460, 350.880], ["met5", 2.000, 296.480], ["met5", 3057.460, 296.480], ["met5", 2.000, 242.080], ["met5", 3057.460, 242.080], ["met5", 2.000, 187.680], ["met5", 3057.460, 187.680], ["met5", 2.000, 133.280], ["met5", 3057.460, 133.280], ["met5", 2.000, 78.880], ["met5", 3057.460, 78.880], ["met5", 2.000, 24.480], ["met5", 3057.460, 24.480]]
 
 # Release 1.2 takes back most of the clock network's power that the designed trees of release 1.1 added (47.0 mW).
 # The goal is the project's own, at the typical corner with the workload's activity, and no limit of the

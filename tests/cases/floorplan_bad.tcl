@@ -1,6 +1,7 @@
 # Bad input for the floorplan check: a copy of the placed design with the
-# second smoothed-SNR bank turned to face the core edge and a clk_reg flop
-# stitched into the head of scan chain 0. The check must report both.
+# second smoothed-SNR bank turned to face the core edge, a clk_reg flop
+# stitched into the head of scan chain 0 and one spare multiplexer of the
+# packer island removed. The check must report all three.
 read_db $::env(STAGE_DB)
 set block [ord::get_db_block]
 
@@ -38,5 +39,11 @@ $register_head disconnect
 $register_head connect $core_in
 $core_head disconnect
 $core_head connect [[$register_flop findITerm Q] getNet]
+
+set spare [$block findInst spare_packer_mux2_1]
+if {$spare eq "NULL"} {
+  error "no spare_packer_mux2_1 to remove"
+}
+odb::dbInst_destroy $spare
 
 write_db $::env(BAD_DB)
