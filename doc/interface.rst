@@ -168,12 +168,13 @@ address       name              access reset        fields
                                                     last group written
 0x085         ``POWER``         RO     0            [31:0] final power sum P
 0x086         ``MAP_BITS``      RO     0            [16:0] bits per symbol of the last
-                                                    map sent (release 1.3)
+                                                    map sent (from release 1.3)
 ============= ================= ====== ============ =====================================
 
 The ``ID`` value is 0x424C_E000 + 16 x LANES + the revision in bits [3:0],
-which is 0 in release 1.2 and 1 in release 1.3 (0x424C_E021 at ``LANES`` =
-2). A segment of the mask covers 64
+which is 0 in release 1.2 and 1 in releases 1.3 and 2.0 (0x424C_E021 at
+``LANES`` = 2). From release 2.0 the revision bits come from tie cells that a
+change of metal alone can set (specification, Revision in metal). A segment of the mask covers 64
 carriers, so segment s applies to carriers 64s to 64s + 63. The reset values
 of ``REQ[1..15]`` are 56, 81, 101, 119, 135, 152, 168, 184, 200, 216, 232,
 248, 264, 280, 296, that is round(16 log2(2^b - 1)) + 56, and those of

@@ -702,17 +702,25 @@ commit       change and reason
 96014a9      the RTL assertions are disabled while the core reset is held,
              because a probe from a random start state saw one fire before
              the first reset; the synthesized netlist is unchanged
+27d01fb      release 1.3's change (``MAP_BITS`` at 0x086 and revision 1 in
+             ``ID``), made there as an ECO, is taken into the RTL for the new
+             base layers of release 2.0
+see README   ``ID[3:0]`` comes from four tie cells behind ``ble_revision``,
+             so that a later release can set its revision by metal alone
+see README   the ``MAP_BITS`` registers sit behind five clock gates, because
+             they load a few times per map and the requirements ask for
+             clock gating throughout
 ============ ==============================================================
 
-Release 1.3: bits per symbol
-----------------------------
+The RTL of release 2.0 is frozen again with these changes.
 
-Release 1.3 adds the read-only register ``MAP_BITS`` and a revision number in
-``ID`` (see the interface document). It is made as a functional ECO on the
-routed database of release 1.2, which stays frozen: ``rtl/``, the testbench
-and its case files are locked, and make still rebuilds release 1.2's layout
-byte for byte. The RTL, model and testbench changes are patches in ``eco/``
-that make applies to copies under ``build/eco/src``.
+Bits per symbol
+---------------
+
+``MAP_BITS`` holds the bits per symbol of the last tone map sent, and
+``ID[3:0]`` the revision (see the interface document). Both came with release
+1.3 as a functional ECO on release 1.2's routed database, and are part of the
+RTL from release 2.0.
 
 Sum
 ~~~
@@ -737,11 +745,10 @@ The largest word sum is 8 x 30 = 240 and the largest weighted word is
 16 x 240 = 3,840 (12 bits). The largest map is 4,096 x 30 = 122,880, which
 fits the 17-bit accumulator.
 
-The work is split into four stages. Trials with two and three stages missed
-setup after routing by up to 3.2 ns, on the word sum and on the
-accumulation, whose carries run through the kit's full adders at 0.8 to 0.9
-ns each at the slow corner. Four stages still missed by 0.8 ns on the
-accumulation until synthesis built the new logic for 8 ns (run 013):
+The work is split into four stages. In release 1.3's ECO, trials with two
+and three stages missed setup after routing by up to 3.2 ns, on the word sum
+and on the accumulation, whose carries run through the kit's full adders at
+0.8 to 0.9 ns each at the slow corner (run 013):
 
 ===== ===================================================== =================
 stage work                                                  registers
@@ -762,98 +769,192 @@ latest. ``MAP_BITS`` is written at T+3 from the accumulator's next value,
 which holds that result, two cycles after the map-done pulse. A new map
 clears the accumulator when the packer starts it. The change adds 108
 flip-flops: the stage registers, the accumulator, ``MAP_BITS``, four valid
-flags, the last-word flag and two delayed map-done flags. They load through
-hold multiplexers on the free-running clock, because the ECO adds no clock
-gate to the frozen tree. Their 108 clock pins switching every cycle cost
-about 0.1 mW.
+flags, the last-word flag and two delayed map-done flags. The 101 stage,
+accumulator and result flops sit behind five clock gates, one for each stage
+enable, and only the seven flags run on the free-running clock. In release
+1.3 all 108 ran free on banks of their own, because the ECO added no gate to
+the frozen tree.
 
-The register port's read multiplexer gets the entry at 0x086, and the ``ID``
-constant gets revision 1.
+The register port's read multiplexer gets the entry at 0x086, and ``ID``
+gets revision 1 from the tie cells of the next section but one.
 
-Functional ECO
-~~~~~~~~~~~~~~
+Spare cells
+-----------
 
-The ECO is a stage of its own on release 1.2's final database
-(``flow/functional_eco.tcl``), fed by the difference of two netlists
-(``flow/eco_diff.py``):
+Release 2.0 is the base layout of every later metal-only release, so its
+base layers hold spare cells that a fix after tape-out can wire up. The
+fixes that a block like this one is likely to need, and the cells each
+takes, are:
 
-1. The patched RTL is synthesized with the frozen design's script and
-   settings. Its new registers, and only these, are also held to 8 ns by a
-   constraint of their own (``eco/synthesis.sdc``), because the change lands
-   in free sites around cells that stay put and its wires come out longer
-   than synthesis estimates.
-2. Registers pair by name. Registers that the new netlist has and the
-   routed one lacks are new (103). Registers whose inputs reach a new
-   register through logic alone are changed: the 17 read-data registers
-   ``cross_rdata[16:0]``.
-3. The fan-in of the new registers is copied from the new netlist. It ends
-   at registers, macros and ports, and at nets that an unchanged register
-   reads on the same pin in both netlists, which the database already has.
-4. A changed register keeps its frozen cone, since the frozen multiplexer
-   gives 0 at 0x086 and in bit 0 of ``ID``. An AND-OR cell in front of its D
-   pin adds ``MAP_BITS[k]`` at 0x086, and bit 0 also takes the revision at
-   0x000, behind a decoder of the held address. Copying the changed cones
-   instead would add 1,066 cells and take 1,266 start cells out.
+======================================== =====================================
+fix                                      cells
+======================================== =====================================
+a configuration bit with read-back       two flops (pending and active copy),
+                                         two ``mux2`` (write and commit load),
+                                         a ``nand4`` and ``nor2`` decode with
+                                         an existing page select, ``a21oi``
+                                         or ``o21ai`` into the read data
+a decode term                            ``nand2`` to ``nand4``, ``nor2`` or
+                                         ``nor3``, ``inv``
+a multiplexer select                     ``mux2``
+an inverted condition                    ``inv``, or ``nand2`` / ``nor2``
+                                         with a tie
+a setup fix                              ``buf_4`` to re-drive a long or
+                                         loaded net
+a hold fix                               ``dlygate4sd3_1``, one or two
+a long new wire                          ``buf_4`` every 300 um, ``diode_2``
+                                         at its gates
+a clock net that a fix has slowed        ``clkbuf_4``
+======================================== =====================================
 
-The difference of the patched RTL's netlist from the routed one
-(``make eco-patch``) gives the cells and nets that the change takes:
+Each island holds one kit, enough for a configuration bit that resets to 0
+or to 1 and one small fix at once. Every cell is on the approved list, and
+the flops are the design's three scan kinds:
 
-=================================================== =========== ==============================
-part                                                cells       where
-=================================================== =========== ==============================
-new registers (scan flops)                          108         packer, between its output
-                                                                registers and the register
-                                                                file
-their fan-in from the new netlist                   753         beside them
-taps on the start nets that feed the change         105         beside each net's driver
-read-data terms and address decoder                 25          beside ``cross_rdata``
-bank buffers for the new flops                      7 or more   one for each group of up to
-                                                                16 new flops within 120 um
-repair buffers and delay cells                      up to 100   on the new nets
-total                                               up to 1,100
-=================================================== =========== ==============================
+============ ================================== ==========
+kind         cell                               per island
+============ ================================== ==========
+``sdfrtp``   ``sky130_fd_sc_hd__sdfrtp_1``      2
+``sdfstp``   ``sky130_fd_sc_hd__sdfstp_1``      2
+``sdfxtp``   ``sky130_fd_sc_hd__sdfxtp_1``      2
+``mux2``     ``sky130_fd_sc_hd__mux2_2``        3
+``nand2``    ``sky130_fd_sc_hd__nand2_2``       2
+``nor2``     ``sky130_fd_sc_hd__nor2_2``        2
+``nand3``    ``sky130_fd_sc_hd__nand3_1``       1
+``nor3``     ``sky130_fd_sc_hd__nor3_1``        1
+``nand4``    ``sky130_fd_sc_hd__nand4_1``       1
+``a21oi``    ``sky130_fd_sc_hd__a21oi_1``       1
+``o21ai``    ``sky130_fd_sc_hd__o21ai_1``       1
+``inv``      ``sky130_fd_sc_hd__inv_2``         2
+``buf``      ``sky130_fd_sc_hd__buf_4``         3
+``dlygate``  ``sky130_fd_sc_hd__dlygate4sd3_1`` 2
+``clkbuf``   ``sky130_fd_sc_hd__clkbuf_4``      1
+``diode``    ``sky130_fd_sc_hd__diode_2``       6
+``tie``      ``sky130_fd_sc_hd__conb_1``        1
+============ ================================== ==========
 
-The taps are one buffer for each of the 94 start nets of the fan-in and the
-12 address bits, one net shared.
+A kit is 33 cells and 344.1 um2. Nine islands stand beside the logic they
+serve, found by the names of its cells, and fifteen more fill the band
+between the memory rows on a grid, so that every point of the band lies
+within 300 um (width plus height) of a kit. The grid has rows at y = 640,
+940 and 1,240 um and islands 600 um apart along a row, the middle row
+shifted by 300 um:
 
-Each of these cells drives a net of its own, about 1,100 nets. The change
-also alters the pins of about 290 start nets: the 105 that gain a tap, the
-17 frozen read-data nets, one scan link for each new flop (108), and the
-scan-enable, clock-bank and reset nets that the new flops join (about 60).
+=============== ================================ ================================
+island          cells it serves, or its place    clock of its flops
+=============== ================================ ================================
+``frontend``    ``u_frontend.*``                 ``clk_core``
+``lane0``       ``u_search.g_lane[0].*``         ``clk_core``
+``lane1``       ``u_search.g_lane[1].*``         ``clk_core``
+``search``      ``u_search.*`` but the lanes     ``clk_core``
+                (search control and history)
+``loader``      ``u_loader.*`` but the tree      ``clk_core``
+``loader_tree`` ``u_loader.u_tree.*``            ``clk_core``
+``packer``      ``u_packer.*``                   ``clk_core``
+``registers``   ``u_regs.cross_rdata*``, with    ``clk_core``
+                the four revision tie cells
+``regport``     ``u_regport.*``                  ``clk_reg``
+``grid0_0``     band grid, x 300, y 640          ``clk_core``
+``grid0_1``     band grid, x 900, y 640          ``clk_core``
+``grid0_2``     band grid, x 1500, y 640         ``clk_core``
+``grid0_3``     band grid, x 2100, y 640         ``clk_core``
+``grid0_4``     band grid, x 2700, y 640         ``clk_core``
+``grid1_0``     band grid, x 600, y 940          ``clk_core``
+``grid1_1``     band grid, x 1200, y 940         ``clk_core``
+``grid1_2``     band grid, x 1800, y 940         ``clk_core``
+``grid1_3``     band grid, x 2400, y 940         ``clk_core``
+``grid1_4``     band grid, x 3000, y 940         ``clk_core``
+``grid2_0``     band grid, x 300, y 1240         ``clk_core``
+``grid2_1``     band grid, x 900, y 1240         ``clk_core``
+``grid2_2``     band grid, x 1500, y 1240        ``clk_core``
+``grid2_3``     band grid, x 2100, y 1240        ``clk_core``
+``grid2_4``     band grid, x 2700, y 1240        ``clk_core``
+=============== ================================ ================================
 
-The free sites of a routed die lie under its wires, so the router must also
-move start wires that cover the new cells' pins. This term was missing from
-the first derivation, and run 013 measured it: 1,458 start nets have metal
-on li1 to met2 over the sites that the change takes, about 1.4 for each new
-cell. With it the change takes about 2,850 nets. The ECO's sign-off
-configuration holds ``nets_rerouted`` to twice that, 5,700.
+The loader, at about 17,800 cells and 600 um across, gets two unit islands.
+The 24 kits and the four revision ties are 796 cells and 8,272 um2, which is
+1.85% of the standard-cell area and 0.144% of the core.
 
-The stage then:
+``flow/spares.tcl`` runs in the placement stage, after the first global
+placement and the scan stitching. A unit island starts at the mean place of
+the cells that it serves, a grid island at its grid point. The kit is laid
+out from there over three to five rows, a site apart and two around a tie
+cell, stepping over taps and keeping clear of the memories' halos and of
+every blockage, so no island stands in a channel between memories. A start
+over a memory moves to the nearest row at its height. The cells are named
+``spare_ISLAND_KIND_N`` and placed FIRM, so that no later legalization
+moves them. Every input but a flop's clock is on the island's own tie cell
+(``spare_ISLAND_tie_0``, net ``spare_ISLAND_low``), every output is open,
+and the gates and the tie nets are marked don't-touch, so that repair
+neither buffers the ties nor removes a gate. The flops stay free of that
+mark, because the tree builder stops on a held flop.
 
-- creates the cells and nets, with flops as their scan twins, and puts each
-  tap on the free site nearest its driver, so that the start paths on that
-  net see one small load;
-- starts each cone cell at the mean place of the cells it connects to and
-  lets global placement spread the cone into free sites, with every start
-  cell and tap held fixed, then legalizes with every start cell locked;
-- puts each new flop into the chain of the nearest start flop of
-  ``clk_core``, just ahead of it, among chains that stay within 40 flops of
-  the shortest, so that the eight core chains stay within the 5% balance;
-- gives the new flops free-running banks of their own by the tree's rules
-  (at most 16 flops within a width plus height of 120 um), each a copy of
-  the nearest free-running bank whose feed has fewer than 16 sinks: the
-  same feed net, behind any delay pair of that bank, and the same buffer
-  cell, so that it arrives with the banks beside it. Start banks take no
-  new flop, since added flops and wire slowed their clock edges past the
-  150 ps limit (run 013);
-- repairs slew, capacitance, setup and hold in both modes at every corner
-  with start cells and the start nets that the change does not touch held,
-  routes the nets whose pins changed, and repeats the repair on extracted
-  parasitics until nothing is missed, at most three rounds;
-- fills, and writes the database, DEF, netlist and GDS.
+Use
+~~~
 
-No start cell moves or goes: every step that legalizes locks them, and the
-stage counts any that moved. The router still moves start wires out of the
-way of the new ones, and routes the start nets first so that they give way
-last. A start net whose wire grew by more than a fifth, or that breaks a
-slew or capacitance limit, is left free for repair.
+The spare flops are clocked in the base layers. Each one's clock pin is on
+the clock of the logic that its island serves (``clk_reg`` in the
+``regport`` island, ``clk_core`` elsewhere), so the designed tree puts it
+into a free-running bank with its neighbours and balances it with them, and
+the clock report counts it. A fix that uses a spare flop therefore changes
+no clock wire, and the flop's arrival is that of the banks beside it, which
+release 1.3's ECO flops, on banks of their own, did not have. Its enable is
+a ``mux2`` ahead of D. The 24 x 6 = 144 flops add about 0.15 mW of clock
+power, and hold is that of any flop of their bank.
+
+The remaining rules of a metal fix:
+
+- Reach. A spare serves logic within 300 um of its island. A leg longer than
+  100 um is driven by one of the island's ``buf_4``, which at ss takes about
+  0.1 to 0.2 ns more over 300 um of met2 or met3 than beside its load. The
+  weaker gates (``nand3_1``, ``nand4_1``, ``a21oi_1``, ``o21ai_1``) would
+  take 0.8 to 1.4 ns over the same wire, so they drive only within their
+  island or into a ``buf_4`` there. A signal that goes farther, such as a
+  new configuration bit on its way from the ``registers`` island to a unit,
+  is repeated by a ``buf_4`` of each island on the way.
+- Domain. A fix stays in one clock domain. The ``regport`` island's flops
+  are the only spares on ``clk_reg``, and a crossing needs the existing
+  handshake.
+- Reset. A used ``sdfrtp`` or ``sdfstp`` has its reset pin moved from the
+  tie to the synchronized reset net of its domain.
+- Scan. A used spare flop joins the nearest chain of its own domain: its
+  scan input takes the output net of the chain flop before it, its output
+  drives that flop's old successor, and its scan enable moves from the tie
+  to the nearest net of the ``scan_en`` tree. A chain of about 1,170 flops
+  grows by one, well inside the 5% balance.
+- Antennas. The kit's pins are gates of small area: into a ``nand4_1``
+  input an unprotected wire may run about 140 um on met2 and 60 um on met3
+  (side-area ratio 400). A longer new wire is broken by a ``buf_4`` or
+  jumps up a layer next to the gate, and a ``diode_2`` of the island
+  protects what remains.
+- Clocks. A fix that loads a bank net past its slew limit re-drives part of
+  the bank with the island's ``clkbuf_4``, fed from the bank buffer's input
+  net, and is timed again.
+
+Release 2.0 keeps insertion delay and skew at least 0.1 ns inside their
+limits at every corner, so that such loads have room.
+
+The floorplan and scan check counts the spare cells of the placed and routed
+layouts by island and kind against the tables above, which it reads from
+this section. It misses any spare that is not held in place, an unused
+spare with an input other than a flop's clock off its tie, an unused spare
+flop without a clock, and a used spare flop that is on no scan chain. The
+four revision tie cells are not spares and are not counted.
+
+Revision in metal
+-----------------
+
+``ID[3:0]`` comes from ``ble_revision``, four ``sky130_fd_sc_hd__conb_1``
+tie cells (``u_regs.u_revision.g_bit[b].u_tie``), one for each bit. Each bit
+is wired to its cell's HI output when the bit is 1 and to its LO output when
+it is 0, so release 2.0 (revision 1) uses HI on bit 0 and LO on bits 1 to 3.
+The cells are marked don't-touch in the RTL, which synthesis keeps, and in
+the layout, where repair neither splits nor buffers them, and they stand FIRM
+in the ``registers`` island beside the read-data registers.
+
+A later release sets any revision by moving a bit's wire from one output of
+its tie cell to the other. Both outputs are li1 pins of the same cell, and
+signals route on met1 to met4 only, so the change alters the contacts
+(``mcon``), met1 and, where the router reached the pin from above, ``via``
+and met2 near the cell. Diffusion, poly, li1 and every layer below stay
+those of release 2.0.
