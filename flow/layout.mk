@@ -144,7 +144,7 @@ floorplan_check_bad: $(LAYOUT_DIR)/place/$(LAYOUT_DESIGN).odb
 	  echo "floorplan check passed a corrupted design"; exit 1; fi
 	@grep -q 'MISS: .* is MX, target R0' $(LAYOUT_DIR)/check/bad/check_floorplan.log
 	@grep -q 'MISS: scan chain 0 holds flops of clk_core clk_reg' $(LAYOUT_DIR)/check/bad/check_floorplan.log
-	@grep -q 'MISS: island packer holds 1 mux2, target 2' $(LAYOUT_DIR)/check/bad/check_floorplan.log
+	@grep -q 'MISS: island packer holds 2 mux2, target 3' $(LAYOUT_DIR)/check/bad/check_floorplan.log
 	@grep 'MISS' $(LAYOUT_DIR)/check/bad/check_floorplan.log
 	@echo "floorplan check failed on the corrupted copy, as it must"
 

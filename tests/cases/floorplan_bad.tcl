@@ -44,6 +44,8 @@ set spare [$block findInst spare_packer_mux2_1]
 if {$spare eq "NULL"} {
   error "no spare_packer_mux2_1 to remove"
 }
+$spare setDoNotTouch 0
+[$block findNet spare_packer_low] setDoNotTouch 0
 odb::dbInst_destroy $spare
 
 write_db $::env(BAD_DB)
