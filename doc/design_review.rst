@@ -474,3 +474,125 @@ widths of every stage; the frozen read multiplexer's 0 at 0x086 and in bit
 cycle and one edge later; reads after a read that saw busy clear; a long
 stall on the last word; back-to-back maps; a reset during the load words;
 the chain balance and where the new flops enter the chains.
+
+Spare cells and the revision in metal
+-------------------------------------
+
+Release 2.0's spare cells and its revision in metal were reviewed by a
+reviewer who saw only the requirements, the specification's sections on
+spare cells and the revision in metal, and the interface document. The
+first plan had nine islands beside the units, kits of 26 cells with their
+flops' clock pins on the tie, and a rule to hang a used flop on the nearest
+bank by metal. The rows give the failing case against that plan and the
+plan as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Nine islands with a reach of 300 um cover at most 1.6 of the band's
+       3.0 mm2, and the front end, the packer and the configuration
+       registers spread farther than 300 um from one island. History and
+       the memory wrappers had no island of their own.
+     - high
+     - Fifteen grid islands fill the band (rows 300 um apart, islands 600
+       um apart, every other row shifted), so every point of the band lies
+       within 300 um of a kit. They hold the kit without flops, since a fix
+       that needs a flop extends a unit or the register file and takes it
+       from that unit's island. History is served by the search island.
+     - the floorplan and scan check, which counts all 24 islands on the
+       placed and routed layouts
+   * - F2
+     - A configuration bit has a pending and an active copy, so it takes two
+       flops and two ``mux2``. A bit that resets to 1 needs two ``sdfstp``,
+       and the kit had one, and no ``mux2`` was left for a second fix.
+     - high
+     - The kit has two of each flop kind, three ``mux2`` and three
+       ``buf_4``, enough for a bit that resets to either value and one small
+       fix. A bit for a distant unit is repeated by the islands' ``buf_4``
+       on the way.
+     - the kit table of the specification, counted by the floorplan and
+       scan check
+   * - F3
+     - The nearest bank with room is usually gated, so a spare flop hung on
+       it clocks only when an unrelated enable is on.
+     - high
+     - Spare flops are clocked in the base layers: their clock pins are on
+       ``clk_core`` (``clk_reg`` in the register-port island) before the
+       tree is built, so the designed tree puts them into free-running
+       banks. A fix changes no clock wire, and its enable is a ``mux2``.
+     - the clock report, which counts the spare flops among the sinks at
+       every corner; the floorplan and scan check (an unused spare flop
+       without a clock is a miss)
+   * - F4
+     - A spare ``clkbuf_4`` tapped at a leaf inverter skips the delay pairs
+       ahead of a free-running bank and arrives up to 0.4 ns early, 0.93 ns
+       of skew against 0.7, and early enough at ff to threaten hold on the
+       scan link.
+     - high
+     - No spare flop reaches its clock through the spare buffer; see F3.
+       The ``clkbuf_4`` only re-drives part of a bank net that a fix has
+       slowed, fed from that bank buffer's input, and is timed again.
+     - the clock report at every corner on the release layout
+   * - F5
+     - One flop with its wire adds 5 to 9 fF to a bank, which moves a
+       ``clkbuf_2`` bank by 28 ps of edge and 41 ps of slew at ss, more
+       than the under 15 and 10 ps claimed.
+     - medium
+     - The claim is gone with F3, since a fix adds no clock load. The
+       release keeps insertion and skew 0.1 ns inside their limits.
+     - the clock report (insertion and skew margins of the release)
+   * - F6
+     - The 0.2 ns for 300 um out and back holds only for a ``buf_4``. An
+       ``a21oi_1`` or ``nand4_1`` takes 0.8 to 1.4 ns over that wire at ss.
+     - medium
+     - Legs over 100 um are driven by a ``buf_4``. The weak gates drive only
+       within their island or into a ``buf_4`` there.
+     - the rule in the specification; no layout test
+   * - F7
+     - Near the register port the nearest bank and chain can be on
+       ``clk_core``, which puts a ``clk_reg`` fix in the wrong domain and a
+       chain across domains.
+     - medium
+     - A fix stays in one domain. The register-port island's flops are on
+       ``clk_reg``, and a used flop joins a chain of its own domain.
+     - the floorplan and scan check (a chain that holds flops of two
+       domains is a miss)
+   * - F8
+     - A used ``sdfrtp`` stays in reset with its reset pin on the tie, and
+       the check's rule that every input sits on the tie fails every used
+       spare. The registers island holds five tie cells against one.
+     - medium
+     - A used flop's reset pin moves to its domain's synchronized reset
+       net. The check applies the tie rule to unused spares only, and the
+       revision ties are not counted as spares.
+     - the floorplan and scan check on the release layouts
+   * - F9
+     - Into a ``nand4_1`` input an unprotected wire may run about 140 um on
+       met2 and 60 um on met3, so most ECO wires within the reach break
+       the antenna rule, and two diodes an island are too few.
+     - medium
+     - Six ``diode_2`` an island, and long wires broken by a ``buf_4`` or
+       jumped up a layer next to the gate.
+     - the kit table; no ECO has been routed on release 2.0
+   * - F10
+     - Releases 1.3 and 2.0 both read ``ID`` 0x424C_E021, so software cannot
+       tell the base with spares from release 1.3.
+     - low
+     - None. The revision counts the function that software sees, and
+       release 2.0 keeps release 1.3's function exactly. A metal-only
+       release that changes function takes the next revision.
+     - the bench's ``registers`` run (reads ``ID``)
+
+The reviewer also worked these through and found them holding: the kit's
+cells are all on the approved list; every revision value can be set by
+metal, since both outputs of each tie cell are li1 pins of the same cell; a
+used flop lengthens a chain of about 1,170 by one, inside the 5% balance;
+the 62 tied inputs of the first kit are within the tie cell's capacitance limit; and
+the area shares of the first plan.

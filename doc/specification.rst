@@ -807,33 +807,36 @@ a long new wire                          ``buf_4`` every 300 um, ``diode_2``
 a clock net that a fix has slowed        ``clkbuf_4``
 ======================================== =====================================
 
-Each island holds one kit, enough for a configuration bit that resets to 0
-or to 1 and one small fix at once. Every cell is on the approved list, and
-the flops are the design's three scan kinds:
+A unit island holds a full kit, enough for a configuration bit that resets
+to 0 or to 1 and one small fix at once. A grid island holds the same kit
+without flops, since a fix that needs a flop extends a unit or the register
+file and takes it from that unit's island. Every cell is on the approved
+list, and the flops are the design's three scan kinds:
 
-============ ================================== ==========
-kind         cell                               per island
-============ ================================== ==========
-``sdfrtp``   ``sky130_fd_sc_hd__sdfrtp_1``      2
-``sdfstp``   ``sky130_fd_sc_hd__sdfstp_1``      2
-``sdfxtp``   ``sky130_fd_sc_hd__sdfxtp_1``      2
-``mux2``     ``sky130_fd_sc_hd__mux2_2``        3
-``nand2``    ``sky130_fd_sc_hd__nand2_2``       2
-``nor2``     ``sky130_fd_sc_hd__nor2_2``        2
-``nand3``    ``sky130_fd_sc_hd__nand3_1``       1
-``nor3``     ``sky130_fd_sc_hd__nor3_1``        1
-``nand4``    ``sky130_fd_sc_hd__nand4_1``       1
-``a21oi``    ``sky130_fd_sc_hd__a21oi_1``       1
-``o21ai``    ``sky130_fd_sc_hd__o21ai_1``       1
-``inv``      ``sky130_fd_sc_hd__inv_2``         2
-``buf``      ``sky130_fd_sc_hd__buf_4``         3
-``dlygate``  ``sky130_fd_sc_hd__dlygate4sd3_1`` 2
-``clkbuf``   ``sky130_fd_sc_hd__clkbuf_4``      1
-``diode``    ``sky130_fd_sc_hd__diode_2``       6
-``tie``      ``sky130_fd_sc_hd__conb_1``        1
-============ ================================== ==========
+============ ================================== ========== ==========
+kind         cell                               unit       grid
+============ ================================== ========== ==========
+``sdfrtp``   ``sky130_fd_sc_hd__sdfrtp_1``      2          0
+``sdfstp``   ``sky130_fd_sc_hd__sdfstp_1``      2          0
+``sdfxtp``   ``sky130_fd_sc_hd__sdfxtp_1``      2          0
+``mux2``     ``sky130_fd_sc_hd__mux2_2``        3          3
+``nand2``    ``sky130_fd_sc_hd__nand2_2``       2          2
+``nor2``     ``sky130_fd_sc_hd__nor2_2``        2          2
+``nand3``    ``sky130_fd_sc_hd__nand3_1``       1          1
+``nor3``     ``sky130_fd_sc_hd__nor3_1``        1          1
+``nand4``    ``sky130_fd_sc_hd__nand4_1``       1          1
+``a21oi``    ``sky130_fd_sc_hd__a21oi_1``       1          1
+``o21ai``    ``sky130_fd_sc_hd__o21ai_1``       1          1
+``inv``      ``sky130_fd_sc_hd__inv_2``         2          2
+``buf``      ``sky130_fd_sc_hd__buf_4``         3          3
+``dlygate``  ``sky130_fd_sc_hd__dlygate4sd3_1`` 2          2
+``clkbuf``   ``sky130_fd_sc_hd__clkbuf_4``      1          1
+``diode``    ``sky130_fd_sc_hd__diode_2``       6          6
+``tie``      ``sky130_fd_sc_hd__conb_1``        1          1
+============ ================================== ========== ==========
 
-A kit is 33 cells and 344.1 um2. Nine islands stand beside the logic they
+A unit kit is 33 cells and 344.1 um2, a grid kit 27 cells and 161.4 um2.
+Nine islands stand beside the logic they
 serve, found by the names of its cells, and fifteen more fill the band
 between the memory rows on a grid, so that every point of the band lies
 within 300 um (width plus height) of a kit. The grid has rows at y = 640,
@@ -872,8 +875,8 @@ island          cells it serves, or its place    clock of its flops
 =============== ================================ ================================
 
 The loader, at about 17,800 cells and 600 um across, gets two unit islands.
-The 24 kits and the four revision ties are 796 cells and 8,272 um2, which is
-1.85% of the standard-cell area and 0.144% of the core.
+The 24 kits and the four revision ties are 706 cells and 5,532 um2, which is
+1.24% of the standard-cell area and 0.096% of the core.
 
 ``flow/spares.tcl`` runs in the placement stage, after the first global
 placement and the scan stitching. A unit island starts at the mean place of
@@ -899,7 +902,7 @@ into a free-running bank with its neighbours and balances it with them, and
 the clock report counts it. A fix that uses a spare flop therefore changes
 no clock wire, and the flop's arrival is that of the banks beside it, which
 release 1.3's ECO flops, on banks of their own, did not have. Its enable is
-a ``mux2`` ahead of D. The 24 x 6 = 144 flops add about 0.15 mW of clock
+a ``mux2`` ahead of D. The 9 x 6 = 54 flops add about 0.05 mW of clock
 power, and hold is that of any flop of their bank.
 
 The remaining rules of a metal fix:

@@ -548,8 +548,8 @@ if {$placed} {
       set in_section 1
     } elseif {$in_section && [regexp {^Revision in metal$} $line]} {
       break
-    } elseif {$in_section && [regexp {^``([a-z0-9]+)``\s+``(sky130_fd_sc_hd__[a-z0-9_]+)``\s+([0-9]+)\s*$} $line -> kind master count]} {
-      lappend kit $kind $master $count
+    } elseif {$in_section && [regexp {^``([a-z0-9]+)``\s+``(sky130_fd_sc_hd__[a-z0-9_]+)``\s+([0-9]+)\s+([0-9]+)\s*$} $line -> kind master unit_count grid_count]} {
+      lappend kit $kind $master $unit_count $grid_count
     } elseif {$in_section && [regexp {^``([a-z0-9_]+)``\s+(``u_|band grid)} $line -> island]} {
       lappend islands $island
     }
@@ -559,7 +559,7 @@ if {$placed} {
     miss "no spare kit or island table found in $spec_file"
   }
   set kit_masters {}
-  foreach {kind master count} $kit {
+  foreach {kind master unit_count grid_count} $kit {
     dict set kit_masters $kind $master
   }
   set by_length [lsort -command {apply {{a b} {expr {[string length $b] - [string length $a]}}}} $islands]
@@ -609,7 +609,8 @@ if {$placed} {
   }
   set spare_misses $misses
   foreach island $islands {
-    foreach {kind master count} $kit {
+    foreach {kind master unit_count grid_count} $kit {
+      set count [expr {[string match grid* $island] ? $grid_count : $unit_count}]
       set have [expr {[dict exists $found "$island $kind"] ? [dict get $found "$island $kind"] : 0}]
       if {$have != $count} {
         miss "island $island holds $have $kind, target $count"

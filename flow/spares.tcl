@@ -1,24 +1,26 @@
 # spare cell islands
 # Each island holds one kit of spare cells beside the logic that it serves,
 # so that a fix after tape-out can be made by a change of metal alone. The
-# kit, the islands and their queries are derived in the specification.
+# kit, the islands and their queries are derived in the specification. Kind,
+# cell, and the count in a unit island and in a grid island, which holds no
+# flops.
 set spare_kit {
-  sdfrtp  sky130_fd_sc_hd__sdfrtp_1       2
-  sdfstp  sky130_fd_sc_hd__sdfstp_1       2
-  sdfxtp  sky130_fd_sc_hd__sdfxtp_1       2
-  mux2    sky130_fd_sc_hd__mux2_2         3
-  nand2   sky130_fd_sc_hd__nand2_2        2
-  nor2    sky130_fd_sc_hd__nor2_2         2
-  nand3   sky130_fd_sc_hd__nand3_1        1
-  nor3    sky130_fd_sc_hd__nor3_1         1
-  nand4   sky130_fd_sc_hd__nand4_1        1
-  a21oi   sky130_fd_sc_hd__a21oi_1        1
-  o21ai   sky130_fd_sc_hd__o21ai_1        1
-  inv     sky130_fd_sc_hd__inv_2          2
-  buf     sky130_fd_sc_hd__buf_4          3
-  dlygate sky130_fd_sc_hd__dlygate4sd3_1  2
-  clkbuf  sky130_fd_sc_hd__clkbuf_4       1
-  diode   sky130_fd_sc_hd__diode_2        6
+  sdfrtp  sky130_fd_sc_hd__sdfrtp_1       2  0
+  sdfstp  sky130_fd_sc_hd__sdfstp_1       2  0
+  sdfxtp  sky130_fd_sc_hd__sdfxtp_1       2  0
+  mux2    sky130_fd_sc_hd__mux2_2         3  3
+  nand2   sky130_fd_sc_hd__nand2_2        2  2
+  nor2    sky130_fd_sc_hd__nor2_2         2  2
+  nand3   sky130_fd_sc_hd__nand3_1        1  1
+  nor3    sky130_fd_sc_hd__nor3_1         1  1
+  nand4   sky130_fd_sc_hd__nand4_1        1  1
+  a21oi   sky130_fd_sc_hd__a21oi_1        1  1
+  o21ai   sky130_fd_sc_hd__o21ai_1        1  1
+  inv     sky130_fd_sc_hd__inv_2          2  2
+  buf     sky130_fd_sc_hd__buf_4          3  3
+  dlygate sky130_fd_sc_hd__dlygate4sd3_1  2  2
+  clkbuf  sky130_fd_sc_hd__clkbuf_4       1  1
+  diode   sky130_fd_sc_hd__diode_2        6  6
 }
 
 # island, clock of its flops, cells it serves (name patterns), cells it
@@ -227,7 +229,8 @@ foreach {island clock patterns excluded} $spare_islands {
   set low [odb::dbNet_create $block spare_${island}_low]
   [$tie findITerm LO] connect $low
   set island_cells [list $tie]
-  foreach {kind master_name count} $spare_kit {
+  foreach {kind master_name unit_count grid_count} $spare_kit {
+    set count [expr {[string match grid* $island] ? $grid_count : $unit_count}]
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} {
       error "no master $master_name"
