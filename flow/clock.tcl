@@ -478,7 +478,9 @@ set pair_cell sky130_fd_sc_hd__clkinv_1
 set branch_pair_delay 0.35
 set leaf_pair_delay 0.25
 set pair_delay $branch_pair_delay
-set skew_aim 0.5
+# The routed skew came out up to 0.04 ns above this placed aim, and it must
+# stay 0.1 ns inside its limit to leave room for a later change of metal.
+set skew_aim 0.4
 set pairs_max 5
 
 proc balance_by_size {} {
