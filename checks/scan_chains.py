@@ -195,7 +195,10 @@ def main():
             if flop in owner:
                 failures.append(f"{flop} is on chains {owner[flop]} and {chain}")
             owner[flop] = chain
-    scan_flops = [name for name, (_, pins) in instances.items() if "SCD" in pins]
+    # An unused spare flop has its output open and stays off the chains; a used
+    # one drives a net and must be on a chain like any other flop.
+    scan_flops = [name for name, (_, pins) in instances.items()
+                  if "SCD" in pins and not (name.startswith("spare_") and "Q" not in pins)]
     for flop in scan_flops:
         if flop not in owner:
             failures.append(f"{flop} is on no chain")
