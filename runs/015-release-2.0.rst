@@ -26,7 +26,7 @@ outside the DEF carries.
 Attempt 1: flops in every island
 --------------------------------
 
-The first spare plan had 24 islands of 33 cells, with two flops of each kind
+The first spare plan (commit 432a2e9) had 24 islands of 33 cells, with two flops of each kind
 in every island, the grid islands included, and their clock pins on
 ``clk_core`` so that the tree balances them. The bank skew aim stayed at
 0.5 ns. The tree added 35 free-running banks and 26 leaves for the 144 spare
@@ -51,7 +51,7 @@ goal.
 Attempt 2: flops only beside the units
 --------------------------------------
 
-The grid islands lost their flops (27 cells each), since a fix that needs a
+In commit 350758b the grid islands lost their flops (27 cells each), since a fix that needs a
 flop extends a unit or the register file and takes it from that unit's
 island, and the 54 spare flops of the unit islands joined banks of their
 neighbours. The bank skew aim went from 0.5 to 0.4 ns, because release
@@ -82,3 +82,35 @@ power (estimate)           39.95 mW       39.34 mW
 ========================== ============== ==============
 
 Attempt 2 is release 2.0's flow.
+
+Sign-off
+--------
+
+``signoff run signoff/martin_ble.toml --record`` (8 threads) on the layout of
+commit 350758b::
+
+  SIGNOFF PASS martin_ble: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+=========================== ======================================= ==============
+figure                      ss / tt / ff                            release 1.3
+=========================== ======================================= ==============
+setup, func                 +0.515 / +3.336 / +4.096 ns             +0.643 ns (ss)
+hold, func                  +0.300 / +0.154 / +0.092 ns             +0.060 ns (ff)
+setup, shift                +0.515 / +6.511 / +8.954 ns             +1.176 ns (ss)
+hold, shift                 +0.468 / +0.191 / +0.096 ns             +0.060 ns (ff)
+insertion (clock report)    3.302 / 1.814 / 1.200 ns                3.411 ns (ss)
+skew (clock report)         0.497 / 0.260 / 0.171 ns                0.682 ns (ss)
+power, tt (estimate)        39.34 mW, clock network 9.75 mW         39.21 mW
+IR drop (estimate)          0.130% on VDD, 0.128% on VSS            0.127%
+DRC, LVS, antennas          0, 12 of 12, 0                          same
+coverage, mutants           99.3% / 99.0%, 28 of 30 and 18 of 20    same
+=========================== ======================================= ==============
+
+The worst setup path at ss is the recovery check of the core reset, from the
+synchronizer through the buffered reset tree (8.3 ns) to
+``u_prec.read_issued``. The project's checks passed on the same layout: the
+clock report at every corner, the power groups, the scan shift of the routed
+netlist (9 chains, 9,451 flops), the reset X check, the approved-list check
+(0 removed cells) and the floorplan and scan check (702 spare cells in 24
+islands, 5,518 um2, 0.096% of the core). ``make handoff handoff-check``
+passed.

@@ -142,3 +142,21 @@ the slow corner (ss_100C_1v60) unless a column says otherwise.
      - incremental, 0 router violations
      - 0
      - cells 522,825; 1,043 added, 0 moved
+   * - 015 release 2.0, attempt 1 (flops in all 24 spare islands, skew aim 0.5 ns)
+     - 432a2e9
+     - sign-off parasitics, slack, clocks, power; clock report FAIL (insertion 3.668, skew 0.779 ns at ss)
+     - func +0.351, shift +0.415
+     - 0
+     - func +0.096 (ff)
+     - incremental, 0 router violations
+     - not run
+     - cells 39,669 synthesized, 792 spares
+   * - 015 release 2.0, attempt 2
+     - 350758b
+     - sign-off, whole, SIGNOFF PASS with --record (464dabb); every project check PASS; hand-off read-back PASS
+     - func +0.515, shift +0.515
+     - 0
+     - func +0.092 (ff), shift +0.096 (ff)
+     - 0 router violations
+     - 0
+     - cells 532,421; 702 spares
