@@ -470,7 +470,10 @@ core         3,039.22 x 1,890.40 5.745
 band         3,039 x about 1,000
 ============ =================== ==============
 
-The outline becomes a locked limit at RTL freeze.
+The outline becomes a locked limit at RTL freeze. From then on the floorplan
+takes the die size as a setting rather than deriving it, so later netlists
+keep the same core and macro places. Release 2.0's netlist fills it to
+45.05% at the floorplan.
 
 The macros stand in two rows inside the north and south core edges, which
 leaves one band of logic about 1,000 um tall between them. The four SNR
@@ -505,7 +508,10 @@ The channel pins (``ch_*``) are on the west edge and the tone-map pins
 (``tm_*``) on the east edge, both within the band. The register port, the
 resets, the scan ports and ``clk_reg`` are on the south edge under the west
 gap, and ``clk_core`` enters on the south edge 20 um from the southwest corner.
-Signals route on met1 to met4.
+The pin placer found these places for release 1.2. Release 2.0 reads them
+from a table generated from release 1.3's routed layout (``flow/pins.tcl``),
+so that chip integration sees the same abstract, since the placer put most
+pins elsewhere on the new netlist. Signals route on met1 to met4.
 
 Power grid
 ~~~~~~~~~~
