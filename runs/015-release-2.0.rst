@@ -114,3 +114,20 @@ netlist (9 chains, 9,451 flops), the reset X check, the approved-list check
 (0 removed cells) and the floorplan and scan check (702 spare cells in 24
 islands, 5,518 um2, 0.096% of the core). ``make handoff handoff-check``
 passed.
+
+Release run
+-----------
+
+``make signoff`` and then ``make handoff handoff-check`` ran from a fresh
+clone of commit 464dabb with an empty build folder and the default 4
+threads. The flow rebuilt the layout byte for byte (DEF MD5 ``830a13fd...``,
+GDS ``43c378ca...``, equal to the local run's), and sign-off compared its
+figures with the record::
+
+  SIGNOFF PASS martin_ble: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  CLOCK PASS: build/signoff/martin_ble/layout/final.def, parasitics from build/signoff/martin_ble/parasitics
+  SCAN PASS: 9 chains, 9451 flops, each out after exactly its length
+  HANDOFF CHECK PASS
+
+The reset X, approved-list and floorplan and scan checks passed as well. The
+whole run took 54 minutes and ended with exit 0.

@@ -153,7 +153,7 @@ the slow corner (ss_100C_1v60) unless a column says otherwise.
      - cells 39,669 synthesized, 792 spares
    * - 015 release 2.0, attempt 2
      - 350758b
-     - sign-off, whole, SIGNOFF PASS with --record (464dabb); every project check PASS; hand-off read-back PASS
+     - sign-off, whole, SIGNOFF PASS with --record; clean checkout of 464dabb: SIGNOFF PASS with the record compared, every project check PASS, hand-off read-back PASS, exit 0 in 54 minutes
      - func +0.515, shift +0.515
      - 0
      - func +0.092 (ff), shift +0.096 (ff)

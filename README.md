@@ -30,20 +30,25 @@ rebuild release 1.2's layout byte for byte, the functional ECO on it and
 both sign-off runs. Release 1.2 is commit dc7b591 (run 012), release 1.1
 commit f44526f (runs 009 and 010), and release 1.0 commit 71ff03c (run 008).
 
-**Status: release 2.0's layout is built and judged; its release run from a
-clean checkout is under way, and release 1.3 stays the hand-off until that
-run gives SIGNOFF PASS.** A whole sign-off run of the same layout (same
-commit, same thread counts) passed every check but `record`, which had no
-figures for it yet, and the clock report, the approved-list check, the scan
-shift simulation and the floorplan and scan check passed on it.
+**Status: release 2.0 is signed off at the specification's targets, with
+0.1 ns of margin in clock insertion and skew at every corner and the power
+goal met, and it is the hand-off.** `make signoff` from a clean checkout of
+commit 464dabb with an empty build folder rebuilt the layout byte for byte
+(DEF `830a13fd...`, GDS `43c378ca...`, as the local run), gave SIGNOFF PASS
+with the record compared (30 passed), passed the clock report, power
+groups, routed scan shift, reset X, approved-list and floorplan and scan
+checks, and `make handoff handoff-check` then passed; all in 54 minutes
+with exit 0 (run 015). One verification item stays in `signoff/pending`:
+three surviving mutants have no proof, while the sign-off mutants check
+passes its bars.
 
 ## Targets and results
 
 Release 2.0's figures are from its sign-off run (`signoff run
 signoff/martin_ble.toml --record`, 8 threads, on the layout of commit 350758b, recorded in
 `runs/signoff.csv`) and the project's own checks on the same layout; the
-clean-checkout release run (run 015) is to rebuild that layout and repeat
-them. Release 1.3's are from its ECO sign-off run (commit b494876,
+clean-checkout release run of 464dabb (run 015) rebuilt that layout byte for
+byte and repeated them. Release 1.3's are from its ECO sign-off run (commit b494876,
 runs 013 and 014). Each is taken from the named figure or item of the
 sign-off report. Every path into or out of an SRAM, and the SRAMs' share of
 power and drop, rests on their typical-only Liberty and is an estimate.
@@ -129,13 +134,12 @@ revision tie cells and the gated `MAP_BITS` registers, the locked testbench
 an equivalence proof, the floorplan with release 1.3's outline, pins and
 macro places, the power grid, scan, placement, the spare cell islands with
 their check, the clock tree with 0.1 ns of margin in insertion and skew at
-every corner, routing, the final ECO stage, GDS and the hand-off views;
+every corner, routing, the final ECO stage, GDS, the hand-off views with
+their read-back, and `make signoff` from a clean checkout (run 015);
 review rows F1 to F10 (`doc/design_review.rst`).
 
 Open:
 
-- The release run from a clean checkout (run 015), and with it the hand-off
-  of release 2.0.
 - Mutants 4, 20 and 93 survive without a proof. `make mutant-proofs` and
   `make mutant-miter` leave them open: 4 and 93 time out, and 20 differs at
   the precoder SRAM's data pins. `tb/README.rst` gives the written argument
