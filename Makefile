@@ -106,9 +106,13 @@ LAYOUT_SRAM_LIB_DIR := $(VIEWS)
 LAYOUT_THREADS := $(THREADS)
 export SRAM_LEF_DIR := $(VIEWS)
 
+# Release 2.1 is the metal-only ECO on release 2.0's routed layout, so its layout is the one handed off.
+HANDOFF_SOURCE := $(BUILD)/eco/final
+
 include tools/tools.mk
 include flow/layout.mk
 include checks/checks.mk
+include eco/eco.mk
 
 # the flow reads and hashes the SRAM views, so they come first
 $(BUILD)/floorplan/inputs.sha256: $(SRAM_LIBS) $(SRAM_LEFS)
@@ -163,11 +167,13 @@ early: $(PLACED_DEF)
 early-synth: $(NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $(NETLIST) -j $(THREADS) --out build/signoff/early_synth
 
-# The sign-off run, then the project's own checks on the same layout. Every one runs, and any miss fails.
+# The frozen layout's sign-off run and the project's own checks on it, then the ECO's layout, its sign-off run and
+# the same checks on it. Every one runs, and any miss fails.
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(NETLIST)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) signoff-checks || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 signoff-checks: $(FINAL_DEF) $(NETLIST)
@@ -184,6 +190,7 @@ model-check:
 
 ci: model-check bench early equiv-place floorplan_check floorplan_check_bad check-cells-fault reset-x scan-shift
 	$(MAKE) check-cells-layout CHECK_CELLS_DEF=$(PLACED_DEF)
+	$(MAKE) eco-ci
 
 clean:
 	rm -rf $(BUILD) build/signoff
