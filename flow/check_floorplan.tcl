@@ -390,14 +390,18 @@ proc reached {net} {
   return $found
 }
 
-# A spare cell is used once one of its outputs drives a net. Unused spare
-# flops stay off the chains.
+# A spare cell is used once one of its outputs drives a net, and a spare
+# diode once its pin has left the tie. Unused spare flops stay off the chains.
 proc unused_spare {inst} {
   if {![string match spare_* [$inst getName]]} {
     return 0
   }
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      return 0
+    }
+    if {[string match *_diode_* [$inst getName]] && [$iterm isInputSignal] && $net ne "NULL" && ![string match spare_*_low [$net getName]]} {
       return 0
     }
   }
@@ -564,6 +568,7 @@ if {$placed} {
   }
   set by_length [lsort -command {apply {{a b} {expr {[string length $b] - [string length $a]}}}} $islands]
   set found [dict create]
+  set used [dict create]
   set spare_area 0.0
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -605,6 +610,9 @@ if {$placed} {
       }
     }
     dict incr found "$island $kind"
+    if {$kind ne "tie" && ![unused_spare $inst]} {
+      dict lappend used $island $kind
+    }
     set spare_area [expr {$spare_area + [microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}]
   }
   set spare_misses $misses
@@ -618,9 +626,21 @@ if {$placed} {
     }
   }
   set total [tcl::mathfunc::round [::tcl::mathop::+ 0 {*}[dict values $found]]]
+  set used_count 0
+  foreach island $islands {
+    if {[dict exists $used $island]} {
+      set kinds [dict create]
+      foreach kind [dict get $used $island] {
+        dict incr kinds $kind
+        incr used_count
+      }
+      puts "spares used in $island: [join [lmap {kind count} $kinds {format "%d %s" $count $kind}] {, }]"
+    }
+  }
   if {$misses == $spare_misses} {
-    pass [format "%d spare cells in %d islands of the specification's kit, %.0f um2, %.3f%% of the core" $total \
-      [llength $islands] $spare_area [expr {100.0 * $spare_area / ([microns [$core dx]] * [microns [$core dy]])}]]
+    pass [format "%d spare cells in %d islands of the specification's kit, %d used and %d unused, %.0f um2, %.3f%% of the core" \
+      $total [llength $islands] $used_count [expr {$total - $used_count}] $spare_area \
+      [expr {100.0 * $spare_area / ([microns [$core dx]] * [microns [$core dy]])}]]
   }
 }
 
