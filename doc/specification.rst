@@ -950,6 +950,108 @@ spare with an input other than a flop's clock off its tie, an unused spare
 flop without a clock, and a used spare flop that is on no scan chain. The
 four revision tie cells are not spares and are not counted.
 
+Release 2.1 fix
+~~~~~~~~~~~~~~~
+
+Release 2.1 adds the sticky step-limit flag ``STATUS[5]`` and revision 2 in
+metal alone. The flag is set by the event that loads ``STATUS[3]`` (the
+loader's done pulse with its limit flag) and cleared by a write of
+``STATUS`` with bit 5 set, the set winning. It needs one flop, a set term, a
+clear decode and a read-back term, which the release 2.0 netlist already
+forms for the framing error on bit 0. The fix takes each of those nets from
+the copy in its buffer tree that lies nearest the spare reading it:
+
+================ ===================================== ==============================
+net              function                              release 2.0 net, driver
+================ ===================================== ==============================
+loader done      done pulse of the loading phase       ``_1781_``, done flop
+limit hit        adding ended by the step limit        ``_1800_``, limit flop
+write strobe     inverted write strobe                 ``net1273``, ``buf_6``
+nibble decode    address bits [3:0] not equal to 2     ``net1354``, ``buf_4``
+write data       ``wdata[5]``                          ``net615``, ``buf_2``
+page decode      address bits [11:4] not zero          ``u_regs._0264_``, ``nand2_1``
+read data        read-data bit 5 of the other pages    ``net4895``, ``inv_2``
+================ ===================================== ==============================
+
+The loader's done and limit flops stand beside ``grid0_2``, the write decode
+of the status register beside ``grid1_1``, and the read-data register and
+page decode beside the ``registers`` island, so the fix is built in those
+three islands and joined by ``buf_4`` repeaters of its own islands and of
+``grid0_1``:
+
+============== =================================== ========================================
+island         cells                               function
+============== =================================== ========================================
+grid0_2        ``nand2_0``                         set_n = not (done and limit hit)
+grid1_1        ``nor2_0``, ``nand2_0``             match_n = not (write and nibble 2 and
+                                                   wdata[5])
+registers      ``o21ai_0``                         keep_n = not (flag and not clear), the
+                                                   clear being match and page 0
+registers      ``nand2_0``                         next = set or (flag and not clear)
+registers      ``sdfrtp_0``                        the flag, ``u_regs.limit_sticky``
+registers      ``inv_0``, ``nor3_0``               select = flag and nibble 2 and page 0
+registers      ``nor2_0``, ``inv_1``               read = read data or select, into
+                                                   ``cross_rdata[5]``
+grid0_2,       ``buf_0``; ``buf_1``, ``buf_2``;    set_n, match_n and the nibble decode
+grid1_1,       ``buf_0``, ``buf_1``, ``buf_2``     repeated to the registers island
+grid0_1
+registers,     ``diode_0`` to ``diode_3``;         antenna diodes at the four legs of more
+grid0_1        ``diode_0`` to ``diode_2``          than 230 um and the three of 600 um
+============== =================================== ========================================
+
+That is 23 spare cells: 16 gates, buffers and the flop, and 7 diodes. The
+flop is clocked by the free-running bank ``clock_bank_free_226`` that
+release 2.0 gave it, so no clock wire changes. Its reset is the register
+file's synchronized core reset (``net5163``), its scan enable the
+``scan_en`` tree net of its chain neighbour (``net3056``), and it joins
+chain 2 between ``u_regs.cross_rdata[26]`` and ``u_regs.cross_rdata[23]``,
+a detour of 26 um. Chain 2 grows from 1,171 to 1,172 flops, and the core
+chains stay within 0.2% of each other. Revision 2 moves the one load of
+``ID[0]`` from the HI net of its tie cell to the LO net and the one load of
+``ID[1]`` from LO to HI.
+
+The change touches 34 nets: 16 new ones, the 4 tie nets of the islands used,
+the 4 revision tie nets, the flop's output, and 9 release 2.0 nets that gain
+a load or lose one (the 7 above, the chain link ``_0027_`` and the reset and
+scan enable nets). These are the only nets the router may reroute, so the
+rerouted-nets goal is 68. Every other net is held as fixed metal while they
+are routed. The longest new or grown wires and their drivers are:
+
+============================== ========== ========== ==============================
+net                            release    release    driver
+                               2.0 (um)   2.1 (um)
+============================== ========== ========== ==============================
+``eco_limit_set_n_0``          none       654        ``spare_grid0_2_buf_0``
+``eco_limit_match_n_0``        none       619        ``spare_grid1_1_buf_1``
+``eco_nibble_n_0``             none       616        ``spare_grid1_1_buf_2``
+``eco_nibble_n_1``             none       276        ``spare_grid0_1_buf_2``
+``eco_limit_match_n_1``        none       271        ``spare_grid0_1_buf_1``
+``eco_limit_set_n_1``          none       270        ``spare_grid0_1_buf_0``
+``_1800_``                     279        355        limit flop, ``sdfrtp_2``
+``_1781_``                     1          72         done flop, ``sdfrtp_1``
+``u_regs._0264_``              10         117        ``nand2_1``
+``net5163``                    2          69         ``clkbuf_1``
+============================== ========== ========== ==============================
+
+The revision nets keep their length (810 and 920 um before, 801 and 934
+after), since each load stays where it was and only its tie output changes.
+The release 2.0 nets that the fix reads were already within 0.15 to 0.25 ns
+of the 0.75 ns slew limit at ss, so each is read within about 80 um of its
+nearest existing pin. A first layout with the whole fix in the loader island
+took legs of 150 to 365 um from them and broke the slew limit on six of them
+(up to 1.27 ns). The spares' own legs are driven by ``buf_4`` alone, and the
+three legs of about 600 um between grid islands exceed the 300 um reach rule
+because no island stands between ``grid1_1`` or ``grid0_2`` and ``grid0_1``.
+At ss a ``buf_4`` drives such a leg in about 0.4 ns. The set and clear paths
+into the flag keep more than 4 ns of slack at ss. The tightest path through
+the fix is the register crossing's bounded path from the address register
+through the read multiplexer into ``cross_rdata[5]``, which the two added
+gates bring to +0.40 ns in the flow's own extraction.
+
+Every new contact to a cell pin is a ``mcon`` via, whose li1 pad lies inside
+the pin. Diffusion, poly, li1, via4 and met5 are unchanged, which the mask
+comparison of the two GDS files shows layer by layer.
+
 Revision in metal
 -----------------
 
