@@ -554,7 +554,9 @@ plan as it stands.
      - medium
      - Legs over 100 um are driven by a ``buf_4``. The weak gates drive only
        within their island or into a ``buf_4`` there.
-     - the rule in the specification; no layout test
+     - release 2.1's ECO (run 016): the weak spare gates drive at most
+       25 um, every longer leg is a ``buf_4``, and the electrical check
+       passes
    * - F7
      - Near the register port the nearest bank and chain can be on
        ``clk_core``, which puts a ``clk_reg`` fix in the wrong domain and a
@@ -580,7 +582,8 @@ plan as it stands.
      - medium
      - Six ``diode_2`` an island, and long wires broken by a ``buf_4`` or
        jumped up a layer next to the gate.
-     - the kit table; no ECO has been routed on release 2.0
+     - release 2.1's ECO (run 016): seven diodes at the legs over 230 um,
+       and sign-off's antenna check finds no net
    * - F10
      - Releases 1.3 and 2.0 both read ``ID`` 0x424C_E021, so software cannot
        tell the base with spares from release 1.3.
@@ -596,3 +599,112 @@ metal, since both outputs of each tie cell are li1 pins of the same cell; a
 used flop lengthens a chain of about 1,170 by one, inside the 5% balance;
 the 62 tied inputs of the first kit are within the tie cell's capacitance limit; and
 the area shares of the first plan.
+
+Release 2.1
+-----------
+
+Release 2.1's metal-only fix (the sticky step-limit flag and revision 2) was
+reviewed by a reviewer who saw the requirements, the interface document's
+``STATUS`` rows and the specification's spare section with the release 2.1
+part, and who worked each case through the routed ECO netlist with proofs on
+its logic cones, a gate-level simulation with the loader's done and limit
+nets forced, and timing queries on the ECO database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A set and a clear of ``STATUS[5]`` in one ``clk_core`` cycle, and
+       writes of bit 0 or bit 5 alone. The netlist cone gives next = set
+       or (flag and not (write to 0x002 and ``wdata[5]``)), so the set
+       wins and each bit clears alone.
+     - none
+     - No fault.
+     - ``equiv`` and ``rtl`` against the patched RTL; the ECO bench's
+       sticky run
+   * - G2
+     - The release of the core reset against the new flop. Its reset is
+       ``net5163``, a copy of the register file's synchronized core reset,
+       with +7.32 ns recovery at ss and +1.19 ns removal at ff.
+     - none
+     - No fault.
+     - sign-off slack (run 016); the ECO bench's core reset run
+   * - G3
+     - A read whose capture edge is the edge that sets the flag returns
+       0x08 and the next read 0x28, as in the RTL and as bit 3 does.
+     - none
+     - No fault.
+     - ``equiv`` against the patched RTL
+   * - G4
+     - The three legs of about 600 um between grid islands break the rule
+       of one ``buf_4`` every 300 um. Their slew is 0.649 ns at ss and the
+       set path keeps +4.18 ns.
+     - low
+     - The specification restates the rule for a leg between islands: a
+       ``buf_4`` in each island on the way, a diode at the far gate, and
+       at most 0.65 ns of slew at ss.
+     - sign-off electrical and slack (run 016)
+   * - G5
+     - The tapped release 2.0 nets gain slew: ``_1800_`` from 0.538 to
+       0.706 ns at ss, 44 ps inside the limit, and ``u_regs._0264_`` from
+       0.228 to 0.590 ns. The specification's first text understated both.
+     - low
+     - The specification lists each tapped net's slew before and after,
+       and names ``_1800_`` as a net that a later fix must not load.
+     - sign-off electrical (run 016)
+   * - G6
+     - Antennas on the new long wires and on the revision nets, which now
+       run 801 and 934 um from ``conb_1`` outputs without diffusion.
+     - none
+     - No fault.
+     - sign-off antenna (run 016)
+   * - G7
+     - The flag's scan link and hold. It sits in chain 2 between
+       ``cross_rdata[26]`` and ``cross_rdata[23]``, with +0.25 ns of hold
+       into it and +0.21 ns out of it in the shift mode at ff.
+     - none
+     - No fault.
+     - the routed scan shift simulation and the floorplan and scan check
+       on the ECO layout (run 016)
+   * - G8
+     - The moved revision bits' loads are about 800 um from their tie
+       cells, so the whole nets are routed again on met1 to met4, not only
+       the metal near the cell as the specification said.
+     - low
+     - The specification's revision section is corrected. The masks below
+       ``mcon`` are unchanged.
+     - the mask comparison (run 016); the bench's ``ID`` read
+   * - G9
+     - The polarity of every tapped net against its source register.
+       ``net1273`` is the inverted write strobe, ``net1354`` the nibble
+       decode, ``_0264_`` the inverted page decode and ``net615`` the true
+       ``wdata[5]``.
+     - none
+     - No fault.
+     - ``equiv`` against the patched RTL
+   * - G10
+     - The register port's data crosses into the flag only while the
+       synchronized write strobe is high, and the bounded path into
+       ``cross_rdata[5]`` keeps +0.643 ns at ss in sign-off.
+     - none
+     - No fault.
+     - sign-off crossings and slack (run 016)
+   * - G11
+     - The first ECO layout and sign-off run had the RTL patch alone, so
+       the workload's ``ID`` read failed and power and IR did not run.
+     - medium
+     - The bench, model, case generator and interface patches are in
+       ``eco/``, and the full ECO sign-off runs on them.
+     - the ECO bench and the release run (run 016)
+   * - G12
+     - The specification's breakdown of the 34 touched nets named 16 new
+       and 9 release 2.0 nets against 15, the flop's output and 10.
+     - low
+     - Corrected.
+     - the touched-net list of the ECO stage

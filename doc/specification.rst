@@ -1010,10 +1010,10 @@ chains stay within 0.2% of each other. Revision 2 moves the one load of
 ``ID[0]`` from the HI net of its tie cell to the LO net and the one load of
 ``ID[1]`` from LO to HI.
 
-The change touches 34 nets: 16 new ones, the 4 tie nets of the islands used,
-the 4 revision tie nets, the flop's output, and 9 release 2.0 nets that gain
-a load or lose one (the 7 above, the chain link ``_0027_`` and the reset and
-scan enable nets). These are the only nets the router may reroute, so the
+The change touches 34 nets: 15 new gate and repeater nets, the flop's
+output, the 4 tie nets of the islands used, the 4 revision tie nets, and 10
+release 2.0 nets that gain a load or lose one (the 7 above, the chain link
+``_0027_``, the reset net and the scan enable net). These are the only nets the router may reroute, so the
 rerouted-nets goal is 68. Every other net is held as fixed metal while they
 are routed. The longest new or grown wires and their drivers are:
 
@@ -1035,14 +1035,33 @@ net                            release    release    driver
 
 The revision nets keep their length (810 and 920 um before, 801 and 934
 after), since each load stays where it was and only its tie output changes.
-The release 2.0 nets that the fix reads were already within 0.15 to 0.25 ns
-of the 0.75 ns slew limit at ss, so each is read within about 80 um of its
-nearest existing pin. A first layout with the whole fix in the loader island
+Several release 2.0 nets that the fix reads were already within 0.15 to
+0.25 ns of the 0.75 ns slew limit at ss, so each is read from the island
+nearest its wiring. A first layout with the whole fix in the loader island
 took legs of 150 to 365 um from them and broke the slew limit on six of them
-(up to 1.27 ns). The spares' own legs are driven by ``buf_4`` alone, and the
-three legs of about 600 um between grid islands exceed the 300 um reach rule
-because no island stands between ``grid1_1`` or ``grid0_2`` and ``grid0_1``.
-At ss a ``buf_4`` drives such a leg in about 0.4 ns. The set and clear paths
+(up to 1.27 ns). Their slews at ss in release 2.0 and 2.1 (the flow's own
+extraction) are:
+
+=================== ============ ============
+net                 2.0 (ns)     2.1 (ns)
+=================== ============ ============
+``_1800_``          0.538        0.705
+``net615``          0.607        0.695
+``u_regs._0264_``   0.228        0.590
+``net1354``         0.505        0.557
+``rebuffer4895``    0.292        0.421
+``net1273``         0.381        0.408
+``net5163``         0.079        0.356
+``_1781_``          0.074        0.280
+=================== ============ ============
+
+``_1800_`` is now 45 ps inside the limit, so a later fix must not load it.
+The spares' own long legs are driven by ``buf_4`` alone. The three legs of
+about 600 um between grid islands break the reach rule of one ``buf_4``
+every 300 um, because no island stands between ``grid1_1`` or ``grid0_2``
+and ``grid0_1``. For such a leg the rule is one ``buf_4`` in each island on
+the way and a diode at the far gate, and the slew at its end is at most
+0.65 ns at ss. At ss a ``buf_4`` drives such a leg in about 0.4 ns. The set and clear paths
 into the flag keep more than 4 ns of slack at ss. The tightest path through
 the fix is the register crossing's bounded path from the address register
 through the read multiplexer into ``cross_rdata[5]``, which the two added
@@ -1065,7 +1084,8 @@ in the ``registers`` island beside the read-data registers.
 
 A later release sets any revision by moving a bit's wire from one output of
 its tie cell to the other. Both outputs are li1 pins of the same cell, and
-signals route on met1 to met4 only, so the change alters the contacts
-(``mcon``), met1 and, where the router reached the pin from above, ``via``
-and met2 near the cell. Diffusion, poly, li1 and every layer below stay
-those of release 2.0.
+signals route on met1 to met4 only, so the change alters contacts
+(``mcon``) and metal. The load of a bit can stand far from its tie cell (in
+release 2.1 both loads of the moved bits are about 800 um away), so the
+whole net is routed again on met1 to met4. Diffusion, poly, li1 and every
+layer below stay those of release 2.0.
