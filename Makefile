@@ -155,7 +155,9 @@ check-cells-fault: $(NETLIST) $(CELLS_TCL) $(SRAM_LEFS)
 	@echo "check_cells refused both damaged netlists"
 
 # sign-off
+# The sign-off runs may take more jobs than the layout's fixed thread count, which the layout's repeatability needs.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_JOBS ?= $(THREADS)
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 bench:
@@ -171,7 +173,7 @@ early-synth: $(NETLIST)
 # the same checks on it. Every one runs, and any miss fails.
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(NETLIST)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(DESIGN) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) signoff-checks || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	exit $$status

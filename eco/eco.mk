@@ -130,7 +130,7 @@ ECO_CHECKS := CHECKS_DIR=$(ECO_BUILD)/checks
 
 eco-signoff: $(ECO_FINAL).def $(ECO_FINAL).gds $(ECO_NETLIST) $(ECO_SRC)/cases.txt
 	status=0; \
-	signoff run $(ECO_CONFIG) -j $(THREADS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
