@@ -160,3 +160,21 @@ the slow corner (ss_100C_1v60) unless a column says otherwise.
      - 0 router violations
      - 0
      - cells 532,421; 702 spares
+   * - 016 release 2.1, attempt 1 (whole fix in the loader island)
+     - not committed
+     - ECO stage with the flow's own timing: slew limit broken on six tapped release 2.0 nets (up to 1.27 ns)
+     - func +0.306 (flow)
+     - 0
+     - func +0.097 (ff, flow)
+     - 0 router violations, 30 nets rerouted
+     - not run
+     - 0 cells added; spares of the loader, grid1_1, grid0_1 and registers islands
+   * - 016 release 2.1, attempt 2
+     - c6702e5
+     - ECO sign-off, whole, SIGNOFF PASS with --record; every project check PASS on the ECO layout, mask comparison PASS, hand-off read-back PASS; clean-checkout run in run 016
+     - func +0.512, shift +0.512
+     - 0
+     - func +0.092 (ff), shift +0.096 (ff)
+     - 0 router violations, 34 nets rerouted
+     - 0
+     - 0 cells added, moved, removed or resized; 23 spares used
