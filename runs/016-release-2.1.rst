@@ -144,6 +144,30 @@ and the abstract LEF of the hand-off has the same size and the same 272 pins
 with the same directions, layers, shapes and antenna areas as release
 2.0's.
 
+Clean checkout
+--------------
+
+``make signoff SIGNOFF_JOBS=10`` from a fresh clone of da58c28 with an empty
+build folder, then ``make handoff handoff-check``:
+
+::
+
+  830a13fd6a07973dd1b39ad01672f27c  build/martin_ble/final/martin_ble.def
+  43c378ca18ac7e2da8b12e6842f92f2a  build/martin_ble/final/martin_ble.gds
+  505374515e2244a0ade13270caeb51c4  build/martin_ble/eco/final/martin_ble.def
+  9868a6b9cded5518b8ce0e2e5e9213b7  build/martin_ble/eco/final/martin_ble.gds
+  SIGNOFF PASS martin_ble: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS martin_ble_eco: 31 passed; not applicable: rebuilt, levels, faults
+  MASK DIFF PASS: changed masks mcon, met1, via, met2, via2, met3, via3, met4
+  MASK DIFF FAIL: poly            (the copy with one poly shape moved, as it must)
+  HANDOFF CHECK PASS
+
+Both layouts equal the local ones byte for byte, both record checks pass,
+and the clock report, power groups, routed scan shift, reset X,
+approved-list, floorplan and scan checks pass on both layouts. The sign-off
+part took 86 minutes and ended with exit 0. CI (``.ci/run``) passed from a
+clean clone of da58c28 in 11 minutes.
+
 What was not run
 ----------------
 

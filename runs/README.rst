@@ -171,7 +171,7 @@ the slow corner (ss_100C_1v60) unless a column says otherwise.
      - 0 cells added; spares of the loader, grid1_1, grid0_1 and registers islands
    * - 016 release 2.1, attempt 2
      - c6702e5
-     - ECO sign-off, whole, SIGNOFF PASS with --record; every project check PASS on the ECO layout, mask comparison PASS, hand-off read-back PASS; clean-checkout run in run 016
+     - ECO sign-off, whole, SIGNOFF PASS with --record; every project check PASS on the ECO layout, mask comparison PASS, hand-off read-back PASS; clean checkout of da58c28: both configurations SIGNOFF PASS with the record compared, both layouts byte for byte, every project check PASS, exit 0 in 86 minutes
      - func +0.512, shift +0.512
      - 0
      - func +0.092 (ff), shift +0.096 (ff)

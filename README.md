@@ -43,10 +43,14 @@ changed; the clock report, power groups, routed scan shift, reset X,
 approved-list, floorplan and scan checks and the mask comparison pass on the
 same layout, and `make handoff handoff-check` passes on it. Release 2.0's
 configuration passed at its record run on the same base layout, which make
-rebuilds byte for byte. The release run from a clean checkout of the commit
-that records these figures (`make signoff`, then `make handoff
-handoff-check`) had not ended at that commit; run 016 and this README say
-how it ended.
+rebuilds byte for byte. `make signoff` from a fresh clone of commit da58c28 with an empty build
+folder then rebuilt release 2.0's layout byte for byte (DEF `830a13fd...`,
+GDS `43c378ca...`) and the ECO layout byte for byte as the local run (DEF
+`50537451...`, GDS `9868a6b9...`), gave SIGNOFF PASS for `martin_ble` (30
+passed) and `martin_ble_eco` (31 passed) with the record compared, passed
+every project check on both layouts and the mask comparison, and `make
+handoff handoff-check` passed on the ECO layout; 86 minutes to the end of
+the sign-off with 10 sign-off jobs, exit 0 (run 016).
 
 ## Targets and results
 
@@ -182,9 +186,6 @@ F6 and F9 (`doc/design_review.rst`).
 
 Open:
 
-- The clean-checkout release run of release 2.1 (`make signoff` with both
-  configurations, then `make handoff handoff-check`) had not ended when these
-  figures were recorded.
 - Mutants 4, 20 and 93 survive without a proof. `make mutant-proofs` and
   `make mutant-miter` leave them open: 4 and 93 time out, and 20 differs at
   the precoder SRAM's data pins. `tb/README.rst` gives the written argument
