@@ -1,7 +1,7 @@
 import numpy as np
 
 LANES = 2
-REVISION = 1
+REVISION = 2
 ID_VALUE = 0x424CE000 + 16 * LANES + REVISION
 
 MAX_CARRIERS = 4096
@@ -196,6 +196,7 @@ class Engine:
         self.sequence = 0
         self.counters = {SEQ: 0, STEPS: 0, LOOP_CYCLES: 0, LONGEST: 0, POWER: 0, MAP_BITS: 0}
         self.limit_hit = False
+        self.limit_sticky = False
         self.removed = False
         self.estimate = []
         self.discarding = False
@@ -213,6 +214,8 @@ class Engine:
         elif address == STATUS:
             if data & 1:
                 self.framing_error = False
+            if data & 0x20:
+                self.limit_sticky = False
         elif address in PENDING_FIELDS and PENDING_FIELDS[address][0]:
             self.pending[address] = data & PENDING_FIELDS[address][0]
             self.commit = False
@@ -225,10 +228,10 @@ class Engine:
             return int(self.commit), 0xFFFFFFFF
         if address == STATUS:
             value = (int(self.framing_error) | int(self.history_valid) << 1
-                     | int(self.limit_hit) << 3 | int(self.removed) << 4)
+                     | int(self.limit_hit) << 3 | int(self.removed) << 4 | int(self.limit_sticky) << 5)
             known = 0xFFFFFFFF & ~0x4
             if self.in_flight:
-                known &= ~0x1E
+                known &= ~0x3E
             if self.settling:
                 known &= ~0x3
             return value, known
@@ -487,9 +490,10 @@ class Engine:
         self.counters[POWER] = power
         self.removed = removal_steps > 0
         self.limit_hit = limit_hit
+        self.limit_sticky = self.limit_sticky or limit_hit
         summary.update(removal_steps=removal_steps, adding_steps=adding_steps, steps=steps,
                        power=power, budget=config.budget, removed=self.removed,
-                       limit_hit=limit_hit)
+                       limit_hit=limit_hit, limit_sticky=self.limit_sticky)
 
     # tone map
 

@@ -141,7 +141,7 @@ class CaseScript:
 
     def map_results(self):
         self.wait_map()
-        self.read(STATUS, 0x1B)
+        self.read(STATUS, 0x3B)
         self.read(SEQ)
         self.read(STEPS)
         self.read(LOOP_CYCLES)
@@ -550,6 +550,79 @@ def require_new_map_bits(case):
         previous = summary["map_bits"]
 
 
+def sticky():
+    case = CaseScript("sticky")
+    channel = PowerlineChannel(seed=1101)
+    other = PowerlineChannel(seed=1109)
+
+    # a raised mask on segment 0 leaves adding steps for the limit to cut
+    case.write(CARRIERS, 64)
+    case.write(MASK, mask_word([16, 0, 0, 0]))
+    case.write(STEP_LIMIT, 2)
+    case.write(CTRL, 1)
+    case.read(STATUS)
+    case.estimate(channel.estimate(64, stride=64))
+    case.map_results()
+
+    # bit 5 clears the flag and leaves STATUS[3]
+    case.write(STATUS, 0x20)
+    case.read(STATUS)
+
+    # maps 1 and 2 back to back, both cut short
+    case.estimate(channel.estimate(64, stride=64, seed=1102, noise=0.01))
+    case.estimate(channel.estimate(64, stride=64, seed=1103, noise=0.01))
+    case.map_results()
+    case.write(STATUS, 0x20)
+    case.read(STATUS)
+
+    # Map 3 is cut short and map 4 is not. The new step limit is committed after map 3's first beat, so map 4
+    # loads it and no register access falls between the two maps.
+    fields = channel.estimate(64, stride=64, seed=1104, noise=0.01)
+    case.beat(fields[0], False)
+    case.write(STEP_LIMIT, 0xFFFF)
+    case.write(CTRL, 1)
+    for position, row in enumerate(fields[1:], start=1):
+        case.beat(row, position == len(fields) - 1)
+    case.estimate(channel.estimate(64, stride=64, seed=1105, noise=0.01))
+    case.map_results()
+
+    # cleared, and not set again by a map that ends its adding early
+    case.write(STATUS, 0x20)
+    case.read(STATUS)
+    case.estimate(channel.estimate(64, stride=64, seed=1106, noise=0.01))
+    case.map_results()
+
+    # bits 0 and 5 clear alone
+    case.write(STEP_LIMIT, 2)
+    case.write(CTRL, 1)
+    case.estimate(channel.estimate(64, stride=64, seed=1107, noise=0.01))
+    case.map_results()
+    case.estimate(other.estimate(64, stride=64), last_at=19)
+    case.wait(64)
+    case.read(STATUS)
+    case.write(STATUS, 0x01)
+    case.read(STATUS)
+    case.estimate(other.estimate(64, stride=64, seed=1110), last_at=5)
+    case.wait(64)
+    case.write(STATUS, 0x20)
+    case.read(STATUS)
+    case.write(STATUS, 0xFFFFFFDE)
+    case.read(STATUS)
+    case.estimate(channel.estimate(64, stride=64, seed=1108, noise=0.01))
+    case.map_results()
+    case.write(STATUS, 0x21)
+    case.read(STATUS)
+    require_limits(case, (1, 1, 1, 1, 0, 0, 1, 1))
+    return case
+
+
+def require_limits(case, pattern):
+    """The step limit must end the adding of exactly the maps that the pattern marks."""
+    found = tuple(int(summary["limit_hit"]) for summary in case.engine.maps)
+    if found != pattern:
+        raise ModelError(f"{case.name}: step limit ends maps {found}, not {pattern}")
+
+
 def describe(name, maps):
     rows = []
     for summary in maps:
@@ -562,11 +635,13 @@ def describe(name, maps):
             f"removed {int(summary['removed'])} limit {int(summary['limit_hit'])} "
             f"power {summary['initial_power']} -> {summary['power']} budget {summary['budget']} "
             f"blocks {len({group // 4 for group in summary['step_groups']})} "
-            f"framing {int(summary['error_since_map'])} bits {summary['map_bits']}")
+            f"framing {int(summary['error_since_map'])} bits {summary['map_bits']} "
+            f"sticky {int(summary['limit_sticky'])}")
     return f"{name}: {len(maps)} maps\n" + "\n".join(rows)
 
 
-BUILDERS = (workload, groups, budget, commit, framing, short, random_case, one_group, sizes, full_load, timing)
+BUILDERS = (workload, groups, budget, commit, framing, short, random_case, one_group, sizes, full_load, timing,
+            sticky)
 
 
 def generate(folder):

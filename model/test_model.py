@@ -11,7 +11,8 @@ import ble_model as bm  # noqa: E402
 import gen_cases  # noqa: E402
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
-CASE_NAMES = ("workload", "groups", "budget", "commit", "framing", "short", "random", "sizes", "full", "timing")
+CASE_NAMES = ("workload", "groups", "budget", "commit", "framing", "short", "random", "sizes", "full", "timing",
+              "sticky")
 
 
 def round_away(x):
@@ -82,7 +83,7 @@ def test_codebook():
 def test_reset_tables():
     assert bm.REQ_RESET[1:] == tuple(round_away(16 * math.log2(2 ** b - 1)) + 56 for b in range(1, 16))
     assert bm.INC_RESET[:15] == tuple(16 * b + 56 for b in range(15))
-    assert bm.ID_VALUE == 0x424CE021
+    assert bm.ID_VALUE == 0x424CE022
 
 
 # arithmetic
@@ -197,7 +198,7 @@ def test_unwritten_memory_refused():
 
 def test_register_rules():
     engine = bm.Engine()
-    assert engine.read(bm.ID)[0] == 0x424CE021
+    assert engine.read(bm.ID)[0] == 0x424CE022
     engine.write(bm.CTRL, 1)
     assert engine.read(bm.CTRL)[0] == 1
     engine.write(bm.MARGIN, 0x1FF)
@@ -214,7 +215,7 @@ def test_register_rules():
     engine.write(bm.POWER, 5)
     engine.write(0x123, 5)
     engine.write(bm.MAP_BITS, 5)
-    assert engine.read(bm.ID)[0] == 0x424CE021
+    assert engine.read(bm.ID)[0] == 0x424CE022
     assert engine.read(bm.POWER)[0] == 0
     assert engine.read(bm.MAP_BITS) == (0, 0xFFFFFFFF)
     assert engine.read(0x123)[0] == 0
@@ -320,6 +321,41 @@ def test_adding_stops_at_budget():
     assert loads[0] == [3, 2]
 
 
+def test_limit_sticky():
+    engine = small_engine(levels=[16], step_limit=1)
+    load_snr(engine, [[100, 100]] * 16)
+    assert engine.read(bm.STATUS)[0] & 0x38 == 0x28
+    engine.write(bm.STEP_LIMIT, 0xFFFF)
+    engine.write(bm.CTRL, 1)
+    engine.start_estimate()
+    summary, _ = load_snr(engine, [[100, 100]] * 16)
+    assert summary["adding_steps"] > 1 and not summary["limit_hit"]
+    assert engine.read(bm.STATUS)[0] & 0x38 == 0x20
+
+    # bits 0 and 5 clear alone, and the other bits of a write do nothing
+    engine.abort()
+    engine.write(bm.STATUS, 0xFFFFFFDE)
+    assert engine.read(bm.STATUS)[0] & 0x21 == 0x21
+    engine.write(bm.STATUS, 0x01)
+    assert engine.read(bm.STATUS)[0] & 0x21 == 0x20
+    engine.abort()
+    engine.write(bm.STATUS, 0x20)
+    assert engine.read(bm.STATUS)[0] & 0x21 == 0x01
+    engine.write(bm.STATUS, 0x21)
+    assert engine.read(bm.STATUS)[0] & 0x21 == 0
+
+    # open while a map is in flight, and cleared by a core reset
+    engine.in_flight = True
+    assert not engine.read(bm.STATUS)[1] & 0x20
+    engine.write(bm.STEP_LIMIT, 0)
+    engine.write(bm.CTRL, 1)
+    engine.start_estimate()
+    summary, _ = load_snr(engine, [[100, 100]] * 16)
+    assert summary["steps"] == 0 and engine.limit_sticky
+    engine.reset_core()
+    assert engine.read(bm.STATUS) == (0, 0xFFFFFFFB)
+
+
 # bits per symbol
 
 def packed_bits(carriers, size, loads):
@@ -403,6 +439,13 @@ def test_replay_catches_errors():
     wrong = list(lines)
     wrong[map_bits[-1]] ^= 1 << 4
     assert len(bm.check_script(wrong)) == 1
+    lines = read_case("sticky")
+    status = [n for n, line in enumerate(lines)
+              if line >> 124 == bm.OP_READ and (line >> 32) & 0xFFF == bm.STATUS]
+    for position in (3, 5):
+        wrong = list(lines)
+        wrong[status[position]] ^= 1 << 5
+        assert len(bm.check_script(wrong)) == 1
 
 
 def test_cases_regenerate():
