@@ -7,13 +7,14 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all cells views synth lanes equiv equiv-place check-cells check-cells-layout check-cells-fault \
-	early early-synth bench model-check signoff signoff-checks ci clean FORCE
+	early early-synth bench bench-fast model-check signoff signoff-checks ci clean FORCE
 
 all: synth
 
 # design, from design.json
 RTL := $(shell jq -r '.files[]' design.json)
-FLOW_SDC := $(shell jq -r '.flow.sdc[]' design.json)
+# The one layout closes at the fast grade's 100 MHz and is signed off at both clocks.
+FLOW_SDC := $(shell jq -r '.flow.sdc[]' design_fast.json)
 CLOCKS := clk_core clk_reg
 ifeq ($(RTL),)
 $(error design.json lists no RTL files)
@@ -106,14 +107,9 @@ LAYOUT_SRAM_LIB_DIR := $(VIEWS)
 LAYOUT_THREADS := $(THREADS)
 export SRAM_LEF_DIR := $(VIEWS)
 
-# Release 2.1 is the metal-only ECO on release 2.0's routed layout, so its layout is the one handed off.
-HANDOFF_SOURCE := $(BUILD)/eco/final
-
 include tools/tools.mk
 include flow/layout.mk
 include checks/checks.mk
-include eco/eco.mk
-include flow/compact.mk
 
 # the flow reads and hashes the SRAM views, so they come first
 $(BUILD)/floorplan/inputs.sha256: $(SRAM_LIBS) $(SRAM_LEFS)
@@ -157,40 +153,40 @@ check-cells-fault: $(NETLIST) $(CELLS_TCL) $(SRAM_LEFS)
 
 # sign-off
 # The sign-off runs may take more jobs than the layout's fixed thread count, which the layout's repeatability needs.
+# The one layout is signed off twice: as the block at 80 MHz and as the fast speed grade at 100 MHz.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+FAST_CONFIG := signoff/$(DESIGN)_fast.toml
+FAST_SIGNOFF_OUT := build/signoff/$(DESIGN)_fast
 SIGNOFF_JOBS ?= $(THREADS)
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out build/signoff/bench
 
+bench-fast:
+	signoff run $(FAST_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/bench_fast
+
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(SIGNOFF_OUT)_early
+	signoff run $(FAST_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(FAST_SIGNOFF_OUT)_early
 
 early-synth: $(NETLIST)
-	signoff run $(SIGNOFF_CONFIG) --early $(NETLIST) -j $(THREADS) --out $(SIGNOFF_OUT)_early_synth
+	signoff run $(FAST_CONFIG) --early $(NETLIST) -j $(THREADS) --out $(FAST_SIGNOFF_OUT)_early_synth
 
-# The frozen layout's sign-off run and the project's own checks on it, then the ECO's layout, its sign-off run and
-# the same checks on it, then the derivative's. Every one runs, and any miss fails.
-signoff:
-	status=0; \
-	$(MAKE) level-signoff || status=1; \
-	$(MAKE) eco-signoff || status=1; \
-	$(MAKE) compact-level-signoff || status=1; \
-	exit $$status
-
-# one level's sign-off run and the project's checks on its layout
-level-signoff: $(FINAL_DEF) $(FINAL_GDS) $(NETLIST)
+# Both sign-off runs on the one layout, then the project's own checks on it. Every one runs, and any miss fails.
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(NETLIST)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(FAST_CONFIG) -j $(SIGNOFF_JOBS) --out $(FAST_SIGNOFF_OUT) || status=1; \
 	$(MAKE) signoff-checks || status=1; \
 	exit $$status
 
 signoff-checks: $(FINAL_DEF) $(NETLIST)
 	status=0; \
 	$(MAKE) clock-report-signoff power-groups || status=1; \
+	$(MAKE) power-groups SIGNOFF_OUT=$(FAST_SIGNOFF_OUT) CHECKS_DIR=$(BUILD)/checks/fast || status=1; \
 	$(MAKE) scan-shift-routed || status=1; \
-	$(MAKE) reset-x reset-x-routed || status=1; \
+	$(MAKE) reset-x reset-x-routed reset-x-routed-bad || status=1; \
 	$(MAKE) check-cells-layout CHECK_CELLS_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) floorplan-check-final || status=1; \
 	exit $$status
@@ -198,10 +194,8 @@ signoff-checks: $(FINAL_DEF) $(NETLIST)
 model-check:
 	python3 model/test_model.py
 
-ci: model-check bench early equiv-place floorplan_check floorplan_check_bad check-cells-fault reset-x scan-shift
+ci: model-check bench bench-fast early equiv-place floorplan_check floorplan_check_bad check-cells-fault reset-x scan-shift
 	$(MAKE) check-cells-layout CHECK_CELLS_DEF=$(PLACED_DEF)
-	$(MAKE) eco-ci
-	$(MAKE) compact-ci
 
 clean:
 	rm -rf $(BUILD) build/signoff

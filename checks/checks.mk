@@ -184,11 +184,10 @@ reset-x-bad: $(RTL) $(NETLIST) checks/reset_x_tb.sv
 	@echo "the reset check refused both bad inputs"
 
 # The routed run must fail with the packer and register port flops unreset, and with the flop of one STATUS flag
-# unreset (RESET_FLAG, the name of its output net). For release 2.1 give RESET_FLAG=u_regs.limit_sticky, its
-# spare-built flag. The reg_ack or tm_valid flop alone is no bad input, because with the clocks running through
-# reset it loads a known value from its reset neighbours before release.
+# unreset (RESET_FLAG, the name of its output net). The reg_ack or tm_valid flop alone is no bad input, because with
+# the clocks running through reset it loads a known value from its reset neighbours before release.
 RESET_ROUTED_BAD_DIR := $(CHECKS_DIR)/reset/routed_bad
-RESET_FLAG ?= u_regs.frame_sticky
+RESET_FLAG ?= u_regs.limit_sticky
 
 reset-x-routed-bad: $(ROUTED_NETLIST) checks/reset_x_tb.sv
 	@mkdir -p $(RESET_ROUTED_BAD_DIR)

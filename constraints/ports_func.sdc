@@ -53,12 +53,3 @@ set_output_delay {*}$reg_clock -min 0.0 [get_ports {scan_out[8]}]
 # at the first stage is resolved by the second.
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
-
-# register port crossing
-# clk_reg and clk_core are asynchronous. The request and acknowledge cross through two-flop synchronizers, and the
-# address, write flag, write data and read data are held until the synchronized handshake qualifies them. A bound
-# of one clk_core period lets the held words settle at least one cycle before they can be sampled.
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
-set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]

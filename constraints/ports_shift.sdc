@@ -37,11 +37,12 @@ set_max_delay 20.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 
 # register port crossing
-# The functional crossing stays bounded as in functional mode: the request and acknowledge cross through two-flop
-# synchronizers, and the held words are sampled only after the synchronized handshake, at least one cycle later.
+# The functional crossing stays bounded at the fast grade's clk_core period, which serves both grades: the request
+# and acknowledge cross through two-flop synchronizers, and the held words are sampled only after the synchronized
+# handshake, at least one cycle later.
 # The bounds start at registers only. scan_en has an input delay against each clock, and a bound from a clock
 # would also catch its path into the other clock's flops, which the tester drives against that clock itself.
-set_max_delay 12.5 -ignore_clock_latency -from [all_registers -clock clk_reg] -to [all_registers -clock clk_core]
-set_max_delay 12.5 -ignore_clock_latency -from [all_registers -clock clk_core] -to [all_registers -clock clk_reg]
+set_max_delay 10.0 -ignore_clock_latency -from [all_registers -clock clk_reg] -to [all_registers -clock clk_core]
+set_max_delay 10.0 -ignore_clock_latency -from [all_registers -clock clk_core] -to [all_registers -clock clk_reg]
 set_false_path -hold -from [all_registers -clock clk_reg] -to [all_registers -clock clk_core]
 set_false_path -hold -from [all_registers -clock clk_core] -to [all_registers -clock clk_reg]

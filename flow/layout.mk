@@ -1,10 +1,10 @@
 LAYOUT_DESIGN ?= martin_ble
 LAYOUT_DIR ?= build/$(LAYOUT_DESIGN)
 LAYOUT_NETLIST ?= $(LAYOUT_DIR)/synth/$(LAYOUT_DESIGN).v
-# Timing modes as sign-off has them: functional with scan_en held low, and scan shift on its own. Every stage times
-# and repairs both.
+# Timing modes as sign-off has them: functional at the fast grade's clock with scan_en held low, and scan shift on
+# its own. Every stage times and repairs both.
 LAYOUT_MODES ?= func shift
-LAYOUT_SDC_func ?= constraints/clocks_func.sdc constraints/scan_off.sdc constraints/environment.sdc constraints/ports_func.sdc
+LAYOUT_SDC_func ?= constraints/clocks_func_fast.sdc constraints/scan_off.sdc constraints/environment.sdc constraints/ports_func.sdc
 LAYOUT_SDC_shift ?= constraints/clocks_shift.sdc constraints/environment.sdc constraints/ports_shift.sdc
 layout_sdc = $(sort $(foreach mode,$(LAYOUT_MODES),$(LAYOUT_SDC_$(mode))))
 LAYOUT_DONT_USE ?= $(LAYOUT_DIR)/cells/dont_use.txt
@@ -160,8 +160,10 @@ HANDOFF_SOURCE ?= $(LAYOUT_DIR)/final
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_NAME := $(HANDOFF_DIR)/$(LAYOUT_DESIGN)
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HANDOFF_MODES := func shift
+# functional constraints for each speed grade, 80 MHz (func) and 100 MHz (fast), and scan shift
+HANDOFF_MODES := func fast shift
 HANDOFF_SDC_func ?= constraints/clocks_func.sdc constraints/scan_off.sdc constraints/environment.sdc constraints/ports_func.sdc
+HANDOFF_SDC_fast ?= constraints/clocks_func_fast.sdc constraints/scan_off.sdc constraints/environment.sdc constraints/ports_func.sdc
 HANDOFF_SDC_shift ?= constraints/clocks_shift.sdc constraints/environment.sdc constraints/ports_shift.sdc
 HANDOFF_SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_NAME)_$(mode)_%.sdc))

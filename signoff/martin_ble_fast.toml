@@ -1,29 +1,16 @@
-include = "signoff/martin_ble.limits.toml"
-design = "eco/design.json"
+include = "signoff/martin_ble_fast.limits.toml"
+design = "design_fast.json"
 patience = 3
 
 [files]
-synth = "build/martin_ble/eco/synth/martin_ble.v"
-def = "build/martin_ble/eco/final/martin_ble.def"
-gds = "build/martin_ble/eco/final/martin_ble.gds"
-
-# The ECO starts from release 2.0's routed layout, which make rebuilds from the frozen sources. The layers named
-# here are held: only the contacts, met1 to met4 and the vias between them may change, since diffusion, poly, li1,
-# via4 and met5 go to mask once.
-[frozen]
-start = "build/martin_ble/final/martin_ble.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["li1", "via4", "met5"]
-# The touched nets reach their cells' li1 pins through new contacts, whose via carries a li1 pad inside the pin.
-except = ["eco_*", "_0027_", "_1781_", "net1273", "net3056", "net4895", "net5163", "net615",
-  "spare_registers_low", "spare_grid0_1_low", "spare_grid0_2_low", "spare_grid1_1_low", "u_regs._0260_", "u_regs._0264_",
-  "u_regs._0369_", "u_regs.limit_sticky", "u_regs.u_revision.g_bit*"]
-reason = "release 2.1 adds the sticky step-limit flag and revision 2 as a metal-only ECO on release 2.0's routed database, from its spare cells and revision ties. The nets under except are the ECO's touched nets: each new contact to a cell's li1 pin is an mcon via whose li1 pad lies inside the pin, so the li1 mask is unchanged, as the project's mask comparison of the two GDS files shows."
+synth = "build/martin_ble/synth/martin_ble.v"
+def = "build/martin_ble/final/martin_ble.def"
+gds = "build/martin_ble/final/martin_ble.gds"
 
 # modes
 [[mode]]
 name = "func"
-sdc = ["constraints/clocks_func.sdc", "constraints/scan_off.sdc", "constraints/environment.sdc", "constraints/ports_func.sdc"]
+sdc = ["constraints/clocks_func_fast.sdc", "constraints/scan_off.sdc", "constraints/environment.sdc", "constraints/ports_func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -101,29 +88,3 @@ reason = "test_mode bypasses the reset synchronizers, so the tester drives every
 mode = "func"
 sources.VDD = [["met5", 2.000, 1901.280], ["met5", 3057.460, 1901.280], ["met5", 2.000, 1846.880], ["met5", 3057.460, 1846.880], ["met5", 2.000, 1792.480], ["met5", 3057.460, 1792.480], ["met5", 2.000, 1738.080], ["met5", 3057.460, 1738.080], ["met5", 2.000, 1683.680], ["met5", 3057.460, 1683.680], ["met5", 2.000, 1629.280], ["met5", 3057.460, 1629.280], ["met5", 2.000, 1574.880], ["met5", 3057.460, 1574.880], ["met5", 2.000, 1520.480], ["met5", 3057.460, 1520.480], ["met5", 2.000, 1466.080], ["met5", 3057.460, 1466.080], ["met5", 2.000, 1411.680], ["met5", 3057.460, 1411.680], ["met5", 2.000, 1357.280], ["met5", 3057.460, 1357.280], ["met5", 2.000, 1302.880], ["met5", 3057.460, 1302.880], ["met5", 2.000, 1248.480], ["met5", 3057.460, 1248.480], ["met5", 2.000, 1194.080], ["met5", 3057.460, 1194.080], ["met5", 2.000, 1139.680], ["met5", 3057.460, 1139.680], ["met5", 2.000, 1085.280], ["met5", 3057.460, 1085.280], ["met5", 2.000, 1030.880], ["met5", 3057.460, 1030.880], ["met5", 2.000, 976.480], ["met5", 3057.460, 976.480], ["met5", 2.000, 922.080], ["met5", 3057.460, 922.080], ["met5", 2.000, 867.680], ["met5", 3057.460, 867.680], ["met5", 2.000, 813.280], ["met5", 3057.460, 813.280], ["met5", 2.000, 758.880], ["met5", 3057.460, 758.880], ["met5", 2.000, 704.480], ["met5", 3057.460, 704.480], ["met5", 2.000, 650.080], ["met5", 3057.460, 650.080], ["met5", 2.000, 595.680], ["met5", 3057.460, 595.680], ["met5", 2.000, 541.280], ["met5", 3057.460, 541.280], ["met5", 2.000, 486.880], ["met5", 3057.460, 486.880], ["met5", 2.000, 432.480], ["met5", 3057.460, 432.480], ["met5", 2.000, 378.080], ["met5", 3057.460, 378.080], ["met5", 2.000, 323.680], ["met5", 3057.460, 323.680], ["met5", 2.000, 269.280], ["met5", 3057.460, 269.280], ["met5", 2.000, 214.880], ["met5", 3057.460, 214.880], ["met5", 2.000, 160.480], ["met5", 3057.460, 160.480], ["met5", 2.000, 106.080], ["met5", 3057.460, 106.080], ["met5", 2.000, 51.680], ["met5", 3057.460, 51.680]]
 sources.VSS = [["met5", 2.000, 1874.080], ["met5", 3057.460, 1874.080], ["met5", 2.000, 1819.680], ["met5", 3057.460, 1819.680], ["met5", 2.000, 1765.280], ["met5", 3057.460, 1765.280], ["met5", 2.000, 1710.880], ["met5", 3057.460, 1710.880], ["met5", 2.000, 1656.480], ["met5", 3057.460, 1656.480], ["met5", 2.000, 1602.080], ["met5", 3057.460, 1602.080], ["met5", 2.000, 1547.680], ["met5", 3057.460, 1547.680], ["met5", 2.000, 1493.280], ["met5", 3057.460, 1493.280], ["met5", 2.000, 1438.880], ["met5", 3057.460, 1438.880], ["met5", 2.000, 1384.480], ["met5", 3057.460, 1384.480], ["met5", 2.000, 1330.080], ["met5", 3057.460, 1330.080], ["met5", 2.000, 1275.680], ["met5", 3057.460, 1275.680], ["met5", 2.000, 1221.280], ["met5", 3057.460, 1221.280], ["met5", 2.000, 1166.880], ["met5", 3057.460, 1166.880], ["met5", 2.000, 1112.480], ["met5", 3057.460, 1112.480], ["met5", 2.000, 1058.080], ["met5", 3057.460, 1058.080], ["met5", 2.000, 1003.680], ["met5", 3057.460, 1003.680], ["met5", 2.000, 949.280], ["met5", 3057.460, 949.280], ["met5", 2.000, 894.880], ["met5", 3057.460, 894.880], ["met5", 2.000, 840.480], ["met5", 3057.460, 840.480], ["met5", 2.000, 786.080], ["met5", 3057.460, 786.080], ["met5", 2.000, 731.680], ["met5", 3057.460, 731.680], ["met5", 2.000, 677.280], ["met5", 3057.460, 677.280], ["met5", 2.000, 622.880], ["met5", 3057.460, 622.880], ["met5", 2.000, 568.480], ["met5", 3057.460, 568.480], ["met5", 2.000, 514.080], ["met5", 3057.460, 514.080], ["met5", 2.000, 459.680], ["met5", 3057.460, 459.680], ["met5", 2.000, 405.280], ["met5", 3057.460, 405.280], ["met5", 2.000, 350.880], ["met5", 3057.460, 350.880], ["met5", 2.000, 296.480], ["met5", 3057.460, 296.480], ["met5", 2.000, 242.080], ["met5", 3057.460, 242.080], ["met5", 2.000, 187.680], ["met5", 3057.460, 187.680], ["met5", 2.000, 133.280], ["met5", 3057.460, 133.280], ["met5", 2.000, 78.880], ["met5", 3057.460, 78.880], ["met5", 2.000, 24.480], ["met5", 3057.460, 24.480]]
-
-# The ECO's own goals: release 2.0's power goal, and a metal-only change. The rerouted-nets goal is twice the
-# count of nets that the specification derives for the change (34).
-[[goal]]
-figure = "power_mw"
-max = 40.0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 68
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
