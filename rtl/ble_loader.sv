@@ -75,6 +75,7 @@ module ble_loader (
   logic [7:0]   winner_key;
   logic [8:0]   winner_group;
   logic [3:0]   winner_stream;
+  logic [15:0]  winner_select;
   logic         winner_load;
   logic [7:0]   next_key;
   logic [8:0]   next_group;
@@ -429,7 +430,7 @@ module ble_loader (
 
     assign load = pass_init ? init_load[4*stream +: 4] : bits_dout[4*stream +: 4];
     assign snr = pass_init ? init_snr[8*stream +: 8] : snr_dout[64*key_half+8*stream +: 8];
-    assign chosen = in_step && winner_stream == {key_half, 3'(stream)};
+    assign chosen = in_step && (key_half ? winner_select[8 + stream] : winner_select[stream]);
 
     ble_loader_key u_key (
       .adding      (adding),
@@ -702,10 +703,12 @@ module ble_loader (
     .gclk        (winner_gclk)
   );
 
+  // winner_select is a decoded copy of winner_stream, kept to shorten the key path
   always_ff @(posedge winner_gclk) begin
     winner_key <= next_key;
     winner_group <= next_group;
     winner_stream <= next_stream;
+    winner_select <= 16'd1 << next_stream;
   end
 
   // chosen stream: its bit-table word, its power term and the budget test

@@ -50,6 +50,11 @@ module ble_packer (
   state_t state;
 
   logic [9:0]  groups;
+  // The carrier count and group size are copied when a map starts, so that the
+  // header and the size compares begin at registers beside the packer rather
+  // than at the register file.
+  logic [12:0] map_carriers;
+  logic [4:0]  map_size;
   logic [4:0]  size;
   logic [5:0]  size_x2;
   logic [6:0]  size_x3;
@@ -71,6 +76,7 @@ module ble_packer (
   logic        accepted;
   logic        accepted_last;
   logic [1:0]  words_open;
+  logic        accepted_word;
   logic        header_push;
   logic        word_begin;
   logic        issue_ok;
@@ -111,6 +117,7 @@ module ble_packer (
   logic [7:0]  touched_next;
   logic [7:0][7:0] merged;
   logic [63:0] assembled;
+  logic        word_complete;
 
   logic        word_valid;
   logic [63:0] word_data;
@@ -124,9 +131,14 @@ module ble_packer (
   logic        buffer_tail;
   logic [1:0]  buffer_count;
   logic        out_free;
-  logic        take_buffer;
-  logic        take_word;
-  logic        push_buffer;
+  logic        load_buffer;
+  logic        out_pending;
+  logic        push_free;
+  logic [63:0] out_data;
+  logic        out_first;
+  logic        out_last;
+  logic [1:0]  buffer_count_free;
+  logic [1:0]  buffer_count_busy;
   logic        out_gclk;
   logic        seq_gclk;
 
@@ -159,8 +171,8 @@ module ble_packer (
   endfunction
 
   // map geometry
-  assign groups            = cfg_carriers[12:3];
-  assign size              = cfg_group_size;
+  assign groups            = map_carriers[12:3];
+  assign size              = map_size;
   assign size_x2           = {size, 1'b0};
   assign size_x3           = 7'(size) + 7'(size_x2);
   assign size_x4           = {size, 2'b00};
@@ -181,20 +193,22 @@ module ble_packer (
 
   always_ff @(posedge divide_gclk) begin
     if (state == IDLE) begin
-      quotient    <= groups;
-      remainder   <= '0;
-      divide_step <= '0;
+      map_carriers <= cfg_carriers;
+      map_size     <= cfg_group_size;
+      quotient     <= cfg_carriers[12:3];
+      remainder    <= '0;
+      divide_step  <= '0;
     end else begin
-      quotient    <= {quotient[8:0], trial_fits};
-      remainder   <= trial_fits ? 4'(trial - size) : trial[3:0];
-      divide_step <= divide_step + 4'd1;
+      quotient     <= {quotient[8:0], trial_fits};
+      remainder    <= trial_fits ? 4'(trial - size) : trial[3:0];
+      divide_step  <= divide_step + 4'd1;
     end
   end
 
   // header
   assign word_count = 16'd1 + 16'(groups[9:4]) + 16'(groups[3:0] != '0) + 16'(quotient) + 16'(remainder != '0);
 
-  assign header = {3'b000, cfg_carriers,
+  assign header = {3'b000, map_carriers,
                    4'b0000, frame_flag, limit_hit, removed, hist_used,
                    3'b000, size,
                    word_count,
@@ -235,7 +249,7 @@ module ble_packer (
           end
         end
         DRAIN: begin
-          if (accepted_last) begin
+          if (done) begin
             state <= IDLE;
           end
         end
@@ -263,11 +277,14 @@ module ble_packer (
     end
   end
 
+  // Open words count an accepted word one cycle late, so that tm_ready stays
+  // in the output stage. The count is then high for a cycle, which only holds
+  // back the next issue.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       words_open <= '0;
     end else begin
-      words_open <= words_open + 2'(word_begin) - 2'(accepted);
+      words_open <= words_open + 2'(word_begin) - 2'(accepted_word);
     end
   end
 
@@ -388,7 +405,6 @@ module ble_packer (
       end
       merged[e]       = hit ? {high, low} : assembly[e];
       touched_next[e] = touched_now[e] || hit;
-      assembled[8*e+:8] = touched_next[e] ? merged[e] : 8'h00;
     end
   end
 
@@ -404,17 +420,41 @@ module ble_packer (
     touched  <= touched_next;
   end
 
+  // A completed word is sent from the assembly registers one cycle later,
+  // which keeps the read data and the entry compares off the output path.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_complete <= 1'b0;
+    end else begin
+      word_complete <= pipe_valid[2] && pipe_word_last[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    word_final <= pipe_final[2];
+  end
+
+  for (genvar e = 0; e < 8; e++) begin : g_assembled
+    assign assembled[8*e+:8] = touched[e] ? assembly[e] : 8'h00;
+  end
+
   // header first, then the assembled words
-  assign word_valid = header_push || (pipe_valid[2] && pipe_word_last[2]);
+  assign word_valid = header_push || word_complete;
   assign word_data  = header_push ? header : assembled;
   assign word_first = header_push;
-  assign word_last  = !header_push && pipe_final[2];
+  assign word_last  = !header_push && word_final;
 
   // output register with a two-word buffer behind it
+  // tm_ready comes late in the cycle and reaches no clock gate, whose clock
+  // arrives early. Every register here gets one next value for a free output
+  // and one for a busy one, and out_free picks last.
   assign out_free    = !tm_valid || tm_ready;
-  assign take_buffer = out_free && buffer_count != '0;
-  assign take_word   = out_free && buffer_count == '0 && word_valid;
-  assign push_buffer = word_valid && !take_word;
+  assign load_buffer = buffer_count != '0;
+  assign out_pending = load_buffer || word_valid;
+  assign push_free   = word_valid && load_buffer;
+
+  assign buffer_count_free = buffer_count + 2'(push_free) - 2'(load_buffer);
+  assign buffer_count_busy = buffer_count + 2'(word_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -422,16 +462,14 @@ module ble_packer (
       buffer_tail  <= 1'b0;
       buffer_count <= '0;
     end else begin
-      if (take_buffer) begin
-        buffer_head <= !buffer_head;
-      end
-      if (push_buffer) begin
-        buffer_tail <= !buffer_tail;
-      end
-      buffer_count <= buffer_count + 2'(push_buffer) - 2'(take_buffer);
+      buffer_head  <= out_free ? buffer_head ^ load_buffer : buffer_head;
+      buffer_tail  <= out_free ? buffer_tail ^ push_free : buffer_tail ^ word_valid;
+      buffer_count <= out_free ? buffer_count_free : buffer_count_busy;
     end
   end
 
+  // A new word is always written at the tail, which is free whenever a word
+  // arrives, and the tail moves on only if the word stays in the buffer.
   for (genvar i = 0; i < 2; i++) begin : g_buffer
     logic        gclk;
     logic [63:0] data;
@@ -440,7 +478,7 @@ module ble_packer (
 
     ble_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push_buffer && buffer_tail == 1'(i)),
+      .enable      (word_valid && buffer_tail == 1'(i)),
       .test_enable (scan_en),
       .gclk        (gclk)
     );
@@ -456,9 +494,13 @@ module ble_packer (
     assign buffer_last[i]  = last;
   end
 
+  assign out_data  = load_buffer ? buffer_data[buffer_head] : word_data;
+  assign out_first = load_buffer ? buffer_first[buffer_head] : word_first;
+  assign out_last  = load_buffer ? buffer_last[buffer_head] : word_last;
+
   ble_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (take_buffer || take_word),
+    .enable      (out_pending),
     .test_enable (scan_en),
     .gclk        (out_gclk)
   );
@@ -467,28 +509,29 @@ module ble_packer (
     if (!rst_n) begin
       tm_first <= 1'b0;
       tm_last  <= 1'b0;
-    end else if (take_buffer) begin
-      tm_first <= buffer_first[buffer_head];
-      tm_last  <= buffer_last[buffer_head];
-    end else begin
-      tm_first <= word_first;
-      tm_last  <= word_last;
+    end else if (out_free) begin
+      tm_first <= out_first;
+      tm_last  <= out_last;
     end
   end
 
   always_ff @(posedge out_gclk) begin
-    tm_data <= take_buffer ? buffer_data[buffer_head] : word_data;
+    if (out_free) begin
+      tm_data <= out_data;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tm_valid    <= 1'b0;
-      header_sent <= 1'b0;
-      done        <= 1'b0;
+      tm_valid      <= 1'b0;
+      header_sent   <= 1'b0;
+      done          <= 1'b0;
+      accepted_word <= 1'b0;
     end else begin
-      tm_valid    <= !out_free || take_buffer || take_word;
-      header_sent <= accepted && tm_first;
-      done        <= accepted_last;
+      tm_valid      <= !out_free || out_pending;
+      header_sent   <= accepted && tm_first;
+      done          <= accepted_last;
+      accepted_word <= accepted;
     end
   end
 
@@ -510,10 +553,6 @@ module ble_packer (
       product_valid <= sum_valid;
       done_delayed  <= {done_delayed[0], done};
     end
-  end
-
-  always_ff @(posedge clk) begin
-    word_final <= pipe_final[2];
   end
 
   for (genvar e = 0; e < 8; e++) begin : g_entry_bits
@@ -600,9 +639,12 @@ module ble_packer (
   end
 
   // sequence number of the map being sent
+  // It counts on the registered done, a cycle after the last word is taken,
+  // so that tm_ready stays off its gate. The next header and the SEQ register
+  // read it many cycles later.
   ble_clock_gate u_seq_gate (
     .clk         (clk),
-    .enable      (accepted_last),
+    .enable      (done),
     .test_enable (scan_en),
     .gclk        (seq_gclk)
   );
