@@ -11,6 +11,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# functional mode: test_mode is tied low on the board, so the reset synchronizers are in the path
+set_case_analysis 0 [get_ports test_mode]
+
 # register port crossing
 # clk_reg and clk_core are asynchronous. The request and acknowledge cross through two-flop synchronizers, and the
 # address, write flag, write data and read data are held until the synchronized handshake qualifies them. A bound

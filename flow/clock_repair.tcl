@@ -10,9 +10,10 @@ report_modes "tree built"
 buffer_ports -inputs -outputs
 
 # Setup repair takes out buffers it finds useless, and once took the buffer of
-# rst_core_n, which left the port on a flop directly. The input buffers are
-# kept as they are from here on. Output buffers stay free, since repair must
-# size them for the 50 fF of the tone-map ports.
+# rst_core_n, which left the port on a flop directly. The input buffers, and
+# the double buffers that placement may have put there instead, are kept as
+# they are from here on. Output buffers stay free, since repair must size them
+# for the 50 fF of the tone-map ports.
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} {
@@ -20,7 +21,7 @@ foreach bterm [$block getBTerms] {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]]} {
+    if {[string match sky130_fd_sc_hd__buf* [[$inst getMaster] getName]]} {
       $inst setDoNotTouch 1
     }
   }
