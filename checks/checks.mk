@@ -212,7 +212,7 @@ reset-x-routed-bad: $(ROUTED_NETLIST) checks/reset_x_tb.sv
 
 # Surviving mutants of sign-off's default draw, each proved to change no output from reset. The proofs compare the
 # patched RTL with the netlist, so equiv must pass too. Only exit 0 is a proof: a time-out or no answer fails.
-MUTANT_PROOFS := 4 20 93 99
+MUTANT_PROOFS := 3 20 92 94 101
 
 mutant-proofs: equiv $(MUTANT_PROOFS:%=$(BUILD)/mutants/%/verdict.txt)
 	@status=0; for number in $(MUTANT_PROOFS); do \
@@ -230,22 +230,22 @@ mutant-proofs-bad: $(BUILD)/mutants/bad/verdict.txt
 # The same mutants checked by a miter of one unit against its patched copy, with the open formal tools. Registers of
 # equal name are merged, except those that a mutant changes, which are left free and covered by its invariants.
 # Only a proof counts: a refusal, a time-out or no answer fails the target.
-MUTANT_MITER ?= 4 20 93 99
+MUTANT_MITER ?= 3 20 94 101
 MITER_DIR := $(CHECKS_DIR)/mutant_miter
 MITER_WALL ?= 1800
 MITER_SCRIPTS := $(wildcard checks/mutant_miter/*)
 
-miter_top_4 := ble_frontend
-miter_free_4 := ldet_exp ldet_man ldet
-miter_invariants_4 := checks/mutant_miter/invariants_4.sv
+miter_top_3 := ble_frontend
+miter_free_3 := ldet_exp ldet_man ldet
+miter_invariants_3 := checks/mutant_miter/invariants_3.sv
 miter_top_20 := loader_prec
 miter_extra_20 := checks/mutant_miter/loader_prec.sv
-miter_top_93 := loader_prec
-miter_extra_93 := checks/mutant_miter/loader_prec.sv
-miter_free_93 := u_loader.other_key u_loader.other_group u_loader.other_stream
-miter_invariants_93 := checks/mutant_miter/invariants_93.sv
-miter_top_99 := ble_frontend
-miter_free_99 := last_edge
+miter_top_94 := loader_prec
+miter_extra_94 := checks/mutant_miter/loader_prec.sv
+miter_free_94 := u_loader.other_key u_loader.other_group u_loader.other_stream
+miter_invariants_94 := checks/mutant_miter/invariants_94.sv
+miter_top_101 := ble_frontend
+miter_free_101 := last_edge
 miter_top_bad := ble_frontend
 
 # verdict.txt holds the exit code, the time and the result line, whatever the outcome
