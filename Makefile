@@ -7,7 +7,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all cells views synth lanes equiv equiv-place check-cells check-cells-layout check-cells-fault \
-	early early-synth bench bench-fast model-check signoff signoff-checks ci clean FORCE
+	early early-synth bench bench-fast model-check signoff ir-specified signoff-checks ci clean FORCE
 
 all: synth
 
@@ -173,12 +173,22 @@ early: $(PLACED_DEF)
 early-synth: $(NETLIST)
 	signoff run $(FAST_CONFIG) --early $(NETLIST) -j $(THREADS) --out $(FAST_SIGNOFF_OUT)_early_synth
 
-# Both sign-off runs on the one layout, then the project's own checks on it. Every one runs, and any miss fails.
+# Both sign-off runs on the one layout, the drop at the specification's SRAM current for each grade, then the
+# project's own checks. Every one runs, and any miss fails.
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(NETLIST)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	signoff run $(FAST_CONFIG) -j $(SIGNOFF_JOBS) --out $(FAST_SIGNOFF_OUT) || status=1; \
+	$(MAKE) ir-specified || status=1; \
 	$(MAKE) signoff-checks || status=1; \
+	exit $$status
+
+# The static drop with each SRAM at the specification's current (4 mA at 80 MHz, 5 mA at 100 MHz) in place of its
+# Liberty power. These configurations run the ir check alone.
+ir-specified: $(FINAL_DEF) $(NETLIST)
+	status=0; \
+	signoff run signoff/$(DESIGN)_ir.toml --only ir -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)_ir || status=1; \
+	signoff run signoff/$(DESIGN)_fast_ir.toml --only ir -j $(SIGNOFF_JOBS) --out $(FAST_SIGNOFF_OUT)_ir || status=1; \
 	exit $$status
 
 signoff-checks: $(FINAL_DEF) $(NETLIST)
