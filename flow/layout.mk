@@ -38,7 +38,7 @@ define layout_run
 	  $(2)/$(notdir $(basename $(1))).log || true
 endef
 
-.PHONY: floorplan place cts clock_repair route final gds picture floorplan_check floorplan_check_bad floorplan-check-final \
+.PHONY: floorplan place cts clock_repair route final gds picture doc-pictures floorplan_check floorplan_check_bad floorplan-check-final \
 	layout_force
 
 layout_force:
@@ -123,6 +123,11 @@ route: $(LAYOUT_DIR)/route/$(LAYOUT_DESIGN).odb
 final: $(LAYOUT_DIR)/final/$(LAYOUT_DESIGN).odb
 gds: $(LAYOUT_DIR)/final/$(LAYOUT_DESIGN).gds
 picture: $(LAYOUT_DIR)/final/$(LAYOUT_DESIGN).png $(LAYOUT_DIR)/final/$(LAYOUT_DESIGN)_clock.png
+
+# The pictures of the documents: the final layout and its clock nets, cut to a palette so that they stay small.
+doc-pictures: picture
+	magick $(LAYOUT_DIR)/final/$(LAYOUT_DESIGN).png -colors 128 PNG8:doc/images/layout.png
+	magick $(LAYOUT_DIR)/final/$(LAYOUT_DESIGN)_clock.png -colors 64 PNG8:doc/images/clock_tree.png
 
 # floorplan and scan check, on the floorplan and on the placed design
 floorplan_check: $(LAYOUT_DIR)/floorplan/$(LAYOUT_DESIGN).odb $(LAYOUT_DIR)/place/$(LAYOUT_DESIGN).odb
