@@ -205,9 +205,56 @@ the slow corner (ss_100C_1v60) unless a column says otherwise.
      - 2,880 tracks (1.5% of the die), 0 router violations
      - 0
      - die 4,087,107, cells 523,745
+   * - 018 release 3.0, first run at 10 ns (release 2.1's RTL)
+     - a5f43d5
+     - routed and extracted by the flow; sign-off slack and power
+     - flow -0.435, sign-off -0.207 (6 endpoints)
+     - flow -3.492
+     - func +0.109 (ff)
+     - 252 tracks over the adjusted capacity, 0 edges short
+     - not run
+     - cells 42,723 synthesized
+   * - 019 release 3.0, late select and decoded winner
+     - not committed
+     - routed; sign-off slack
+     - flow -0.074, sign-off -0.060 (5 endpoints)
+     - flow -0.540
+     - +0.096 (ff)
+     - 148 tracks over the adjusted capacity
+     - not run
+     - cells 43,080 synthesized
+   * - 019 release 3.0, no tm_ready in a gate, word from the assembly registers
+     - 6da482a
+     - sign-off, whole: FAIL on port_buffers (rst_core_n) and a stale GDS; every timing check PASS
+     - func +0.196 at 100 MHz
+     - 0
+     - +0.101 (ff)
+     - 262 tracks over the adjusted capacity
+     - not kept
+     - cells 42,908 synthesized
+   * - 019 release 3.0
+     - 6da482a, dfda6e0
+     - sign-off, whole, SIGNOFF PASS with --record for martin_ble_fast and martin_ble; every project check PASS
+     - 100 MHz func +0.223, shift +0.454; 80 MHz func +2.723, shift +0.454
+     - 0
+     - func +0.094 (ff), shift +0.094 (ff)
+     - 225 tracks over the adjusted capacity on 0.1% of the die, 0 edges short, 0 router violations
+     - 0
+     - die 5,850,178, cells 531,839
 
 Releases
 --------
+
+Release 3.0 (runs 018 and 019) is a new base of the block with release
+2.1's function re-timed for a 100 MHz ``clk_core``, in release 2.0's die
+with release 2.0's pins. The one layout is signed off as ``martin_ble`` at
+80 MHz and as ``martin_ble_fast`` at 100 MHz. Release 2.1's patches were
+folded into the sources (commit a1ac9e3), the first run at 10 ns found the
+``tm_ready`` path and the greedy step's key path failing (run 018), and the
+RTL of commit 6da482a with the flow of dfda6e0 closed both grades with
+SIGNOFF PASS and every project check (run 019). The ECO's and the
+derivative's configurations, patches and scripts left main with this
+release, and commit 7ebe4bf rebuilds releases 2.0, 2.1 and 2.2.
 
 Release 2.2 (run 017) adds the derivative ``martin_ble_compact``: release
 2.1's sources, synthesized by the block's script, in a die of 2,946.30 x
