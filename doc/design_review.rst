@@ -786,3 +786,104 @@ feed points, and the pin counts of the channels.
      - low
      - Corrected.
      - none beyond the database
+
+Release 3.0
+-----------
+
+The speed grade ``martin_ble_fast`` was reviewed after the first run at
+10 ns (run 018) and before the layout was kept, by a reviewer who saw the
+requirements, the specification's pipeline, memory, floorplan, clocking and
+reset sections and its speed-grade section, and who worked each case through
+them, the changed packer and run 018's routed database. Cases that passed
+were the greedy step's other five cycles (worst +0.024 ns into
+``difference`` in cycle 4), the search of a 4,096-carrier map (511 x 72 + 64
++ 63 = 36,919 cycles, 80 under the limit), the packer's word stream under
+``tm_ready`` toggling every cycle and falling with ``tm_last`` (616 maps and
+37,741 words against the old packer with no difference), a reset in each
+cycle of the new registers, the 160 ns reset minimum, the register crossing
+at the 10 ns bound (the held words are sampled at least 20 ns after launch),
+power (493.8 pJ a cycle against 500 pJ at 100 MHz, about 39.5 mW at 80 MHz),
+insertion and skew at ss and the inside budgets of the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I1
+     - The decoded winner stream takes the compare out of the key path of
+       the greedy step, but ``adding``, ``state`` (through ``in_step``) and
+       ``cycle`` (through ``key_half``) reach the same key registers
+       without it: -0.156, -0.259 and -0.120 ns in the flow's extraction of
+       run 018's layout, and ``state[1]`` still -0.013 ns in sign-off's.
+     - high
+     - The layout of release 3.0, synthesized with the decoded winner and
+       the packer's changes, meets the path: ``state[1]`` to
+       ``key_low[4]`` +0.217 ns at ss in sign-off's extraction (run 019).
+       No seventh cycle is needed. Registering the decodes a cycle early
+       was written and proved cycle-equivalent by a miter with invariants
+       (k-induction undecided), but synthesis of the loader alone at 10 ns
+       read its key path no better (-0.85 against -0.74 ns), so it is not
+       taken.
+     - sign-off setup at ss in the functional mode (run 019)
+   * - I2
+     - ``tm_ready`` still reached clock-gate enables: the sequence
+       counter's gate (``accepted_last``), the output register's gate and
+       the buffer's two gates. A gate's clock pin sees the clock about
+       0.9 ns before the mean arrival from which the port delay counts, so
+       the enable has about 1.9 ns after the 6.8 ns input delay, not
+       2.825 ns. Sign-off read -0.021 ns at the sequence gate and -0.078 ns
+       at ``words_open[1]``.
+     - high
+     - No clock gate reads ``tm_ready``. The sequence number counts on the
+       registered ``done``, a cycle after the last word is taken, which no
+       port or register read can see. The output register's gate opens
+       while a word is pending and ``out_free`` selects behind it. A new
+       word is written at the buffer's tail whenever one arrives, and the
+       tail moves on only if it stays. ``words_open`` counts an accepted
+       word a cycle late, and the packer leaves DRAIN on ``done``.
+       ``tm_ready`` then reaches only flops, worst +0.196 ns at
+       ``buffer_tail`` in sign-off (run 019).
+     - sign-off setup at ss on every ``tm_ready`` endpoint, gate pins
+       included; the bench at both clocks; a side-by-side simulation of the
+       old and new packer (1.4 million cycles, no word different)
+   * - I3
+     - Moving the crossing bounds into the clock files dropped the case
+       analysis of ``test_mode`` from the functional mode at both clocks, so
+       the test bypass of the reset synchronizers was timed and the 5 ns
+       bound from the reset pins held the whole core reset tree.
+     - medium
+     - The case analysis is back in both functional clock files with its
+       reason.
+     - sign-off ``sdc`` and ``constrained``; ``flow/path_classes.tcl``
+       shows only the synchronizer clears behind the reset pins
+   * - I4
+     - The sign-off drop uses each SRAM's Liberty power (1.05 to 1.55 mA
+       at 100 MHz), not the specification's 5 mA at 100 MHz, and the
+       block's configuration does not use its 4 mA at 80 MHz either, though
+       the integration notes said so.
+     - low
+     - Two configurations add each macro's share of the assumed current
+       (``signoff/martin_ble_ir.toml`` and
+       ``signoff/martin_ble_fast_ir.toml``), run with the ir check alone by
+       ``make signoff``, since the added power would stand in the power
+       goal as well.
+     - ``make ir-specified`` (run 019)
+   * - I5
+     - The specification's table of paths at 10 ns did not mark the SRAM
+       classes as estimates, though their margin rests on the macros'
+       typical-only timing.
+     - low
+     - Marked.
+     - none; the note stands until a slow SRAM view exists
+   * - I6
+     - The power paragraph gave 9.39 pJ a clock edge for every macro. That
+       is the bit tables' figure; the SNR banks take 13.81 pJ and the
+       precoder memory 9.59 pJ.
+     - low
+     - Corrected.
+     - sign-off power, ``power/instances.tsv``

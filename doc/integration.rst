@@ -10,39 +10,27 @@ resets and the scan ports. The ports, registers, streams and reset behaviour
 are described in the Martin-BLE interface document, and the design in the
 Martin-BLE specification.
 
-These notes describe release 2.1, a metal-only change of release 2.0. It adds
-``STATUS[5]``, a sticky flag that is set at the end of every loading phase
-whose adding the step limit ended and cleared by a write to ``STATUS`` with
-bit 5 set (the interface document gives the rules), and ``ID`` reads
-0x424C_E022 (revision 2). Nothing else changes in function. The fix is wired
-from release 2.0's spare cells and revision tie cells, so diffusion, poly,
-li1, via4 and met5 are release 2.0's, and only the masks from ``mcon`` to
-met4 change: ``mcon``, met1, via, met2, via2, met3, via3 and met4 (the mask
-comparison of the two GDS files). At the boundary release 2.1 is release
-2.0: the same outline, the same 272 pins with the same layers, shapes and
-antenna areas (its abstract LEF was compared with release 2.0's pin by pin),
-the same supply pins and macro places, and the same port budgets and clocks.
-No clock wire changed, and the insertion delays below are within 1 ps of
-release 2.0's. The timing models, parasitics and power are regenerated, so a
-chip built around release 2.0 takes release 2.1 with new views.
+These notes describe release 3.0, one layout for two parts. As
+``martin_ble`` it is signed off with ``clk_core`` at 80 MHz against the
+block's limits, and as ``martin_ble_fast`` at 100 MHz against the speed
+grade's, for a modem whose AFE samples at 125 MS/s. Its function and
+register map are release 2.1's, so ``ID`` reads 0x424C_E022 (revision 2) on
+both parts, and ``STATUS[5]``, the sticky step-limit flag, is ordinary logic
+in the RTL. The speed grade is a property of the part and is not readable.
 
-============= ============ ==================================================
-address       register     change in release 2.1
-============= ============ ==================================================
-0x000         ``ID``       reads 0x424C_E022 at ``LANES`` = 2 (revision 2)
-0x002         ``STATUS``   [5] step limit ended the adding of a map since the
-                           last clear, sticky, write 1 to clear; a clear in
-                           the cycle of the setting loading end leaves it set
-============= ============ ==================================================
+At the boundary release 3.0 is release 2.0: the same outline, the same 272
+pins with the same layers and shapes (the hand-off read-back compares the
+routed DEF's pins with the pin table below), the same supply pins and macro
+places, and the same port budgets in ns. The abstract is therefore release
+2.0's, and a chip can take either part in the same slot. The cells, clock
+tree and routing are new, so the timing models, parasitics and power are
+new too, and the tone map's words leave the block one cycle later after the
+header (the interface document's port rules are unchanged).
 
-The interface document of release 2.1 is the frozen document with
-``eco/interface.patch`` applied (``make eco-sources`` writes it to
-``build/eco/src/doc/interface.rst``).
-
-Release 2.0 was the first base with release 1.3's function (``MAP_BITS`` at
-0x086, revision 1) and 24 islands of spare cells for metal-only releases (the
-specification's spare cell section). Release 2.1 uses 23 of its 702 spare
-cells.
+Release 2.0 was the first base with release 1.3's function and 24 islands of
+spare cells for metal-only releases (the specification's spare cell
+section). Release 3.0 keeps the islands by release 2.0's rules, with every
+spare unused.
 
 The chip level receives the GDS, an abstract LEF, the routed DEF, the routed
 netlist with and without supply pins, and for each corner a Liberty timing
@@ -82,25 +70,13 @@ total                                                            33 cells, 27 ce
                                                                  344.1 um2 161.4 um2 5,518 um2
 =========================== ==================================== ========= ========= ==========
 
-The spares take 1.24% of the standard-cell area and 0.096% of the core
+The spares take about 1.2% of the standard-cell area and 0.096% of the core
 (floorplan and scan check on the final layout). The four revision tie cells
 (``u_regs.u_revision.g_bit[0..3].u_tie``) stand in the register island and
 are not spares.
 
-The floorplan and scan check counts 23 spares as used by release 2.1 and 679
-as unused on the ECO layout, by island and kind against the specification's
-tables:
-
-==================== ================================================== ====================
-island               used                                               unused in the island
-==================== ================================================== ====================
-``registers``        ``sdfrtp`` 1, ``o21ai`` 1, ``nand2`` 1, ``inv`` 2, 22 of 33
-                     ``nor3`` 1, ``nor2`` 1, ``diode`` 4
-``grid0_1``          ``buf`` 3, ``diode`` 3                             21 of 27
-``grid0_2``          ``nand2`` 1, ``buf`` 1                             25 of 27
-``grid1_1``          ``nor2`` 1, ``nand2`` 1, ``buf`` 2                 23 of 27
-the other 20 islands none                                               all
-==================== ================================================== ====================
+The floorplan and scan check counts all 702 spares as unused on release 3.0's
+layout, by island and kind against the specification's tables.
 
 Pins
 ----
@@ -171,47 +147,64 @@ In a hierarchy the drops of the levels add, so the block's own drop, counted
 from its supply pins, comes out of that limit and the rest is left to the chip
 grid up to the pins.
 
-====== ========= ======== ================== ================ ========
-rail   drop (mV) drop (%) share of the limit left to the chip   source
-====== ========= ======== ================== ================ ========
-VDD    2.33      0.130    4.3%               51.67 mV         release 2.0
-VSS    2.30      0.128    4.3%               51.70 mV         release 2.0
-====== ========= ======== ================== ================ ========
+=============================== ====== ========= ======== ================== ================
+case                            rail   drop (mV) drop (%) share of the limit left to the chip
+=============================== ====== ========= ======== ================== ================
+80 MHz, Liberty power           VDD    2.32      0.129    4.3%               51.68 mV
+80 MHz, Liberty power           VSS    2.32      0.129    4.3%               51.68 mV
+100 MHz, Liberty power          VDD    2.90      0.161    5.4%               51.10 mV
+100 MHz, Liberty power          VSS    2.90      0.161    5.4%               51.10 mV
+80 MHz, 4 mA for each SRAM      VDD    6.61      0.367    12.2%              47.39 mV
+80 MHz, 4 mA for each SRAM      VSS    6.36      0.353    11.8%              47.64 mV
+=============================== ====== ========= ======== ================== ================
 
-Both figures are estimates, because the SRAM Liberty is typical-only and each
-SRAM is counted at the specification's assumption of 4 mA.
+All figures are estimates, because the SRAM Liberty is typical-only. The
+rows with the specification's assumption of 4 mA for each SRAM at 80 MHz
+(5 mA at 100 MHz) come from ``make ir-specified``, which adds each macro's
+share beyond its Liberty power, and bound the chip's budget; the other rows
+use the macros' Liberty power in the workload run.
 
 Power
 -----
 
 At the typical corner, with the activity of the workload run (a 4,096-carrier
-map at full rate), the block draws 39.34 mW in release 2.1, as in release
-2.0, of which the nine SRAMs take 16.52 mW, the flops 7.85 mW, the clock
-network 9.76 mW and the logic 5.12 mW (sign-off's power check). The figure is an estimate, because the
-SRAM Liberty is typical-only. Release 2.0 drew 39.34 mW, release 1.3 39.21 mW,
-release 1.2 38.55 mW, and release 1.1 46.98 mW, 17.47 mW of it in the clock
-network.
+map at full rate), release 3.0 draws the power below (sign-off's power check
+and the project's power groups). The figures are estimates, because the SRAM
+Liberty is typical-only. The SRAMs' model charges every edge of their clock
+pin whether the macro is selected or not, so their share follows the clock.
+
+=========== ========= ========= ======== ======= ====== =============
+part        total     SRAMs     clock    flops   other  goal
+            (mW)      (mW)      network  (mW)    (mW)   (mW)
+=========== ========= ========= ======== ======= ====== =============
+80 MHz      39.38     16.51     9.75     7.84    5.28   40.0
+100 MHz     49.16     20.61     12.17    9.78    6.60   50.0
+=========== ========= ========= ======== ======= ====== =============
+
+Release 2.1 drew 39.34 mW at 80 MHz, release 1.2 38.55 mW, and release 1.1
+46.98 mW, 17.47 mW of it in the clock network.
 
 The clock network of ``clk_core`` is one designed tree of clock inverters
-from the pin to 606 clock gates (the netlist's 234 and their copies, and the
-two of ``clk_reg``) and 230 free-running bank buffers, with 2,153 bank
-buffers in all. Its cells in the routed netlist are ``clkinv_1`` 1,008
-(delay pairs), ``clkinv_2`` 174, ``clkinv_4`` 76, ``clkinv_8`` 111,
-``clkbuf_2`` 1,504, ``clkbuf_4`` 495, ``clkbuf_8`` 154, ``sdlclkp_2`` 466
-and ``sdlclkp_4`` 140, with 10 antenna diodes on its nets, counted by the
-approved-list check on both clocks.
+from the pin to the clock gates and their copies and to the free-running
+bank buffers. Its cells in the routed netlist, with those of ``clk_reg``,
+are ``clkinv_1`` 830 (delay pairs), ``clkinv_2`` 170, ``clkinv_4`` 47,
+``clkinv_8`` 119, ``clkbuf_2`` 1,332, ``clkbuf_4`` 565, ``clkbuf_8`` 154,
+``sdlclkp_2`` 400 and ``sdlclkp_4`` 175, with 9 antenna diodes on its nets,
+counted by the approved-list check.
 
 Clocks
 ------
 
-============ ========== ================================================
-clock        period     use
-============ ========== ================================================
-``clk_core`` 12.5 ns    functional, every unit but the register port
-``clk_reg``  20 ns      functional register port, asynchronous to
-                        ``clk_core``
-both         50 ns      scan shift and capture, from the tester
-============ ========== ================================================
+============ ============== ================================================
+clock        period         use
+============ ============== ================================================
+``clk_core`` 12.5 ns        functional, every unit but the register port,
+                            ``martin_ble``
+``clk_core`` 10.0 ns        the same, ``martin_ble_fast``
+``clk_reg``  20 ns          functional register port, asynchronous to
+                            ``clk_core``, both parts
+both         50 ns          scan shift and capture, from the tester
+============ ============== ================================================
 
 Each clock is driven into the block by the chip. The block's constraints
 assume ``sky130_fd_sc_hd__clkbuf_8`` as the driver, a setup uncertainty of
@@ -229,22 +222,23 @@ same clock tree as minimum and maximum clock tree paths.
 clock        corner         insertion skew     reference arrival source
                             (ns)      (ns)     early / late (ns)
 ============ ============== ========= ======== ================= =============
-``clk_core`` ss_100C_1v60   3.303     0.497    2.763 / 3.054     release 2.1
-``clk_core`` tt_025C_1v80   1.814     0.260    1.508 / 1.667     release 2.1
-``clk_core`` ff_n40C_1v95   1.200     0.171    0.998 / 1.104     release 2.1
-``clk_reg``  ss_100C_1v60   1.733     0.096    1.561 / 1.726     release 2.1
-``clk_reg``  tt_025C_1v80   0.974     0.084    0.856 / 0.946     release 2.1
-``clk_reg``  ff_n40C_1v95   0.664     0.065    0.576 / 0.636     release 2.1
+``clk_core`` ss_100C_1v60   3.308     0.523    2.751 / 3.040     release 3.0
+``clk_core`` tt_025C_1v80   1.813     0.268    1.502 / 1.660     release 3.0
+``clk_core`` ff_n40C_1v95   1.201     0.168    0.996 / 1.101     release 3.0
+``clk_reg``  ss_100C_1v60   1.363     0.057    1.221 / 1.349     release 3.0
+``clk_reg``  tt_025C_1v80   0.740     0.024    0.658 / 0.727     release 3.0
+``clk_reg``  ff_n40C_1v95   0.497     0.016    0.441 / 0.487     release 3.0
 ============ ============== ========= ======== ================= =============
 
 The insertion and skew are the block's clock report on the routed DEF and
-the sign-off parasitics of the release 2.1 run, and the reference arrivals
+the sign-off parasitics of the release 3.0 runs, and the reference arrivals
 are those written into the hand-off constraints. The specification asks for
 at most 3.5 ns of insertion delay and 0.7 ns of skew at every corner, and
 both clocks stay at least 0.1 ns inside them, which leaves room for the loads
 of a later metal-only change. Spare flops are sinks of the tree like any
 other flop, so a fix that uses one changes neither figure by its clock
-wiring.
+wiring. The tree is the same for both parts, so the chip balances either
+part with the same figures.
 
 Resets
 ------
@@ -306,19 +300,28 @@ mode, where the pins reach every clear of their domain through the bypass, the
 bound is 20.0 ns, and the tester changes the resets only with the clocks
 stopped. Hold is not checked from the reset pins in either mode.
 
+The budgets in ns are the same for both parts, because the neighbours'
+delays do not shrink with the clock. At 100 MHz this leaves 2.825 ns inside
+the block for ``tm_*`` and 4.625 ns for ``ch_*``, and the register crossing
+is bounded to one ``clk_core`` period, 10 ns.
+
 The block meets these budgets with the worst slacks below, timed on the routed
 netlist with the parasitics of the hand-off views and one corner loaded at a
-time.
+time. The mode ``fast`` is the functional mode at 100 MHz. Sign-off's own
+extraction reads the fast grade's setup at ss as +0.223 ns.
 
 ====== ============== ============ ===========
 mode   corner         setup (ns)   hold (ns)
 ====== ============== ============ ===========
-func   ss_100C_1v60   +0.149       +0.376
-func   tt_025C_1v80   +3.455       +0.133
-func   ff_n40C_1v95   +4.141       +0.062
-shift  ss_100C_1v60   +0.836       +0.376
-shift  tt_025C_1v80   +6.854       +0.133
-shift  ff_n40C_1v95   +9.087       +0.062
+func   ss_100C_1v60   +2.516       +0.467
+func   tt_025C_1v80   +3.955       +0.219
+func   ff_n40C_1v95   +4.419       +0.106
+fast   ss_100C_1v60   +0.016       +0.467
+fast   tt_025C_1v80   +1.455       +0.219
+fast   ff_n40C_1v95   +1.919       +0.106
+shift  ss_100C_1v60   +0.231       +0.467
+shift  tt_025C_1v80   +5.111       +0.219
+shift  ff_n40C_1v95   +7.073       +0.106
 ====== ============== ============ ===========
 
 Every path into or out of an SRAM at ss and ff rests on the SRAMs' typical
@@ -332,7 +335,9 @@ port delay a reference pin, the register whose clock arrival is nearest the
 mean, through a helper of the sign-off installation that the chip level does
 not have. The hand-off files carry plain delays instead, one file for each
 mode and corner, because the arrival at the reference register differs by
-corner. For each file the timer reads the routed netlist with that corner's
+corner. The functional mode has a file for each part:
+``martin_ble_func_CORNER.sdc`` at 80 MHz and ``martin_ble_fast_CORNER.sdc``
+at 100 MHz. For each file the timer reads the routed netlist with that corner's
 parasitics and the block's own constraints, takes the reference register of
 each clock with its early and late arrival, and writes each port delay as a
 plain value:
@@ -347,7 +352,8 @@ these files every port's setup and hold slack equals its slack under the
 block's own constraints to within 1 ps.
 
 Each Liberty model is written in a session that loads only its own corner, from
-that corner's functional constraints without the driving cells. A model
+that corner's functional constraints at 80 MHz without the driving cells. Its
+arcs do not depend on the period, so the models serve both parts. A model
 written with several corners loaded carries the slow clock-to-output delay
 into the fast view and hides hold misses at the chip level, and a driving cell
 on the clock port would be counted into every arc. The chip gives its own
@@ -479,87 +485,6 @@ cells, outline and pins, not for DRC or LVS, which sign-off runs.
 Compact derivative
 ------------------
 
-``martin_ble_compact`` (release 2.2) is the same module, ``martin_ble``, with
-release 2.1's function (``STATUS[5]``, revision 2), for a chip whose slot is
-smaller than the block's. Its ports, clocks, constraints, modes and port
-budgets are the block's, and so is everything these notes say of resets,
-SRAM models, approved cells and the chip's duties. Its own abstract differs
-in size, pin places and supply pins. ``make compact-handoff`` builds its
-views in ``build/martin_ble_compact/handoff`` under the same file names, and
-``make compact-handoff-check`` reads them back.
-
-Its figures are from the derivative's sign-off run with ``--record``
-(run 017), on the layout of commit 559605e's scripts:
-
-=========================== ====================================================
-item                        derivative
-=========================== ====================================================
-die                         2,946.30 x 1,387.20 um (4,087,107 um2, 69.9% of the
-                            block's 5,850,178 um2), core inset 10.12 um in x and
-                            10.88 um in y
-signal pins                 270: ``ch_*`` on met3 on the west edge at y 600 to
-                            860 um, ``tm_*`` on met3 on the east edge at y 620
-                            to 840 um, the rest on met2 on the south edge at
-                            x 20 to 390 um, under the macro-free west gap
-supply pins                 met5 strap ends of 4 x 3.2 um, 25 for each net on
-                            each of the west and east edges, ``VDD`` and ``VSS``
-                            alternating at 27.2 um
-``clk_core`` entry          south edge, met2, 20 um from the southwest corner
-insertion at ss / tt / ff   3.307 / 1.814 / 1.195 ns (``clk_core``), 1.479 /
-                            0.814 / 0.557 ns (``clk_reg``), on sign-off's
-                            parasitics
-skew at ss / tt / ff        0.515 / 0.272 / 0.181 ns (``clk_core``), 0.093 /
-                            0.064 / 0.058 ns (``clk_reg``)
-setup slack, func           +0.263 / +3.385 / +4.107 ns at ss / tt / ff
-setup slack, shift          +0.317 / +6.578 / +8.889 ns
-hold slack, func and shift  +0.409 / +0.168 / +0.083 ns (func), +0.438 / +0.168
-                            / +0.083 ns (shift)
-power, typical corner       38.35 mW with the workload's activity, 8.95 mW of it
-                            in the clock network, 16.51 mW in the SRAMs
-static IR drop              2.89 mV (0.161%) on the worse rail, from the supply
-                            pins, which leaves 51.1 mV of the 54 mV to the chip
-=========================== ====================================================
-
-Power, drop and every path at an SRAM rest on the SRAMs' typical-only
-Liberty and are estimates. The chip grid must join all 50 strap ends of each
-net, because the drop was analysed with all of them held at the supply.
-
-The table below is generated from the derivative's routed DEF by
-``flow/pin_table.py`` (``make compact-pin-table``), and
-``make compact-handoff-check`` fails when it no longer matches the DEF.
-
-.. pin table of martin_ble_compact, generated by flow/pin_table.py from the routed DEF
-
-=================== ========= ===== ===== ============================
-port                direction side  layer pin centres (um)
-=================== ========= ===== ===== ============================
-``VSS``             inout     west  met5  y 24.48 to 1,330.08, 25 pins
-``VDD``             inout     west  met5  y 51.68 to 1,357.28, 25 pins
-``ch_last``         in        west  met3  y 600.10
-``ch_ready``        out       west  met3  y 602.82
-``ch_valid``        in        west  met3  y 606.22
-``ch_data[95:0]``   in        west  met3  y 619.82 to 859.86
-``clk_core``        in        south met2  x 20.01
-``scan_in[8:0]``    in        south met2  x 60.03 to 91.77
-``scan_en``         in        south met2  x 100.05
-``scan_out[8:0]``   out       south met2  x 107.87 to 140.07
-``rst_core_n``      in        south met2  x 150.19
-``clk_reg``         in        south met2  x 159.85
-``test_mode``       in        south met2  x 169.97
-``rst_reg_n``       in        south met2  x 180.09
-``reg_ack``         out       south met2  x 190.21
-``reg_req``         in        south met2  x 193.89
-``reg_we``          in        south met2  x 198.03
-``reg_addr[11:0]``  in        south met2  x 205.85 to 250.01
-``reg_wdata[31:0]`` in        south met2  x 257.83 to 319.93
-``reg_rdata[31:0]`` out       south met2  x 328.21 to 389.85
-``VSS``             inout     east  met5  y 24.48 to 1,330.08, 25 pins
-``VDD``             inout     east  met5  y 51.68 to 1,357.28, 25 pins
-``tm_first``        out       east  met3  y 619.82
-``tm_last``         out       east  met3  y 622.54
-``tm_ready``        in        east  met3  y 625.26
-``tm_valid``        out       east  met3  y 627.98
-``tm_data[63:0]``   out       east  met3  y 640.22 to 840.14
-=================== ========= ===== ===== ============================
-
-.. end of pin table of martin_ble_compact
+``martin_ble_compact`` (release 2.2), release 2.1's function in a die of
+2,946.30 x 1,387.20 um for a smaller slot, is built from commit 7ebe4bf,
+whose integration notes give its abstract, pin table and figures.

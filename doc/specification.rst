@@ -454,9 +454,9 @@ A four-state simulation starts with every flop and input unknown, holds both
 resets for the minimum time of the interface document with the clocks
 running, and requires ``ch_ready``, ``tm_valid``, ``tm_first``, ``tm_last``,
 ``reg_ack`` and the reads of ``ID`` and ``STATUS`` to be known after release.
-It runs on the RTL, the synthesized netlist and the routed netlist of each
-layout, and on release 2.1's routed netlist, whose ``STATUS[5]`` flag is the
-spare-built flop ``u_regs.limit_sticky``.
+It runs on the RTL, the synthesized netlist and the routed netlist, and must
+fail on a routed netlist whose ``STATUS[5]`` flop ``u_regs.limit_sticky``
+has lost its reset.
 
 The block is flat, so there is no timing across a hierarchy to check and the
 IR-drop limit is not shared with another level.
@@ -961,123 +961,12 @@ four revision tie cells are not spares and are not counted.
 Release 2.1 fix
 ~~~~~~~~~~~~~~~
 
-Release 2.1 adds the sticky step-limit flag ``STATUS[5]`` and revision 2 in
-metal alone. The flag is set by the event that loads ``STATUS[3]`` (the
-loader's done pulse with its limit flag) and cleared by a write of
-``STATUS`` with bit 5 set, the set winning. It needs one flop, a set term, a
-clear decode and a read-back term, which the release 2.0 netlist already
-forms for the framing error on bit 0. The fix takes each of those nets from
-the copy in its buffer tree that lies nearest the spare reading it:
-
-================ ===================================== ==============================
-net              function                              release 2.0 net, driver
-================ ===================================== ==============================
-loader done      done pulse of the loading phase       ``_1781_``, done flop
-limit hit        adding ended by the step limit        ``_1800_``, limit flop
-write strobe     inverted write strobe                 ``net1273``, ``buf_6``
-nibble decode    address bits [3:0] not equal to 2     ``net1354``, ``buf_4``
-write data       ``wdata[5]``                          ``net615``, ``buf_2``
-page decode      address bits [11:4] not zero          ``u_regs._0264_``, ``nand2_1``
-read data        read-data bit 5 of the other pages    ``net4895``, ``inv_2``
-================ ===================================== ==============================
-
-The loader's done and limit flops stand beside ``grid0_2``, the write decode
-of the status register beside ``grid1_1``, and the read-data register and
-page decode beside the ``registers`` island, so the fix is built in those
-three islands and joined by ``buf_4`` repeaters of its own islands and of
-``grid0_1``:
-
-============== =================================== ========================================
-island         cells                               function
-============== =================================== ========================================
-grid0_2        ``nand2_0``                         set_n = not (done and limit hit)
-grid1_1        ``nor2_0``, ``nand2_0``             match_n = not (write and nibble 2 and
-                                                   wdata[5])
-registers      ``o21ai_0``                         keep_n = not (flag and not clear), the
-                                                   clear being match and page 0
-registers      ``nand2_0``                         next = set or (flag and not clear)
-registers      ``sdfrtp_0``                        the flag, ``u_regs.limit_sticky``
-registers      ``inv_0``, ``nor3_0``               select = flag and nibble 2 and page 0
-registers      ``nor2_0``, ``inv_1``               read = read data or select, into
-                                                   ``cross_rdata[5]``
-grid0_2,       ``buf_0``; ``buf_1``, ``buf_2``;    set_n, match_n and the nibble decode
-grid1_1,       ``buf_0``, ``buf_1``, ``buf_2``     repeated to the registers island
-grid0_1
-registers,     ``diode_0`` to ``diode_3``;         antenna diodes at the four legs of more
-grid0_1        ``diode_0`` to ``diode_2``          than 230 um and the three of 600 um
-============== =================================== ========================================
-
-That is 23 spare cells: 16 gates, buffers and the flop, and 7 diodes. The
-flop is clocked by the free-running bank ``clock_bank_free_226`` that
-release 2.0 gave it, so no clock wire changes. Its reset is the register
-file's synchronized core reset (``net5163``), its scan enable the
-``scan_en`` tree net of its chain neighbour (``net3056``), and it joins
-chain 2 between ``u_regs.cross_rdata[26]`` and ``u_regs.cross_rdata[23]``,
-a detour of 26 um. Chain 2 grows from 1,171 to 1,172 flops, and the core
-chains stay within 0.2% of each other. Revision 2 moves the one load of
-``ID[0]`` from the HI net of its tie cell to the LO net and the one load of
-``ID[1]`` from LO to HI.
-
-The change touches 34 nets: 15 new gate and repeater nets, the flop's
-output, the 4 tie nets of the islands used, the 4 revision tie nets, and 10
-release 2.0 nets that gain a load or lose one (the 7 above, the chain link
-``_0027_``, the reset net and the scan enable net). These are the only nets the router may reroute, so the
-rerouted-nets goal is 68. Every other net is held as fixed metal while they
-are routed. The longest new or grown wires and their drivers are:
-
-============================== ========== ========== ==============================
-net                            release    release    driver
-                               2.0 (um)   2.1 (um)
-============================== ========== ========== ==============================
-``eco_limit_set_n_0``          none       654        ``spare_grid0_2_buf_0``
-``eco_limit_match_n_0``        none       619        ``spare_grid1_1_buf_1``
-``eco_nibble_n_0``             none       616        ``spare_grid1_1_buf_2``
-``eco_nibble_n_1``             none       276        ``spare_grid0_1_buf_2``
-``eco_limit_match_n_1``        none       271        ``spare_grid0_1_buf_1``
-``eco_limit_set_n_1``          none       270        ``spare_grid0_1_buf_0``
-``_1800_``                     279        355        limit flop, ``sdfrtp_2``
-``_1781_``                     1          72         done flop, ``sdfrtp_1``
-``u_regs._0264_``              10         117        ``nand2_1``
-``net5163``                    2          69         ``clkbuf_1``
-============================== ========== ========== ==============================
-
-The revision nets keep their length (810 and 920 um before, 801 and 934
-after), since each load stays where it was and only its tie output changes.
-Several release 2.0 nets that the fix reads were already within 0.15 to
-0.25 ns of the 0.75 ns slew limit at ss, so each is read from the island
-nearest its wiring. A first layout with the whole fix in the loader island
-took legs of 150 to 365 um from them and broke the slew limit on six of them
-(up to 1.27 ns). Their slews at ss in release 2.0 and 2.1 (the flow's own
-extraction) are:
-
-=================== ============ ============
-net                 2.0 (ns)     2.1 (ns)
-=================== ============ ============
-``_1800_``          0.538        0.705
-``net615``          0.607        0.695
-``u_regs._0264_``   0.228        0.590
-``net1354``         0.505        0.557
-``rebuffer4895``    0.292        0.421
-``net1273``         0.381        0.408
-``net5163``         0.079        0.356
-``_1781_``          0.074        0.280
-=================== ============ ============
-
-``_1800_`` is now 45 ps inside the limit, so a later fix must not load it.
-The spares' own long legs are driven by ``buf_4`` alone. The three legs of
-about 600 um between grid islands break the reach rule of one ``buf_4``
-every 300 um, because no island stands between ``grid1_1`` or ``grid0_2``
-and ``grid0_1``. For such a leg the rule is one ``buf_4`` in each island on
-the way and a diode at the far gate, and the slew at its end is at most
-0.65 ns at ss. At ss a ``buf_4`` drives such a leg in about 0.4 ns. The set and clear paths
-into the flag keep more than 4 ns of slack at ss. The tightest path through
-the fix is the register crossing's bounded path from the address register
-through the read multiplexer into ``cross_rdata[5]``, which the two added
-gates bring to +0.40 ns in the flow's own extraction.
-
-Every new contact to a cell pin is a ``mcon`` via, whose li1 pad lies inside
-the pin. Diffusion, poly, li1, via4 and met5 are unchanged, which the mask
-comparison of the two GDS files shows layer by layer.
+Release 2.1 added the sticky step-limit flag ``STATUS[5]`` and revision 2 in
+metal alone, built from spare cells of the ``grid0_2``, ``grid1_1`` and
+``registers`` islands on release 2.0's routed database. From release 3.0 both
+are in the RTL, so the flag is ordinary logic and the revision ties read 2.
+The ECO's scripts, patches and record stay with commit 7ebe4bf, which
+rebuilds releases 2.0 and 2.1.
 
 Revision in metal
 -----------------
@@ -1098,294 +987,191 @@ release 2.1 both loads of the moved bits are about 800 um away), so the
 whole net is routed again on met1 to met4. Diffusion, poly, li1 and every
 layer below stay those of release 2.0.
 
+Speed grade
+-----------
+
+``martin_ble_fast`` (release 3.0) is the block for a modem whose AFE samples
+at 125 MS/s, with ``clk_core`` at 100 MHz, the same 4/5 of the sample rate. It
+is the same netlist and layout as ``martin_ble``, signed off a second time
+against the speed grade's limits: ``clk_core`` at 10.0 ns at the slow corner
+with the block's uncertainties, and a power goal of 50.0 mW at the typical
+corner with the workload's activity at 100 MHz, the energy per cycle of the
+block's own 40.0 mW at 80 MHz. ``clk_reg``, the shift mode, the die, the pins
+and every other limit are the block's, so a chip can take either part in the
+same slot. The die and pins are release 2.0's, and the abstract is compared
+with release 2.0's pin table in the integration notes.
+
+The register map is release 2.1's, so ``ID`` reads revision 2 on both parts.
+The revision counts register-map changes. The speed grade is a property of
+the part and is not readable in ``ID``.
+
+Budgets at 10 ns
+~~~~~~~~~~~~~~~~
+
+The port budgets keep their values in ns, because the neighbours' delays do
+not shrink with the clock. Inside the block this leaves:
+
+==================== ============== ============= =============
+interface            budget (ns)    inside at     inside at
+                                    12.5 ns       10 ns
+==================== ============== ============= =============
+``ch_*`` in and out  5.0            7.125         4.625
+``tm_*`` in and out  6.8            5.325         2.825
+``reg_*``            9.0 on clk_reg 10.625        10.625
+register crossing    one period     12.5          10.0
+==================== ============== ============= =============
+
+The inside figures take off the 0.375 ns setup uncertainty. The shift mode
+bounds the crossing at 10 ns as well, so one shift constraint serves both
+grades.
+
+Paths at 10 ns
+~~~~~~~~~~~~~~
+
+The first run at 10 ns (run 018) synthesized release 2.1's folded RTL for a
+10 ns clock and laid it out with the block's scripts. The table gives the
+worst setup slack of each class at the slow corner, placed (ideal clock,
+placement parasitics) and routed (built tree, the kit's extraction, after
+the flow's ECO rounds), and release 3.0's sign-off slack (run 019). The SRAM
+rows are estimates, because the macros have a typical view only.
+
+======================================= ========= ========= ==============
+class                                   run 018   run 018   release 3.0,
+                                        placed    routed    sign-off
+======================================= ========= ========= ==============
+SRAM read data, half a cycle late       +2.34     +1.83     met
+SRAM address and data inputs            +2.38     +0.18     met
+greedy step and initial pass (loader)   -0.05     -0.44     +0.22
+lanes, log-domain SNR and sum rate      +0.47     +0.09     met
+search control and history              +0.37     +0.09     met
+Gram matrix and its fanout (front end)  +0.10     +0.05     met
+``tm_ready`` into the packer            -0.61     -0.03     +0.22
+``tm_*`` outputs                        +0.81     +0.10     met
+channel input                           +3.31     +2.18     met
+core reset release (recovery)           +4.68     +4.30     met
+register crossing at 10 ns              +2.62     +0.90     +0.22
+======================================= ========= ========= ==============
+
+Release 3.0's worst setup slack at ss is +0.223 ns in the functional mode,
+and the worst paths are ``tm_ready`` into the packer's buffer tail, the
+register crossing from ``cross_addr`` into ``cross_rdata`` and the greedy
+step's key path, all within 0.03 ns of it.
+
+The SRAM paths keep their margin because the capture register sits at the
+macro. Read data leaves the macro about 0.6 ns after the falling edge, which
+leaves about 4 ns for the wire to the wrapper's register. The lanes need no
+multiplier, and their two log2 stages fit the period. The core reset fans out
+from its synchronizer through a buffer tree that reaches every flop in about
+4 ns, well inside the recovery check.
+
+Fixes
+~~~~~
+
+Two classes needed the RTL. Neither adds a cycle to the search or the step.
+
+``tm_ready``
+  ``tm_ready`` arrives 6.8 ns into the cycle at the east pins and crosses
+  about 1.4 mm of wire to the packer, which the tree's budget keeps near the
+  centre (Floorplan at 10 ns below). It went through the packer's counters,
+  the 66-bit output select and three clock-gate enables. A gate's clock pin
+  sees the clock about 0.9 ns before the mean arrival from which the port
+  delay counts, so an enable had about 1.9 ns after the input delay. Now
+  every register of the output stage gets one next value for a free output
+  and one for a busy one, and ``tm_ready`` picks last. No clock gate reads
+  ``tm_ready``: the output register's gate opens while a word is pending and
+  the free output selects behind it, a new word is written at the buffer's
+  tail whenever one arrives and the tail moves on only if it stays, the count
+  of open words takes an accepted word a cycle late, and the sequence number
+  counts, and DRAIN ends, on the registered ``done``, a cycle after the last
+  word is taken. No port or register read can see these changes.
+
+Word assembly
+  A completed word went from the SRAM read data through the entry compares,
+  the merge and the output select into the output register, with the group
+  size from the register file across the die (8.3 ns of logic). A completed
+  word now leaves from the assembly registers a cycle later, and the carrier
+  count and group size are copied when a map starts. The active
+  configuration cannot change during a map, because ``ch_ready`` stays low
+  from an estimate's last carrier to the map's last word.
+
+Greedy step key path
+  Cycles 3 and 4 of a step key the chosen stream at its new load, and the
+  choice compared the 4-bit winner stream with each stream's index before the
+  cost lookup, a 16-way select of the gap tables, the three-operand sum and
+  the clamp. A decoded copy of the winner stream, 16 flops loaded with it
+  through the winner's gate, removes the compare and its fanout. The step
+  stays six cycles. The decodes of the step's state and cycle still reach
+  the key registers and leave +0.22 ns at sign-off.
+
+================== ======== ======= ==============================================
+fix                cycles   flops   power
+================== ======== ======= ==============================================
+``tm_ready``       0        1       under 0.01 mW
+word assembly      0        19      under 0.01 mW
+decoded winner     0        16      loaded once a step, under 0.01 mW
+================== ======== ======= ==============================================
+
+The search keeps its 72-cycle group period at two lanes, so a 4,096-carrier
+map still takes 36,919 cycles at either clock (the workload run), and the
+greedy step six. No path needs a third lane, and no multicycle path is
+added. The word taken a cycle later adds one cycle to each tone map. At a
+group size of 1 a load word is two bit-table rows, and with the open-word
+count a cycle late a map of 512 groups sends its words in 1,636 cycles
+against 1,295 before, with ``tm_ready`` held high; at sizes 2 to 16 the map
+takes one cycle more. The workload run's total rises from 135,291 to 136,310
+cycles (0.75%).
+
+Floorplan at 10 ns
+~~~~~~~~~~~~~~~~~~
+
+The outline, macro places, pins, grid and spare islands are release 2.0's.
+The plan puts the packer at the ``tm_*`` pins. With the packer held in a
+region at the east edge (x 2,650 to 3,030 um), the ``tm_*`` budgets gained
+0.8 ns at placement, but the clock tree reached those sinks at 3.908 ns at
+ss, over the 3.5 ns limit. The packer therefore stays beside the loader,
+over the bit tables and the precoder memory it reads, and the ``tm_*``
+ports cross the band. Release 3.0 has 3.308 ns of insertion and 0.523 ns of
+skew at ss, 0.1 ns inside both limits.
+
+Global routing leaves about 230 tracks over the adjusted capacity, on about
+0.1% of the die and with free tracks on every edge, in the loader's west
+part where the register file's gap tables (288 bits) fan out to the eight key
+units. A density cap of 45% over that area moved the peak 400 um east and
+raised the total to 287 tracks, padding the loader and register cells by a
+site on each side broke the clock tree's 0.19 ns slew limit, and the
+placer's routability mode left the placement unchanged. Detailed routing
+ends with no violation.
+
+Power
+~~~~~
+
+Sign-off's power check gives 49.16 mW at 100 MHz (an estimate, since the
+SRAMs' share rests on their typical-only model) against the goal of
+50.0 mW, and 39.38 mW at 80 MHz against 40.0 mW. The macros' model charges
+each edge of the clock pin whether the macro is selected or not: 13.81 pJ for
+an SNR bank, 9.39 pJ for a bit table and 9.59 pJ for the precoder memory,
+20.5 mW in all at 100 MHz. A clock gate at each macro's clock pin would cut
+that share to the access rate. It is not built, because the margin holds and
+it would add a gate level to the SRAM clock pins, which the designed tree
+balances against the flops.
+
+The static drop is checked twice: at the Liberty power of the workload run,
+and with each SRAM at the specification's current (4 mA at 80 MHz, 5 mA at
+100 MHz) by configurations that add each macro's remaining share and run the
+drop check alone.
+
+RTL freeze of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of release 3.0 is frozen at commit 6da482a, whose changes are the
+three fixes above on release 2.1's folded RTL. The testbench passes its
+sixteen items at both clocks on it, coverage reaches its bars, and the
+synthesized netlist is proved equal to it.
+
 Compact derivative
 ------------------
 
-``martin_ble_compact`` (release 2.2) puts the engine on a second chip, in a
-slot smaller than the block's die of 5,850,178 um2. Its netlist is the frozen
-RTL with release 2.1's fix made in the RTL, synthesized by the block's script
-and settings, so ``STATUS[5]`` is ordinary logic and the revision ties read 2.
-It keeps the block's testbench, clocks, constraints, memories and port sides,
-and has its own outline, memory places, pins, power grid, spare islands,
-clock tree and routing. Release 2.1 remains the block's hand-off.
-
-The die area is at most 4,095,000 um2 (70% of the block's), a rectangle of
-aspect ratio 1:1 to 2.2:1, and the power goal is 40.0 mW, against release
-2.1's 39.34 mW (an estimate resting on the typical-only SRAM model). Every
-other target is the block's. The settings are in ``flow/compact.tcl``, which
-runs the block's stage scripts. The figures of this section come from the
-derivative's floorplan and placement unless they name the block or a run.
-
-Outline and area
-~~~~~~~~~~~~~~~~
-
-The memory rows set the width. The north row is four SNR macros of 683.10 um
-with channels of 50, 40 and 50 um, 2,872.4 um in all. The south row is four
-bit tables of 455.30 um and the precoder of 479.78 um with channels of 50, 50,
-40 and 50 um (2,490.98 um), an east end of 25 um and a west gap of at least
-the block's 400 um for the clock entry, register port, reset synchronizers and
-crossing. A west gap of 410 um makes the core 2,925.98 um, rounded up to 6,361
-sites (2,926.06 um), and the block's margin of 10.12 um makes the die
-2,946.30 um wide, with the north row centred 26.7 um from each core edge. The
-area limit then allows 4,095,000 / 2,946.30 = 1,389.9 um of height, which
-holds 502 whole rows of 2.72 um inside the block's margin of 10.88 um:
-
-============ =================== ============
-item         size (um)           area (mm2)
-============ =================== ============
-die          2,946.30 x 1,387.20 4.087
-core         2,926.06 x 1,365.44 3.995
-band         2,926.06 x 452.86   1.325
-west gap     409.86 x 473.27     0.194
-============ =================== ============
-
-The die is 4,087,107 um2, 69.86% of the block's, at an aspect ratio of 2.124.
-Counted as in the block, 451,890 um2 of cells and 2,141,959 um2 of macros give
-a starting utilization of 64.92%. Both rows nearly fill the core, so a
-narrower die would need a third row or a column of memories at the cost of a
-macro height (397.5 to 446.5 um) or width, and the band of 452.9 um that two
-rows leave at this area cannot give that up.
-
-The band runs from the bit-table tops at y = 484.15 um (the precoder's top is
-at 428.95 um) to the SNR bottoms at 937.01 um. The cells fill 34.1% of it, or
-29.7% of the band and west gap together. They would fill 15.2% of the block's
-band of about 977 um, so the logic is 2.2 times as dense.
-
-Memory rows
-~~~~~~~~~~~
-
-Each macro has its port-0 data pins (``din0``, ``dout0``, ``wmask0``, met4)
-on its south edge and nine or ten of its address, select, write and clock
-pins (met3) on its west edge, 28 to 185 um from the south edge. The tied-off
-port 1 has its pins mostly on the north and east edges. The block's orientations turn every
-south edge to the band, and each MY and R0 or R180 and MX pair faces its west
-edges into the channel between the pair. Places are lower-left corners:
-
-============ ====== ======== ======== ===========
-macro        orient x (um)   y (um)   row offset
-============ ====== ======== ======== ===========
-u_snr_0      MY     36.80    937.01   22.77
-u_snr_1      R0     770.04   937.01   22.77
-u_snr_2      MY     1,493.16 937.01   22.77
-u_snr_3      R0     2,226.40 937.01   22.77
-u_bits_0     R180   419.52   37.69    26.81
-u_bits_1     MX     925.06   37.69    26.81
-u_prec       MX     1,430.60 31.45    20.57
-u_bits_2     R180   1,950.40 37.69    26.81
-u_bits_3     MX     2,455.94 37.69    26.81
-============ ====== ======== ======== ===========
-
-Keep-out strips, channel-mouth blockages, halos and the alignment to the met4
-pitch are the block's. The channels are the settings snapped to whole sites,
-and the settings are 50.25 um where a channel holds port-0 pins, so that no
-such channel comes out below the 50 um that the block gives those pins. The
-port-0 channels of the four pairs hold 20 met3 pins each and are 50.14 um
-wide in the north row and 50.24 um in the south, and the one between
-u_bits_1 and u_prec (50.24 um) holds the precoder's 9 port-0 pins and 9
-tie-offs. The channels between u_snr_1 and u_snr_2 and between u_prec and
-u_bits_2 hold 12 and 13 tie-offs and are 40.02 um wide. The west gap is
-409.4 um (the block has 438 um and its check asks at least 400 um) and the
-east end 24.9 um.
-
-The arrangement follows the data. The channel stream enters from the west
-into the front end (placed centre 330, 726 um), and the search with the
-history (783, 667 um) stands east of it under the SNR memories it writes. The
-loader (1,660, 709 um) takes the middle, over the precoder and between the
-bit tables of its greedy loop, and the packer (1,934, 561 um) stands east of
-it toward the tone-map pins. The placer packs each unit at 70% density, above
-the block's 60%, for the clock tree's sake (see below). Before the clock
-tree, setup slack at ss is +0.265 ns functional and +3.400 ns in shift.
-Paths at the SRAMs are estimates.
-
-Routing demand
-~~~~~~~~~~~~~~
-
-Each cycle the front end's group buffer sends the search one carrier of 91
-bits (p11 of 19 bits, delta, qr and qi of 20 and the 12-bit determinant
-term). The search forms the multiples the lanes share, and each lane takes
-222 bits (218 shared and a 4-bit entry of its own) and returns 34. These
-interface nets are few beside the units' own wiring. Counted on the placed
-database of the first attempt from each net's bounding box, 436 nets cross
-a vertical cut at x = 550 um (171 of them the search's own), 665 at
-1,340 um, 1,064 at 1,560 um in the loader, and 619 at 2,000 um, while 1,961
-cross a horizontal cut at the band's middle.
-
-Across a vertical cut the band offers 666 met3 tracks (452.9 um at 0.68 um)
-and, at the loader, 810 with the notch above the precoder. The via stacks
-that join each met4 strap to the met1 rails block the met3 track on either
-side of every rail, and the straps alternate nets every 13.8 um, so a met3
-wire longer than about 28 um can use about half of the tracks. The loader's
-1,064 nets therefore need met1 as well as met3, and more than the two
-together offer in a cut, so the loader is where global routing runs short.
-Across a horizontal cut met4 offers 2,544 tracks less about three at each of
-the 213 straps, and met2 6,361, which carry the 1,961 nets.
-
-The global route measures the demand. On the first attempt (run 017) it left
-an overflow of 1,825 tracks, 0.9% of the die above its capacity, the
-tightest gcell at the loader (1,463, 800 um), against 179 tracks on the
-block's release 2.0, and on the second, packed at 70%, 2,880 tracks, 1.5%
-of the die, worst at the precoder's notch (1,352, 483 um). Detailed routing
-ended with no violation on both attempts. A lower placement density spreads the loader but lengthens the
-clock tree (see below), so the logic stays packed and the router's own
-passes take up the overflow. In a 50 um channel the 20 port-0 pins, 40 to
-185 um from the band, take about 13% of its 109 met2 and 45 met4 tracks, and
-a 40 um channel carries 12 or 13 tie-offs on 87 and 37.
-
-Pins
-~~~~
-
-The channel and tone-map ports face the band on the west and east edges, and
-the rest stand on the south edge west of the first bit table (x = 419.98 um).
-A group's ports are spread evenly from its first to its last place, in name
-order and bus bits by index, each on the nearest free track of its layer.
-Places run from the south end of the west and east edges and from the west
-end of the south edge:
-
-========================================================= ===== ================== =====
-ports                                                     edge  place (um)         layer
-========================================================= ===== ================== =====
-``ch_last``, ``ch_ready``, ``ch_valid``                   west  600 to 606         met3
-``ch_data[0]`` to ``ch_data[95]``                         west  620 to 860         met3
-``tm_first``, ``tm_last``, ``tm_ready``, ``tm_valid``     east  620 to 628         met3
-``tm_data[0]`` to ``tm_data[63]``                         east  640 to 840         met3
-``clk_core``                                              south 20                 met2
-``scan_in[0]`` to ``scan_in[8]``                          south 60 to 92           met2
-``scan_en``                                               south 100                met2
-``scan_out[0]`` to ``scan_out[8]``                        south 108 to 140         met2
-``rst_core_n``, ``clk_reg``, ``test_mode``, ``rst_reg_n`` south 150, 160, 170, 180 met2
-``reg_ack``, ``reg_req``, ``reg_we``                      south 190 to 198         met2
-``reg_addr[0]`` to ``reg_addr[11]``                       south 206 to 250         met2
-``reg_wdata[0]`` to ``reg_wdata[31]``                     south 258 to 320         met2
-``reg_rdata[0]`` to ``reg_rdata[31]``                     south 328 to 390         met2
-========================================================= ===== ================== =====
-
-Power grid and drop
-~~~~~~~~~~~~~~~~~~~
-
-The grid is the block's. The lower die has 25 met5 straps on each net, and
-their 50 ends on the west and east edges are the net's supply pins. The drop
-peaks in the middle of the die width. The met4 straps stop at the memory
-halos, so the logic's current (about 44 of the 80 mA, the rest being the
-memories' 4 mA each, which their rings take from the straps above them)
-reaches the rails only through the 8 met5 straps of each net that cross the
-band. By the block's formula, I R / 8 with R = 0.0285 ohm/sq x L / w, 5.5 mA
-a strap, L = 2.946 mm and w = 3.2 um give 18 mV (1.0%) on met5, against the
-block's 7.8 mV. The formula puts all the current at the far end of a
-uniformly loaded strap and counts no met4 path in parallel, so it is an upper
-bound. Scaled by the same ratio, release 2.1's signed-off 2.33 mV and
-2.30 mV (0.130% and 0.128%) become about 5 mV (0.3%). Both are estimates,
-resting on the typical-only SRAM model. The 3% limit is the derivative's
-own, from its pins to the cells, and the chip's grid up to the pins takes
-its share from the chip's budget, as the integration notes say.
-
-Clock entry and insertion
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``clk_core`` enters on met2 at (20, 0) um, and the tree is the block's design
-with two changes of setting: the units are placed at 70% density, and the
-first inverter of the root pair is held at the free site nearest the pin.
-Manhattan distances from the pin on the first attempt's placed database (the
-block's from release 2.0, which release 2.1 keeps) are:
-
-===================================== ============ ============
-sinks                                 derivative   block
-                                      (mm)         (mm)
-===================================== ============ ============
-centre of the ``clk_core`` sinks      1.82         2.00
-tone-map registers                    2.68 to 3.08 2.57 to 2.77
-SNR wrapper registers                 2.03 to 3.28 2.16 to 3.08
-``u_snr_3`` clock pin                 3.19         3.79
-farthest sink from the centre         1.61         1.79
-===================================== ============ ============
-
-Every path runs through the top of the tree at the centre of the sinks, and
-the four level-1 inverters there drive the wires to the centres of their
-quarters. The band is half as tall as the block's, so the same cells spread
-along it: the outer quarter centres stand 0.92 and 1.02 mm from the top,
-against 0.81 mm in the block, and a level-1 inverter drives 0.30 pF at ss
-where the block's latest path had 0.09 pF. On the first attempt the latest
-sinks were the loader's gated flops in the east quarter, at 3.45 ns at ss on
-sign-off's parasitics, 0.05 ns over the 3.4 ns that the releases' margin
-allows. Packing the units at 70% instead of 60% shortens the band that they
-take and with it the level-1 wires, and brings the tree to 3.26 ns at ss on
-the flow's own extraction. The legalizer then took the first root inverter
-200 um from the pin, and the flow's slew repair put a buffer on the long
-port net, which cost 0.24 ns; holding the inverter at the pin avoids that.
-Skew stays near the block's, about 0.5 ns at ss against 0.6 ns. Figures at
-the memories' clock pins are estimates, resting on the typical-only SRAM
-model.
-
-Spare islands of the derivative
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The block's kit stands in its nine unit islands, placed by the names of the
-cells they serve, and in 18 grid islands that keep every point of the band
-within 300 um (width plus height) of a kit. The two grid rows stand 111 um
-inside the band's edges, halos included, and the columns 365 um apart in
-line. A point on a band edge midway between columns is then
-111 + 182.5 = 293.5 um from a kit, the band's west end 185 + 111 = 296 um and
-its east end 186 + 111 = 297 um. The notch of 562 x 55 um above the
-precoder, between the bit tables, lies below the band and is up to 329 um
-from the rows' islands, so ``grid2_0`` stands in it. ``grid2_1`` stands in
-the west gap, which the ``registers`` and ``regport`` islands serve as well.
-On the placed database every point of the band is within 298 um of a kit,
-the notch within 285 um and the west gap within 307 um, the last at the
-gap's south edge beside the scan pins.
-
-=============== ================================ ================================
-island          cells it serves, or its place    clock of its flops
-=============== ================================ ================================
-``frontend``    ``u_frontend.*``                 ``clk_core``
-``lane0``       ``u_search.g_lane[0].*``         ``clk_core``
-``lane1``       ``u_search.g_lane[1].*``         ``clk_core``
-``search``      ``u_search.*`` but the lanes     ``clk_core``
-                (search control and history)
-``loader``      ``u_loader.*`` but the tree      ``clk_core``
-``loader_tree`` ``u_loader.u_tree.*``            ``clk_core``
-``packer``      ``u_packer.*``                   ``clk_core``
-``registers``   ``u_regs.cross_rdata*``, with    ``clk_core``
-                the four revision tie cells
-``regport``     ``u_regport.*``                  ``clk_reg``
-``grid0_0``     band grid, x 195, y 599          ``clk_core``
-``grid0_1``     band grid, x 560, y 599          ``clk_core``
-``grid0_2``     band grid, x 925, y 599          ``clk_core``
-``grid0_3``     band grid, x 1290, y 599         ``clk_core``
-``grid0_4``     band grid, x 1655, y 599         ``clk_core``
-``grid0_5``     band grid, x 2020, y 599         ``clk_core``
-``grid0_6``     band grid, x 2385, y 599         ``clk_core``
-``grid0_7``     band grid, x 2750, y 599         ``clk_core``
-``grid1_0``     band grid, x 195, y 822          ``clk_core``
-``grid1_1``     band grid, x 560, y 822          ``clk_core``
-``grid1_2``     band grid, x 925, y 822          ``clk_core``
-``grid1_3``     band grid, x 1290, y 822         ``clk_core``
-``grid1_4``     band grid, x 1655, y 822         ``clk_core``
-``grid1_5``     band grid, x 2020, y 822         ``clk_core``
-``grid1_6``     band grid, x 2385, y 822         ``clk_core``
-``grid1_7``     band grid, x 2750, y 822         ``clk_core``
-``grid2_0``     band grid, x 1670, y 456         ``clk_core``
-``grid2_1``     band grid, x 70, y 244           ``clk_core``
-=============== ================================ ================================
-
-The 27 islands hold 787 cells and 6,017 um2 with the four revision ties,
-about 1.3% of the standard-cell area.
-
-Scan chains of the derivative
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Chains 0 to 7 hold 1,170 or 1,171 ``clk_core`` flops, a spread of 0.09%, and
-chain 8 the 85 ``clk_reg`` flops, 9,452 in all. Each chain is stitched by
-place, so the heads of some chains stand over 1 mm from their ``scan_in``
-pins and the scan ports' nets cross the south strip. They are timed at
-20 MHz in the shift mode.
-
-Floorplan and scan check
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-The check holds the derivative to the targets of its settings: utilization
-at the floorplan 64.7% +- 0.5 (64.92%), aspect ratio 2.124 +- 0.005 and
-within 1.0 to 2.2, a die area of at most 4,095,000 um2, channels of at least
-40 um, a west gap of at least 400 um, row offsets of 20 to 27 um, the
-block's orientations, the block's pin sides with every south pin under the
-west gap and ``clk_core`` within 40 um of the southwest corner, nine chains
-with the core chains within 5%, signal routing on met1 to met4, and the
-spare cells by island and kind against the tables above.
+``martin_ble_compact`` (release 2.2) is release 2.1's function in a die of
+4,087,107 um2, 69.9% of the block's, for a second chip. Its settings, make
+rules, limits and this section's derivation stay with commit 7ebe4bf, which
+rebuilds it.

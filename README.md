@@ -6,89 +6,76 @@ unitary precoder for every group of eight carriers, smooths the per-stream SNR
 across estimates, loads bits by Levin-Campello tightening under a power budget,
 a target margin and a PSD mask, and sends the grouped tone map to the MAC. It
 is one flat block, `martin_ble`, in SystemVerilog, built for sky130hd with nine
-kit SRAMs at 80 MHz on the fab's approved cell list.
+kit SRAMs on the fab's approved cell list. One layout serves two parts: the
+block at 80 MHz and the speed grade `martin_ble_fast` at 100 MHz, in release
+2.0's die with release 2.0's pins.
 
 ![routed layout](doc/images/layout.png)
 
-The routed layout of release 2.1 (run 016, `runs/016-release-2.1.rst`),
-without fill and supply straps, with the 24 spare cell islands highlighted.
-`doc/images/clock_tree.png` shows release 2.0's clock nets alone, which
-release 2.1 does not change.
+The routed layout of release 3.0 (run 019), without fill and supply straps,
+with the spare cell islands highlighted. `doc/images/clock_tree.png` shows its
+clock nets alone.
 
-**Status: release 2.1 is signed off at the specification's targets and is
-the hand-off.** Its sign-off run with `--record` gave SIGNOFF PASS (30
-passed) on the ECO layout of commit 267f7f1; every project check, the mask
-comparison and `make handoff handoff-check` pass on the same layout.
-`make signoff` from a fresh clone of commit da58c28 rebuilt release 2.0's
-layout and the ECO layout byte for byte and gave SIGNOFF PASS for
-`martin_ble` (30 passed) and `martin_ble_eco` (31 passed), exit 0 (run 016).
-The derivative `martin_ble_compact` (release 2.2), release 2.1's sources in
-a die of 4,087,107 um2 (69.9% of the block's), gave SIGNOFF PASS (29 passed)
-with `--record` on the layout of commit 559605e's scripts, and every project
-check and `make compact-handoff compact-handoff-check` pass on it (run 017,
-picture `doc/images/compact_layout.png`). `make signoff` from a fresh clone
-of commit 039e157 rebuilt all six layout files byte for byte and gave
-SIGNOFF PASS for `martin_ble` (30 passed), `martin_ble_eco` (31) and
-`martin_ble_compact` (30) with the record compared, every project check
-passed, exit 0 in 106 minutes (run 017). Release 2.1 stays the block's
-hand-off. Release history: `runs/README.rst`.
+**Status.** Release 3.0 is signed off at both clocks and is the hand-off:
+both sign-off runs with `--record` gave SIGNOFF PASS (29 passed each) on
+the layout of commits 6da482a (RTL) and dfda6e0 (constraints and flow), and
+every project check and `make handoff handoff-check` passed on it (run 019).
+The clean-checkout `make signoff` of the release is recorded in run 019.
 
 ## Targets and results
 
-The block's figures are from the ECO's sign-off run (`signoff run
-signoff/martin_ble_eco.toml --record`, 8 threads, on the ECO layout of commit
-267f7f1, whose ECO stage scripts are those of c6702e5; recorded in
-`runs/signoff.csv`, run 016) and the project's own checks on the same layout;
-the clock network cells are release 2.0's count (commit 350758b, run 015),
-which release 2.1 keeps. Each is the named figure or item of the sign-off
-report (`setup_slack_MODE_CORNER_ns` and `hold_slack_MODE_CORNER_ns` for
-slack). Every path into or out of an SRAM, and the SRAMs' share of power and
-drop, rests on their typical-only Liberty and is an estimate. The
-derivative's figures are from its sign-off run with `--record` (10 jobs, on
-the layout of commit 559605e's scripts, recorded in `runs/signoff.csv`, run
-017) and the project's own checks on the same layout. Its limits are the
-block's but for a die area of at most 4,095,000 um2 and any aspect ratio
-from 1:1 to 2.2:1.
+Release 3.0's figures are from its two sign-off runs with `--record` (10 jobs
+each, on the layout of commits 6da482a and dfda6e0, recorded in
+`runs/signoff.csv`, run 019) and the project's own checks on the same layout.
+Release 2.1's are from commit 7ebe4bf (run 016). Slacks are the sign-off
+report's `setup_slack_MODE_CORNER_ns` and `hold_slack_MODE_CORNER_ns`. Every
+path into or out of an SRAM, and the SRAMs' share of power and drop, rests on
+their typical-only Liberty and is an estimate.
 
-| target | limit | `martin_ble`, release 2.1 (hand-off; 267f7f1, run 016) | `martin_ble_compact`, release 2.2 (559605e, run 017) | source |
-|---|---|---|---|---|
-| setup, func | slack >= 0 at ss, tt, ff | +0.512 / +3.336 / +4.095 ns | +0.263 / +3.385 / +4.107 ns | sign-off |
-| hold, func | slack >= 0 at ss, tt, ff | +0.300 / +0.154 / +0.092 ns | +0.409 / +0.168 / +0.083 ns | sign-off |
-| setup, shift (20 MHz) | slack >= 0 at ss, tt, ff | +0.512 / +6.441 / +8.873 ns | +0.317 / +6.578 / +8.889 ns | sign-off |
-| hold, shift | slack >= 0 at ss, tt, ff | +0.468 / +0.191 / +0.096 ns | +0.438 / +0.168 / +0.083 ns | sign-off |
-| clock insertion delay | <= 3.5 ns at every corner, 0.1 ns inside since release 2.0 | 3.303 / 1.814 / 1.200 ns (ss / tt / ff) | 3.307 / 1.814 / 1.195 ns | clock report on the sign-off parasitics |
-| clock skew | <= 0.7 ns at every corner, 0.1 ns inside since release 2.0 | 0.497 / 0.260 / 0.171 ns | 0.515 / 0.272 / 0.181 ns | clock report on the sign-off parasitics |
-| `clk_reg` insertion, skew | as above | 1.733 / 0.974 / 0.664 ns, 0.096 / 0.084 / 0.065 ns | 1.479 / 0.814 / 0.557 ns, 0.093 / 0.064 / 0.058 ns | clock report |
-| clock-pin slew at tt | <= 150 ps | 121.0 ps | 112.5 ps | sign-off |
-| power at 80 MHz, typical corner, workload activity | <= 40.0 mW (the releases' own goal) | 39.34 mW, estimate | 38.35 mW, estimate | sign-off, workload run |
-| clock network power | | 9.76 mW | 8.95 mW | power groups on the sign-off run |
-| nets rerouted | <= 68 (twice the 34 that the specification derives) | 34 | not an ECO | sign-off frozen check |
-| cells added, removed, moved, resized | 0 | 0, 0, 0, 0 | not an ECO | sign-off frozen check |
-| changed masks | `mcon` to met4 only | `mcon`, met1, via, met2, via2, met3, via3, met4 | not an ECO (every mask new) | mask comparison of the two GDS files |
-| removed cells in the routed netlist | 0 | 0 | 0 | approved-list check on the final DEF |
-| clock network cells | clock buffers, inverters and gates only | as release 2.0 (350758b, run 015): `clkinv_1` 1,008, `clkinv_2` 174, `clkinv_4` 76, `clkinv_8` 111, `clkbuf_2` 1,504, `clkbuf_4` 495, `clkbuf_8` 154, `sdlclkp_2` 466, `sdlclkp_4` 140, 10 antenna diodes | `clkinv_1` 622, `clkinv_2` 142, `clkinv_4` 77, `clkinv_8` 107, `clkbuf_2` 1,306, `clkbuf_4` 559, `clkbuf_8` 116, `sdlclkp_2` 417, `sdlclkp_4` 149, 6 antenna diodes | approved-list check on the final DEF |
-| static IR drop | <= 3% each rail | 0.130% (2.33 mV) on VDD, 0.128% (2.30 mV) on VSS, estimate | 0.161% (2.89 mV) on VDD, 0.160% on VSS, estimate | sign-off |
-| cells | about 37,000 | 39,669 synthesized in the base, 23 spares used | 40,810 synthesized, 783 spares in 27 islands, none used | synthesis, floorplan and scan check |
-| utilization | 45% at the start | 47.5% routed | 64.92% at the floorplan, 67.4% routed | sign-off |
-| outline, die area | 1.6:1 | 3,059.46 x 1,912.16 um (1.600), 5.850 mm2 | 2,946.30 x 1,387.20 um (2.124), 4,087,107 um2 against its limit of 4,095,000 | sign-off |
-| search of a 4,096-carrier map | <= 36,999 cycles | 36,919 | 36,919 | testbench, workload run |
-| greedy step | <= 6 cycles | 6 | 6 | testbench, workload run |
-| scan | 9 chains, eight balanced within 5% | 1,170 to 1,172 flops (0.17%), 85 on `clk_reg`; every chain shifts, the new flag in chain 2 | 1,170 to 1,171 flops (0.09%), 85 on `clk_reg`; every chain shifts | scan shift simulation of the routed netlist, floorplan and scan check |
-| DRC, LVS, antennas | clean | 0 markers, 12 of 12, 0 | 0 markers, 12 of 12, 0 | sign-off |
-| coverage, mutants | 90% lines and branches; bars | 99.3% / 99.0% of the patched RTL; 28 of 30 and 18 of 20 caught | the same sources: 99.3% / 99.0%; 28 of 30 and 18 of 20 | sign-off |
-| LEF pins against release 2.0 | unchanged | 272 pins, size, layers, shapes and antenna areas equal | its own abstract, 272 pins (integration notes) | hand-off LEF compared once |
+| target | limit | release 3.0 at 80 MHz (`martin_ble`) | release 3.0 at 100 MHz (`martin_ble_fast`) | release 2.1 at 80 MHz | source |
+|---|---|---|---|---|---|
+| setup, func | slack >= 0 at ss, tt, ff | +2.723 / +3.958 / +4.421 ns | +0.223 / +1.458 / +1.921 ns | +0.512 / +3.336 / +4.095 ns | sign-off |
+| hold, func | slack >= 0 at ss, tt, ff | +0.446 / +0.201 / +0.094 ns | +0.446 / +0.201 / +0.094 ns | +0.300 / +0.154 / +0.092 ns | sign-off |
+| setup, shift (20 MHz) | slack >= 0 at ss, tt, ff | +0.454 / +5.154 / +7.093 ns | +0.454 / +5.154 / +7.093 ns | +0.512 / +6.441 / +8.873 ns | sign-off |
+| hold, shift | slack >= 0 at ss, tt, ff | +0.446 / +0.201 / +0.094 ns | +0.446 / +0.201 / +0.094 ns | +0.468 / +0.191 / +0.096 ns | sign-off |
+| clock insertion delay | <= 3.5 ns at every corner, 0.1 ns inside since release 2.0 | 3.308 / 1.813 / 1.201 ns (ss / tt / ff) | the same layout | 3.303 / 1.814 / 1.200 ns | clock report on the sign-off parasitics |
+| clock skew | <= 0.7 ns at every corner, 0.1 ns inside | 0.523 / 0.268 / 0.168 ns | the same layout | 0.497 / 0.260 / 0.171 ns | clock report on the sign-off parasitics |
+| `clk_reg` insertion, skew | as above | 1.363 / 0.740 / 0.497 ns, 0.057 / 0.024 / 0.016 ns | the same layout | 1.733 / 0.974 / 0.664 ns, 0.096 / 0.084 / 0.065 ns | clock report |
+| power, typical corner, workload activity | 80 MHz: <= 40.0 mW (the releases' own goal); 100 MHz: <= 50.0 mW | 39.38 mW, estimate | 49.16 mW, estimate | 39.34 mW, estimate | sign-off, workload run |
+| clock network power | | 9.75 mW | 12.17 mW | 9.76 mW | power groups on the sign-off run |
+| static IR drop, Liberty power | <= 3% each rail | 0.129% (2.32 mV) on VDD and VSS, estimate | 0.161% (2.90 mV) on VDD and VSS, estimate | 0.130% / 0.128%, estimate | sign-off |
+| static IR drop, SRAMs at 4 mA (80 MHz) and 5 mA (100 MHz) | <= 3% each rail | 0.367% (6.61 mV) on VDD, 0.353% (6.36 mV) on VSS, estimate | given in run 019 | not run | `make ir-specified` |
+| removed cells in the routed netlist | 0 | 0 | the same netlist | 0 | approved-list check on the final DEF |
+| clock network cells | clock buffers, inverters and gates only | `clkinv_1` 830, `clkinv_2` 170, `clkinv_4` 47, `clkinv_8` 119, `clkbuf_2` 1,332, `clkbuf_4` 565, `clkbuf_8` 154, `sdlclkp_2` 400, `sdlclkp_4` 175, 9 antenna diodes | the same layout | as release 2.0 | approved-list check on the final DEF |
+| cells | within the locked ceiling of 74,000; about 37,000 asked | 42,908 synthesized, 702 spares in 24 islands, none used | the same netlist | 39,669 in the base | synthesis, floorplan and scan check |
+| utilization | 45% at the start | 45.4% at the floorplan, 47.5% routed | the same layout | 47.5% routed | floorplan log, sign-off |
+| outline, die area, pins | release 2.0's, 1.6:1 | 3,059.46 x 1,912.16 um, 272 pins as release 2.0's pin table | the same layout | the same | sign-off, hand-off pin check |
+| search of a 4,096-carrier map | <= 36,999 cycles | 36,919 | 36,919 | 36,919 | testbench, workload run |
+| greedy step | <= 6 cycles | 6 | 6 | 6 | testbench, workload run |
+| scan | 9 chains, eight balanced within 5% | 1,175 to 1,176 flops (0.09%), 85 on `clk_reg`; every chain shifts | the same netlist | 1,170 to 1,172 (0.17%) | scan shift simulation of the routed netlist, floorplan and scan check |
+| DRC, LVS, antennas | clean | 0 markers, 12 of 12, 0 | the same layout | 0, 12 of 12, 0 | sign-off |
+| global route | no overflow | 225 tracks over the adjusted capacity on 0.1% of the die, 0 edges short of tracks; detailed routing 0 violations | the same layout | 237 tracks over the adjusted capacity | route log |
+| coverage, mutants | 90% lines and branches; bars | 99.3% / 99.1%; 28 of 30 and 17 of 20 caught | the same RTL | 99.3% / 99.0%; 28 of 30, 18 of 20 | sign-off |
 
 ## What is open
 
-- Mutants 4, 20 and 93 survive without a proof: 4 and 93 time out in `make mutant-proofs` and `make mutant-miter`, 20 differs at the precoder SRAM's data pins (`tb/README.rst` argues each).
-- The frozen check counts each new `mcon`'s li1 pad as a li1 change, so the ECO's 32 nets with new contacts are listed under `[frozen] except` in `signoff/martin_ble_eco.toml`; the mask comparison shows li1 and below unchanged.
-- The bench meets a `STATUS[5]` set with a same-cycle clear only on 8-carrier maps with a step limit of 0 and `tm_ready` high.
-- The three repeater legs of about 600 um between grid islands exceed the 300 um reach of one `buf_4`; the specification states the rule they meet (review row G4).
-- `_1800_` (the loader's limit flag) is 45 ps inside the slew limit at ss after the ECO, so a later fix must not load it.
-- Review row E9 (release 1.3) has no test: the RTL was safe by one edge before its fix, and the bench cannot tell the two apart.
-- The gate copies are made in the layout, not in the RTL (`doc/design_review.rst`, C3, D5 and E3).
-- The derivative's global route leaves 2,880 tracks of overflow (1.5% of the die), which detailed routing clears; spreading the loader to lower it lengthened the clock tree over its limit (review row H1, run 017).
-- The derivative's spare islands reach the west gap's south edge, beside the scan pins, at up to 307 um, over the 300 um rule.
+- The global route leaves 225 tracks over the adjusted capacity where the gap tables fan out to the loader's key units; three trials to spread them failed or broke the clock tree (run 019, specification "Floorplan at 10 ns"). Detailed routing clears it.
+- Mutants 3, 20, 92, 94 and 101 survive without a proof: `make mutant-proofs` leaves 3, 92, 94 and 101 undecided and finds 20 different at the precoder SRAM's data pins (`tb/README.rst` argues each).
+- At a group size of 1 the tone map takes 26% longer to send than in release 2.1 (1,636 against 1,295 cycles for 512 groups with `tm_ready` held high), from the open-word count taken a cycle late.
+- The packer stays beside the loader, not at the `tm_*` pins as the plan has it, because the tree reached the east edge at 3.908 ns.
+- Carried over: the bench meets a `STATUS[5]` set with a same-cycle clear only on 8-carrier maps; three ~600 um repeater legs between spare islands (review row G4); review row E9 has no test; the gate copies are made in the layout, not in the RTL.
+
+## Releases
+
+| release | what | commit | rebuild |
+|---|---|---|---|
+| 3.0 | the block at 80 MHz and the fast grade at 100 MHz on one layout, release 2.1's function | 6da482a, dfda6e0 | `make signoff` |
+| 2.2 | derivative `martin_ble_compact` in 70% of the die | 7ebe4bf | `make compact-level-signoff` at that commit |
+| 2.1 | metal-only ECO on 2.0: `STATUS[5]`, revision 2 | 7ebe4bf | `make eco-signoff` at that commit |
+| 2.0 | base layout with spare cells and revision ties | 7ebe4bf | `make level-signoff` at that commit |
+| 1.3 | `MAP_BITS` as an ECO on 1.2 | 3d643bd | see `runs/README.rst` |
+
+The release history is in `runs/README.rst`.
 
 ## Building
 
@@ -100,17 +87,13 @@ signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-check, `signoff run --only lock,design,bench,mutants,coverage`, synthesis, the flow through placement with its checks, the equivalence proof, `signoff run --early` on the placed DEF, the floorplan and scan check and its refusal of a damaged copy, the approved-list check, the reset X check, the scan shift simulation, the ECO's model test and `signoff run --only lock,design,bench` on the ECO configuration, and the derivative's `make compact-ci` |
+| `make ci` | the test command: model self-check, `signoff run --only lock,design,bench,mutants,coverage` at 80 MHz and `--only lock,design,bench` at 100 MHz, synthesis, the flow through placement with its checks, the equivalence proof, `signoff run --early` on the placed DEF for both configurations, the floorplan and scan check and its refusal of a damaged copy, the approved-list check, the reset X check and the scan shift simulation |
 | `make synth`, `make lanes` | synthesis, and the per-unit cell count at two and three lanes |
-| `make floorplan place cts final gds` | the layout stages, each saving its database |
-| `make signoff` | everything from a clean checkout: release 2.0's layout to GDS, its sign-off run and the project's own checks on it (clock report on the sign-off parasitics, power groups, scan shift of the routed netlist, reset X on the RTL, the synthesized and the routed netlist, approved-list check, floorplan and scan check), then release 2.1's ECO, its sign-off run and the same checks on the ECO layout with the mask comparison, then the derivative's (`make compact-level-signoff`); `SIGNOFF_JOBS` sets the sign-off runs' jobs |
-| `make eco-sources`, `make eco-ci`, `make eco-layout`, `make eco-masks` | the patched copy of the frozen sources, the ECO's model test and bench, the ECO stage on release 2.0's routed database, and the comparison of the two GDS files |
-| `make compact-ci` | the derivative's part of `make ci`: its flow through placement with the floorplan and scan check and its refusal of a damaged copy, the equivalence proof of the placed netlist, `signoff run --early` on the placed DEF, and the approved-list check of the placed layout |
-| `make compact-level-signoff` | the derivative's layout to GDS in `build/martin_ble_compact`, its sign-off run and the project's own checks on it; `make compact-TARGET` runs any other target on the derivative |
-| `make power-groups`, `make clock-power` | power by cell group and clock part from a sign-off run, and the clock network's power estimated on a placed database to rank trees |
-| `make handoff`, `make handoff-check` | the hand-off views (GDS, abstract LEF, DEF, routed netlist with and without supplies, Liberty and SPEF per corner, SDC by mode and corner), and their read-back |
-| `make mutant-proofs` | sequential proofs of the surviving mutants with the equivalence checker (fails while any is open) |
-| `make mutant-miter`, `make mutant-miter-bad` | the same mutants by a miter on the open formal tools, and its refusal of a bad patch |
+| `make floorplan place cts final gds picture` | the layout stages, each saving its database |
+| `make signoff` | everything from a clean checkout: the layout to GDS, sign-off of `martin_ble` and `martin_ble_fast`, the drop at the specified SRAM current (`make ir-specified`), and the project's own checks (clock report on the sign-off parasitics, power groups at both clocks, scan shift of the routed netlist, reset X on the RTL, the synthesized and the routed netlist with its refusal of damaged copies, approved-list check, floorplan and scan check); `SIGNOFF_JOBS` sets the sign-off runs' jobs |
+| `make handoff`, `make handoff-check` | the hand-off views (GDS, abstract LEF, DEF, routed netlist with and without supplies, Liberty and SPEF per corner, SDC by corner for each grade's functional mode and for shift), and their read-back |
+| `make power-groups`, `make clock-power` | power by cell group and clock part from a sign-off run, and the clock network's power estimated on a placed database |
+| `make mutant-proofs`, `make mutant-miter` | proofs of the surviving mutants with the equivalence checker and with the open formal tools (each fails while any is open) |
 
 `build/` holds every result and is never committed.
 
@@ -122,12 +105,9 @@ signed off.
 | `rtl/` | one module per file |
 | `model/` | the reference model and the case generator |
 | `tb/`, `tests/cases/` | the testbench and its generated case scripts |
-| `constraints/` | SDC by mode and interface |
-| `flow/` | floorplan, pin table, power grid, placement, scan, spare cells, clock, routing, ECO and GDS scripts |
-| `flow/compact.tcl` | the derivative's settings |
-| `flow/compact.mk` | the derivative's make rules |
+| `constraints/` | SDC by mode, clock and interface; `clocks_func_fast.sdc` for 100 MHz |
+| `flow/` | floorplan, pin table, power grid, placement, scan, spare cells, clock, routing, hand-off and GDS scripts |
 | `checks/` | the project's own checks: clock report, scan shift, reset X, hand-off read-back, power breakdown |
 | `tools/` | the tool layer (see `tools/README.rst`) |
-| `signoff/` | the sign-off configurations of release 2.0, of the ECO and of the derivative, the locked limits, the derivative's limits and the pending list |
-| `eco/` | release 2.1's patches to the frozen RTL, model, case generator, bench and interface, its design file and make rules |
+| `signoff/` | the sign-off configurations of both grades, the drop configurations, the locked limits and the pending list |
 | `runs/` | the runs table, the release history and a record of each run that decided something |
