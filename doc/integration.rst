@@ -156,6 +156,8 @@ case                            rail   drop (mV) drop (%) share of the limit lef
 100 MHz, Liberty power          VSS    2.90      0.161    5.4%               51.10 mV
 80 MHz, 4 mA for each SRAM      VDD    6.61      0.367    12.2%              47.39 mV
 80 MHz, 4 mA for each SRAM      VSS    6.36      0.353    11.8%              47.64 mV
+100 MHz, 5 mA for each SRAM     VDD    8.26      0.459    15.3%              45.74 mV
+100 MHz, 5 mA for each SRAM     VSS    7.94      0.441    14.7%              46.06 mV
 =============================== ====== ========= ======== ================== ================
 
 All figures are estimates, because the SRAM Liberty is typical-only. The

@@ -13,15 +13,16 @@ Before and after
 Worst setup slack at ss in the functional mode, the flow's extraction after
 its ECO rounds and sign-off's on the same layout:
 
-============================================== =========== ============= =========
-layout                                         flow WNS    sign-off WNS  failing
-============================================== =========== ============= =========
-run 018, release 2.1's RTL                     -0.435      -0.207        6
-late select of ``tm_ready``, decoded winner    -0.074      -0.060        5
-that, no ``tm_ready`` in a gate enable, word   -0.079      +0.196        0
+============================================== ================ ================ ==========
+layout                                         flow WNS / TNS   sign-off WNS /   failing
+                                                                TNS              (sign-off)
+============================================== ================ ================ ==========
+run 018, release 2.1's RTL                     -0.435 / -3.492  -0.207 / -0.620  6
+late select of ``tm_ready``, decoded winner    -0.074 / -0.540  -0.060 / -0.152  5
+that, no ``tm_ready`` in a gate enable, word   -0.079 / -0.103  +0.196 / 0       0
 from the assembly registers, map copies
-that, the input-buffer fix (release 3.0)       +0.016      +0.223        0
-============================================== =========== ============= =========
+that, the input-buffer fix (release 3.0)       +0.016 / 0       +0.223 / 0       0
+============================================== ================ ================ ==========
 
 The second layout missed at ``tm_ready`` into ``words_open`` and into the
 output register's gate and its copies (sign-off's setup report):
@@ -90,8 +91,9 @@ floorplan and scan check pass on the final layout.
 
 The drop with each SRAM at the specification's current (``make
 ir-specified``) is 0.367% (6.61 mV) on VDD and 0.353% (6.36 mV) on VSS at
-80 MHz with 4 mA a macro, worst at the precoder memory, against 0.129% at
-the Liberty power.
+80 MHz with 4 mA a macro and 0.459% (8.26 mV) and 0.441% (7.94 mV) at
+100 MHz with 5 mA, worst at the precoder memory, against 0.129% and 0.161%
+at the Liberty power.
 
 Not run here: the hand-off views and their read-back, and the clean-checkout
 ``make signoff``, which the release run gives (run 020).

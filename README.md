@@ -44,7 +44,7 @@ their typical-only Liberty and is an estimate.
 | power, typical corner, workload activity | 80 MHz: <= 40.0 mW (the releases' own goal); 100 MHz: <= 50.0 mW | 39.38 mW, estimate | 49.16 mW, estimate | 39.34 mW, estimate | sign-off, workload run |
 | clock network power | | 9.75 mW | 12.17 mW | 9.76 mW | power groups on the sign-off run |
 | static IR drop, Liberty power | <= 3% each rail | 0.129% (2.32 mV) on VDD and VSS, estimate | 0.161% (2.90 mV) on VDD and VSS, estimate | 0.130% / 0.128%, estimate | sign-off |
-| static IR drop, SRAMs at 4 mA (80 MHz) and 5 mA (100 MHz) | <= 3% each rail | 0.367% (6.61 mV) on VDD, 0.353% (6.36 mV) on VSS, estimate | given in run 019 | not run | `make ir-specified` |
+| static IR drop, SRAMs at 4 mA (80 MHz) and 5 mA (100 MHz) | <= 3% each rail | 0.367% (6.61 mV) on VDD, 0.353% (6.36 mV) on VSS, estimate | 0.459% (8.26 mV) on VDD, 0.441% (7.94 mV) on VSS, estimate | not run | `make ir-specified` |
 | removed cells in the routed netlist | 0 | 0 | the same netlist | 0 | approved-list check on the final DEF |
 | clock network cells | clock buffers, inverters and gates only | `clkinv_1` 830, `clkinv_2` 170, `clkinv_4` 47, `clkinv_8` 119, `clkbuf_2` 1,332, `clkbuf_4` 565, `clkbuf_8` 154, `sdlclkp_2` 400, `sdlclkp_4` 175, 9 antenna diodes | the same layout | as release 2.0 | approved-list check on the final DEF |
 | cells | within the locked ceiling of 74,000; about 37,000 asked | 42,908 synthesized, 702 spares in 24 islands, none used | the same netlist | 39,669 in the base | synthesis, floorplan and scan check |
