@@ -822,8 +822,9 @@ insertion and skew at ss and the inside budgets of the ports.
        run 018's layout, and ``state[1]`` still -0.013 ns in sign-off's.
      - high
      - The layout of release 3.0, synthesized with the decoded winner and
-       the packer's changes, meets the path: ``state[1]`` to
-       ``key_low[4]`` +0.217 ns at ss in sign-off's extraction (run 019).
+       the packer's changes, meets the path: the loader's worst path at
+       ss in sign-off's extraction is +0.229 ns, in the initial pass, and
+       the key path is not among the worst (run 019).
        No seventh cycle is needed. Registering the decodes a cycle early
        was written and proved cycle-equivalent by a miter with invariants
        (k-induction undecided), but synthesis of the loader alone at 10 ns

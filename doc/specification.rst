@@ -1041,21 +1041,22 @@ class                                   run 018   run 018   release 3.0,
 ======================================= ========= ========= ==============
 SRAM read data, half a cycle late       +2.34     +1.83     met
 SRAM address and data inputs            +2.38     +0.18     met
-greedy step and initial pass (loader)   -0.05     -0.44     +0.22
+greedy step and initial pass (loader)   -0.05     -0.44     +0.23
 lanes, log-domain SNR and sum rate      +0.47     +0.09     met
 search control and history              +0.37     +0.09     met
-Gram matrix and its fanout (front end)  +0.10     +0.05     met
+Gram matrix and its fanout (front end)  +0.10     +0.05     +0.24
 ``tm_ready`` into the packer            -0.61     -0.03     +0.22
 ``tm_*`` outputs                        +0.81     +0.10     met
 channel input                           +3.31     +2.18     met
-core reset release (recovery)           +4.68     +4.30     met
-register crossing at 10 ns              +2.62     +0.90     +0.22
+core reset release (recovery)           +4.68     +4.30     +1.74
+register crossing at 10 ns              +2.62     +0.90     +0.45
 ======================================= ========= ========= ==============
 
 Release 3.0's worst setup slack at ss is +0.223 ns in the functional mode,
-and the worst paths are ``tm_ready`` into the packer's buffer tail, the
-register crossing from ``cross_addr`` into ``cross_rdata`` and the greedy
-step's key path, all within 0.03 ns of it.
+at ``tm_ready`` into the packer's buffer tail, followed within 0.02 ns by
+the loader's initial pass (from ``cfg_margin``) and the front end. A
+``met`` in the table is a class that sign-off's report of the worst paths
+does not reach, so its slack is above +0.24 ns.
 
 The SRAM paths keep their margin because the capture register sits at the
 macro. Read data leaves the macro about 0.6 ns after the falling edge, which
@@ -1101,7 +1102,8 @@ Greedy step key path
   the clamp. A decoded copy of the winner stream, 16 flops loaded with it
   through the winner's gate, removes the compare and its fanout. The step
   stays six cycles. The decodes of the step's state and cycle still reach
-  the key registers and leave +0.22 ns at sign-off.
+  the key registers, and the loader's worst path at sign-off, in the
+  initial pass, has +0.229 ns.
 
 ================== ======== ======= ==============================================
 fix                cycles   flops   power

@@ -38,7 +38,7 @@ define layout_run
 	  $(2)/$(notdir $(basename $(1))).log || true
 endef
 
-.PHONY: floorplan place cts clock_repair route final gds picture doc-pictures floorplan_check floorplan_check_bad floorplan-check-final \
+.PHONY: floorplan place cts clock_repair route final gds picture doc-pictures path-classes floorplan_check floorplan_check_bad floorplan-check-final \
 	layout_force
 
 layout_force:
@@ -136,6 +136,16 @@ floorplan_check: $(LAYOUT_DIR)/floorplan/$(LAYOUT_DESIGN).odb $(LAYOUT_DIR)/plac
 	@tail -1 $(LAYOUT_DIR)/check/floorplan/check_floorplan.log
 	$(call layout_run,flow/check_floorplan.tcl,$(LAYOUT_DIR)/check/place,$(LAYOUT_DIR)/place/$(LAYOUT_DESIGN).odb)
 	@tail -1 $(LAYOUT_DIR)/check/place/check_floorplan.log
+
+# worst setup slack by path class at the slow corner: CLASSES_STAGE=place (placement estimate), clock_repair (built
+# tree) or final (the stage's extracted parasitics)
+CLASSES_STAGE ?= final
+classes_settings = $(if $(filter place,$(CLASSES_STAGE)),,TREE_BUILT=1) \
+  $(if $(filter final,$(CLASSES_STAGE)),SPEF_DIR=$(LAYOUT_DIR)/final/spef)
+
+path-classes: $(LAYOUT_DIR)/$(CLASSES_STAGE)/$(LAYOUT_DESIGN).odb
+	$(call layout_run,flow/path_classes.tcl,$(LAYOUT_DIR)/check/classes_$(CLASSES_STAGE),$<,$(classes_settings))
+	@grep '^class ' $(LAYOUT_DIR)/check/classes_$(CLASSES_STAGE)/path_classes.log
 
 # the same check on the routed layout
 floorplan-check-final: $(LAYOUT_DIR)/final/$(LAYOUT_DESIGN).odb

@@ -1,8 +1,8 @@
 # Worst setup slack and failing endpoints of the functional mode at the slow corner, by path class. Run on a stage
 # database (STAGE_DB) with the layout's settings. TREE_BUILT=1 propagates the built clock tree, and SPEF_DIR reads
-# one parasitics file for each corner in place of the placement estimate.
+# one parasitics file for each corner in place of the placement estimate (a routed stage, tree included).
 source flow/setup.tcl
-if {[setting TREE_BUILT 0]} {
+if {[setting TREE_BUILT 0] || [setting SPEF_DIR ""] ne ""} {
   source flow/post_tree.tcl
 } else {
   read_constraints
