@@ -95,5 +95,28 @@ ir-specified``) is 0.367% (6.61 mV) on VDD and 0.353% (6.36 mV) on VSS at
 100 MHz with 5 mA, worst at the precoder memory, against 0.129% and 0.161%
 at the Liberty power.
 
-Not run here: the hand-off views and their read-back, and the clean-checkout
-``make signoff``, which the release run gives (run 020).
+``make handoff handoff-check`` passed on the layout (``HANDOFF CHECK PASS``),
+with the hand-off constraints for ``func``, ``fast`` and ``shift`` at each
+corner equal to the block's own at all 270 ports.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_JOBS=10`` from a fresh clone of commit 7bfc0d0 with an
+empty build folder took 93 minutes and ended with exit 0. It rebuilt the
+layout byte for byte (DEF ``22639caf7fc98403371b40592ad18197``, GDS
+``8f5b4bfae49ba749c8d6a658acf0d0cb``) and gave:
+
+::
+
+  SIGNOFF PASS martin_ble: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS martin_ble_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PARTIAL martin_ble_ir (not signed off): 1 passed (ir, 0.367% / 0.353%)
+  SIGNOFF PARTIAL martin_ble_fast_ir (not signed off): 1 passed (ir, 0.459% / 0.441%)
+
+with the record compared, and every project check passed (clock report,
+power groups at both clocks, routed scan shift, reset X on the RTL, the
+synthesized and the routed netlist with both damaged copies refused,
+approved-list check, floorplan and scan check). ``make handoff
+handoff-check`` in the same clone gave ``HANDOFF CHECK PASS``. CI
+(``.ci/run``) passed from a clean clone of commit 1bcb56b in 13.8 minutes.

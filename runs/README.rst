@@ -234,7 +234,7 @@ the slow corner (ss_100C_1v60) unless a column says otherwise.
      - cells 42,908 synthesized
    * - 019 release 3.0
      - 6da482a, dfda6e0
-     - sign-off, whole, SIGNOFF PASS with --record for martin_ble_fast and martin_ble; every project check PASS
+     - sign-off, whole, SIGNOFF PASS with --record for martin_ble_fast and martin_ble; every project check PASS; hand-off read-back PASS; clean checkout of 7bfc0d0: both SIGNOFF PASS with the record compared, layout byte for byte, every project check PASS, exit 0 in 93 minutes
      - 100 MHz func +0.223, shift +0.454; 80 MHz func +2.723, shift +0.454
      - 0
      - func +0.094 (ff), shift +0.094 (ff)

@@ -20,7 +20,9 @@ clock nets alone.
 both sign-off runs with `--record` gave SIGNOFF PASS (29 passed each) on
 the layout of commits 6da482a (RTL) and dfda6e0 (constraints and flow), and
 every project check and `make handoff handoff-check` passed on it (run 019).
-The clean-checkout `make signoff` of the release is recorded in run 019.
+`make signoff` from a fresh clone of commit 7bfc0d0 rebuilt the layout byte
+for byte and gave SIGNOFF PASS for both (30 passed each, with the record
+compared) and every project check, exit 0 in 93 minutes (run 019).
 
 ## Targets and results
 
