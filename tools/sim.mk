@@ -5,5 +5,5 @@ SIM_THREADS ?= $(THREADS)
 
 # $(1) sources, $(2) top, $(3) log, $(4) file of plusargs or empty. Cells run without delays or specify blocks,
 # from an unknown state. Exit 1 on $fatal, $error or a failed assertion.
-simulate = $(SIM) sim -DFUNCTIONAL -DUNIT_DELAY= -nospecify --seed 1 --threads $(SIM_THREADS) \
+simulate = $(SIM) sim -DFUNCTIONAL -DUNIT_DELAY= $(RTL_DEFINES:%=-D%) -nospecify --seed 1 --threads $(SIM_THREADS) \
 	$(SIM_MODELS) $(1) --top $(2) $(if $(4),-f $(4)) > $(3) 2>&1

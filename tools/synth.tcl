@@ -1,4 +1,5 @@
 # gatesyn tools/synth.tcl out DIR top NAME lanes N rtl FILES sdc FILES liberty FILE macros FILES lef FILES cells FILE threads N
+#   [defines NAMES]
 foreach {key value} $argv { set option($key) $value }
 foreach key {out top lanes rtl sdc liberty macros lef cells threads} {
     if {![info exists option($key)]} { error "synth.tcl: $key is not given" }
@@ -26,7 +27,11 @@ set_keep_registers
 # Logic is still optimised across the borders.
 set_keep_hierarchy -all -across
 
-read_rtl -top $option(top) -parameter LANES=$option(lanes) {*}$option(rtl)
+set define_options {}
+if {[info exists option(defines)]} {
+    foreach name $option(defines) { lappend define_options -define $name }
+}
+read_rtl -top $option(top) -parameter LANES=$option(lanes) {*}$define_options {*}$option(rtl)
 link_design $option(top)
 
 foreach file $option(sdc) { read_sdc -read_dir /opt/signoff $file }

@@ -10,12 +10,12 @@ EQUIV_VERSION = $(shell $(EQUIV) --version)
 # $(4) added to the flow's
 define synthesis
 $(1)/inputs.sha256: $(or $(3),$(RTL)) $(filter-out $(RTL),$(SYNTH_INPUTS)) $(4) tools/synth.tcl tools/unit_cells.tcl FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^),lanes $(2) $$(SYNTH_VERSION))
+	$$(call stamp,$$(filter-out FORCE,$$^),lanes $(2) $$(SYNTH_VERSION)$(if $(RTL_DEFINES), defines $(RTL_DEFINES)))
 
 $(1)/$(DESIGN).v: $(1)/inputs.sha256
 	$(SYNTH) tools/synth.tcl out $(1) top $(DESIGN) lanes $(2) rtl "$(or $(3),$(RTL))" sdc "$(strip $(FLOW_SDC) $(4))" \
 		liberty $(SLOW_LIB) macros "$(SRAM_LIBS)" lef "$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
-		cells $(CELLS_TCL) threads $(THREADS) > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
+		cells $(CELLS_TCL) threads $(THREADS) $(if $(RTL_DEFINES),defines "$(RTL_DEFINES)") > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
 	@grep -E '^(Note: \[(FLOW-04[0-2]|PROOF-001)\]|ERROR)' $(1)/synth.log || true
 	tclsh tools/unit_cells.tcl $(1)/hierarchy.v $(DESIGN) "$(UNIT_MAP)" | tee $(1)/units.txt
 endef
@@ -30,10 +30,10 @@ $(eval $(call synthesis,$(BUILD)/lanes/3,3))
 REFERENCE := $(BUILD)/eqcheck/ref/$(DESIGN).v
 
 $(BUILD)/eqcheck/ref/inputs.sha256: $(RTL) $(SLOW_LIB) $(SRAM_LIBS) FORCE
-	$(call stamp,$(filter-out FORCE,$^),lanes $(LANES) $(SYNTH_VERSION))
+	$(call stamp,$(filter-out FORCE,$^),lanes $(LANES) $(SYNTH_VERSION)$(if $(RTL_DEFINES), defines $(RTL_DEFINES)))
 
 $(REFERENCE): $(BUILD)/eqcheck/ref/inputs.sha256
-	$(SYNTH) ref --top $(DESIGN) -G LANES=$(LANES) --lib $(SLOW_LIB) $(SRAM_LIBS:%=--lib %) \
+	$(SYNTH) ref --top $(DESIGN) -G LANES=$(LANES) $(RTL_DEFINES:%=-D %) --lib $(SLOW_LIB) $(SRAM_LIBS:%=--lib %) \
 		--remove-port scan_out --findings $@.findings -o $@ $(RTL) > $(@D)/ref.log 2>&1 || { cat $(@D)/ref.log; exit 1; }
 
 # proof of netlist $(2) in run folder eqcheck/$(1)
