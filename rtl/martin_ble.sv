@@ -419,6 +419,19 @@ module martin_ble #(
   );
 
   // bit tables
+  // The derivative with two 2 KB macros holds the four banks' rows as bytes of
+  // their words, behind one wrapper with the banks' own interface.
+`ifdef BIT_TABLES_PAIR
+  ble_sram_bits_pair u_bits (
+    .clk   (clk_core),
+    .rst_n (core_rst_n),
+    .csb   (bits_csb),
+    .web   (bits_web),
+    .addr  (bits_addr),
+    .din   (bits_din),
+    .dout  (bits_dout)
+  );
+`else
   ble_sram_bits u_bits_0 (
     .clk   (clk_core),
     .rst_n (core_rst_n),
@@ -462,6 +475,7 @@ module martin_ble #(
     .din   (bits_din[31:24]),
     .dout  (bits_dout[31:24])
   );
+`endif
 
   // precoder memory
   ble_sram_prec u_prec (
