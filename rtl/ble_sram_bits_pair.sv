@@ -35,14 +35,9 @@ module ble_sram_bits_pair (
   assign word       = bank_addr[9:1];
   assign byte_write = selected & ~web;
 
-  // one bank address and one direction a cycle
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      if (selected[bank]) begin
-        assert (addr[10*bank +: 10] == bank_addr) else $error("bit tables: banks selected with different rows");
-        assert (web[bank] == !write) else $error("bit tables: read and write in one cycle");
-      end
-    end
+  // one row and one direction a cycle
+  for (genvar bank = 0; bank < 4; bank++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n) selected[bank] |-> addr[10*bank +: 10] == bank_addr && web[bank] == !write);
   end
 
   // carriers 0 to 3 of each group

@@ -431,6 +431,9 @@ module martin_ble #(
     .din   (bits_din),
     .dout  (bits_dout)
   );
+
+  // the loader and the packer never use the bit tables in the same cycle
+  assert property (@(posedge clk_core) disable iff (!core_rst_n) !(!(&loader_bits_csb) && !(&packer_bits_csb)));
 `else
   ble_sram_bits u_bits_0 (
     .clk   (clk_core),
