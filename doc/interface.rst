@@ -104,6 +104,27 @@ bits   header field
 63:61  zero
 ====== ==========================================================
 
+With ``tm_ready`` held high, a map takes T cycles of ``clk_core``, counted
+from the cycle in which ``tm_valid`` rises with the header to the cycle of
+the word with ``tm_last``, both included::
+
+  T = ceil(N/16) + N/4 + 5 + B
+  B = 2 x floor(N/24)          at S = 1
+  B = 0                        at S = 2 to 16
+
+The packer reads one memory row a cycle, ceil(N/16) rows of precoder indices
+and N/4 bit-table rows of four carriers, and keeps at most three words in
+flight between the first read of a word and its acceptance. At S = 1 a load
+word is two rows, so the load words leave at three every eight cycles instead
+of one every two, and B is the difference. When N is over 128 and N mod 128
+is 8 to 48, the last precoder word has one to three rows, and a map at S = 1
+or 2 can take up to 3 cycles more than T.
+
+While ``tm_ready`` is low the map simply waits, and it goes on when
+``tm_ready`` rises. The rate check (``make tonemap-rate``) measures T in
+simulation at every S for N = 8, 24, 136, 512, 1,000, 4,088 and 4,096 and
+compares it with this section.
+
 A map cut short by a ``clk_core`` reset ends without ``tm_last``. The MAC
 discards any unfinished map when it sees ``tm_first``, so the next map is
 found even when its word count equals the remainder of the old one.

@@ -255,6 +255,15 @@ RTL of commit 6da482a with the flow of dfda6e0 closed both grades with
 SIGNOFF PASS and every project check (run 019). The ECO's and the
 derivative's configurations, patches and scripts left main with this
 release, and commit 7ebe4bf rebuilds releases 2.0, 2.1 and 2.2.
+The tone map leaves more slowly, because a completed word is now taken from
+the assembly registers a cycle later and the open-word count takes an
+accepted word a cycle late. With ``tm_ready`` held high a map takes one cycle
+more at group sizes 2 to 16, and at size 1, where a load word is two
+bit-table rows, a map of 4,096 carriers (512 groups of eight) takes 1,625
+cycles from header to last word against release 2.1's 1,284
+(``make tonemap-rate``, and its testbench on the RTL of a1ac9e3), or 1,636
+against 1,295 counted from the packer's start as in the specification
+(Speed grade, Fixes).
 
 Release 2.2 (run 017) adds the derivative ``martin_ble_compact``: release
 2.1's sources, synthesized by the block's script, in a die of 2,946.30 x
