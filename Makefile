@@ -11,8 +11,10 @@ SHELL := /bin/bash
 
 all: synth
 
-# design, from design.json
-RTL := $(shell jq -r '.files[]' design.json)
+# design, from design.json (a derivative names its own)
+DESIGN_JSON := design.json
+RTL := $(shell jq -r '.files[]' $(DESIGN_JSON))
+RTL_DEFINES := $(shell jq -r '(.defines // [])[]' $(DESIGN_JSON))
 # The one layout closes at the fast grade's 100 MHz and is signed off at both clocks.
 FLOW_SDC := $(shell jq -r '.flow.sdc[]' design_fast.json)
 CLOCKS := clk_core clk_reg
@@ -83,7 +85,7 @@ NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 SYNTH_INPUTS := $(RTL) $(FLOW_SDC) $(SLOW_LIB) $(TECH_LEF) $(CELL_LEF) $(SRAM_LIBS) $(SRAM_LEFS) $(CELLS_TCL)
 UNIT_MAP := ble_frontend {front end} ble_lane {search lanes} ble_search {search control} ble_history history \
 	ble_loader {bit loader} ble_packer packer ble_regs registers ble_regport registers \
-	ble_sram_snr wrappers ble_sram_bits wrappers ble_sram_prec wrappers ble_clock_gate wrappers \
+	ble_sram_snr wrappers ble_sram_bits wrappers ble_sram_bits_pair wrappers ble_sram_prec wrappers ble_clock_gate wrappers \
 	ble_sync wrappers ble_reset_sync wrappers
 
 synth: $(NETLIST)
@@ -110,6 +112,9 @@ export SRAM_LEF_DIR := $(VIEWS)
 include tools/tools.mk
 include flow/layout.mk
 include checks/checks.mk
+include checks/compare.mk
+include checks/tonemap_rate.mk
+include flow/consolidated.mk
 
 # the flow reads and hashes the SRAM views, so they come first
 $(BUILD)/floorplan/inputs.sha256: $(SRAM_LIBS) $(SRAM_LEFS)
@@ -153,7 +158,8 @@ check-cells-fault: $(NETLIST) $(CELLS_TCL) $(SRAM_LEFS)
 
 # sign-off
 # The sign-off runs may take more jobs than the layout's fixed thread count, which the layout's repeatability needs.
-# The one layout is signed off twice: as the block at 80 MHz and as the fast speed grade at 100 MHz.
+# The block's one layout is signed off twice: as the block at 80 MHz and as the fast speed grade at 100 MHz. A
+# derivative leaves FAST_CONFIG empty.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 FAST_CONFIG := signoff/$(DESIGN)_fast.toml
 FAST_SIGNOFF_OUT := build/signoff/$(DESIGN)_fast
@@ -161,24 +167,31 @@ SIGNOFF_JOBS ?= $(THREADS)
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out build/signoff/bench$(BENCH_SUFFIX)
 
 bench-fast:
 	signoff run $(FAST_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/bench_fast
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(SIGNOFF_OUT)_early
-	signoff run $(FAST_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(FAST_SIGNOFF_OUT)_early
+	$(if $(FAST_CONFIG),signoff run $(FAST_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(FAST_SIGNOFF_OUT)_early)
 
 early-synth: $(NETLIST)
-	signoff run $(FAST_CONFIG) --early $(NETLIST) -j $(THREADS) --out $(FAST_SIGNOFF_OUT)_early_synth
+	signoff run $(or $(FAST_CONFIG),$(SIGNOFF_CONFIG)) --early $(NETLIST) -j $(THREADS) --out $(SIGNOFF_OUT)_early_synth
 
-# Both sign-off runs on the one layout, the drop at the specification's SRAM current for each grade, then the
-# project's own checks. Every one runs, and any miss fails.
-signoff: $(FINAL_DEF) $(FINAL_GDS) $(NETLIST)
+# The block's layout at both grades, then the derivative's. Every one runs, and any miss fails.
+signoff:
+	status=0; \
+	$(MAKE) level-signoff || status=1; \
+	$(MAKE) consolidated-level-signoff || status=1; \
+	exit $$status
+
+# One layout's sign-off runs (each grade), the drop at the specification's SRAM current for each grade, then the
+# project's own checks.
+level-signoff: $(FINAL_DEF) $(FINAL_GDS) $(NETLIST)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
-	signoff run $(FAST_CONFIG) -j $(SIGNOFF_JOBS) --out $(FAST_SIGNOFF_OUT) || status=1; \
+	$(if $(FAST_CONFIG),signoff run $(FAST_CONFIG) -j $(SIGNOFF_JOBS) --out $(FAST_SIGNOFF_OUT) || status=1;) \
 	$(MAKE) ir-specified || status=1; \
 	$(MAKE) signoff-checks || status=1; \
 	exit $$status
@@ -187,14 +200,14 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) $(NETLIST)
 # Liberty power. These configurations run the ir check alone.
 ir-specified: $(FINAL_DEF) $(NETLIST)
 	status=0; \
-	signoff run signoff/$(DESIGN)_ir.toml --only ir -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)_ir || status=1; \
-	signoff run signoff/$(DESIGN)_fast_ir.toml --only ir -j $(SIGNOFF_JOBS) --out $(FAST_SIGNOFF_OUT)_ir || status=1; \
+	signoff run $(SIGNOFF_CONFIG:.toml=_ir.toml) --only ir -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)_ir || status=1; \
+	$(if $(FAST_CONFIG),signoff run $(FAST_CONFIG:.toml=_ir.toml) --only ir -j $(SIGNOFF_JOBS) --out $(FAST_SIGNOFF_OUT)_ir || status=1;) \
 	exit $$status
 
 signoff-checks: $(FINAL_DEF) $(NETLIST)
 	status=0; \
 	$(MAKE) clock-report-signoff power-groups || status=1; \
-	$(MAKE) power-groups SIGNOFF_OUT=$(FAST_SIGNOFF_OUT) CHECKS_DIR=$(BUILD)/checks/fast || status=1; \
+	$(if $(FAST_CONFIG),$(MAKE) power-groups SIGNOFF_OUT=$(FAST_SIGNOFF_OUT) CHECKS_DIR=$(BUILD)/checks/fast || status=1;) \
 	$(MAKE) scan-shift-routed || status=1; \
 	$(MAKE) reset-x reset-x-routed reset-x-routed-bad || status=1; \
 	$(MAKE) check-cells-layout CHECK_CELLS_DEF=$(FINAL_DEF) || status=1; \
@@ -206,6 +219,7 @@ model-check:
 
 ci: model-check bench bench-fast early equiv-place floorplan_check floorplan_check_bad check-cells-fault reset-x scan-shift
 	$(MAKE) check-cells-layout CHECK_CELLS_DEF=$(PLACED_DEF)
+	$(MAKE) consolidated-ci
 
 clean:
 	rm -rf $(BUILD) build/signoff

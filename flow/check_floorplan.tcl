@@ -26,6 +26,11 @@ set aspect_tolerance 0.005
 set row_offset_range {20.0 27.0}
 set channel_least 50.0
 set west_gap_least 400.0
+set target_memories {4 4 1}
+set target_north_orients {MY R0 MY R0}
+set target_south_orients {R180 MX MX R180 MX}
+# the precoder's place in the south row from the west, the middle when empty
+set target_prec_slot {}
 set clock_port_corner 40.0
 set target_chains 9
 set target_core_chains 8
@@ -130,10 +135,10 @@ if {$placed} {
 }
 
 # memories
-proc by_master {name} {
+proc by_master {name pattern} {
   set found {}
   foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] getName] eq $name} {
+    if {[[$inst getMaster] getName] eq $name && [string match $pattern [$inst getName]]} {
       lappend found [list $inst [[$inst getBBox] xMin]]
     }
   }
@@ -157,18 +162,19 @@ proc port0_side {inst} {
   return [expr {$mean - [$box yMin] < [$box yMax] - $mean ? "south" : "north"}]
 }
 
-set snr_banks [by_master $snr_master]
-set bits_banks [by_master $bits_master]
-set prec_banks [by_master $prec_master]
-if {[llength $snr_banks] != 4 || [llength $bits_banks] != 4 || [llength $prec_banks] != 1} {
+set snr_banks [by_master $snr_master $snr_pattern]
+set bits_banks [by_master $bits_master $bits_pattern]
+set prec_banks [by_master $prec_master $prec_pattern]
+if {[list [llength $snr_banks] [llength $bits_banks] [llength $prec_banks]] ne $target_memories} {
   miss "memories found: [llength $snr_banks] smoothed SNR, [llength $bits_banks] bit tables, [llength $prec_banks] precoder"
 } else {
   set north_row $snr_banks
   set south_row [lmap entry [lsort -integer -index 1 [lmap inst [concat $bits_banks $prec_banks] {list $inst [[$inst getBBox] xMin]}]] {lindex $entry 0}]
-  if {[[[lindex $south_row 2] getMaster] getName] ne $prec_master} {
-    miss "the precoder memory is not in the middle of the south row"
+  set prec_slot [expr {$target_prec_slot eq "" ? [llength $south_row] / 2 : $target_prec_slot}]
+  if {[[lindex $south_row $prec_slot] getName] ne [[lindex $prec_banks 0] getName]} {
+    miss "the precoder memory is not at place $prec_slot of the south row"
   }
-  foreach row {north south} insts [list $north_row $south_row] orients {{MY R0 MY R0} {R180 MX MX R180 MX}} {
+  foreach row {north south} insts [list $north_row $south_row] orients [list $target_north_orients $target_south_orients] {
     set names [lmap inst $insts {$inst getName}]
     foreach inst $insts orient $orients {
       set box [$inst getBBox]

@@ -233,6 +233,20 @@ while {[llength $slow_nets] > 0 && $slew_round < 2} {
     }
     set x [expr {($driver_x + $load_x / $loads) / 2.0 / $dbu}]
     set y [expr {($driver_y + $load_y / $loads) / 2.0 / $dbu}]
+    # A held driver, such as an input port's buffer, keeps its output: the
+    # buffer is put ahead of the loads instead.
+    if {[[$driver getInst] isDoNotTouch]} {
+      set load_pins {}
+      foreach pin [get_pins -of_objects [get_nets $net_name]] {
+        if {[get_property $pin direction] eq "input"} {
+          lappend load_pins $pin
+        }
+      }
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $load_pins -location [list $x $y] \
+        -buffer_name slew_eco -net_name slew_eco
+      puts "eco: slew of $net_name after a held driver, buffer at [format {%.1f %.1f} $x $y]"
+      continue
+    }
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $net_name -location [list $x $y] \
       -buffer_name slew_eco -net_name slew_eco
     puts "eco: slew of $net_name, buffer at [format {%.1f %.1f} $x $y]"

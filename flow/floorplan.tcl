@@ -8,10 +8,10 @@ proc dbu {value} {
   return [expr {round($value * $::dbu)}]
 }
 
-proc instances_of {master_name} {
+proc instances_of {master_name {pattern *}} {
   set names {}
   foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] getName] eq $master_name} {
+    if {[[$inst getMaster] getName] eq $master_name && [string match $pattern [$inst getName]]} {
       lappend names [$inst getName]
     }
   }
@@ -76,11 +76,12 @@ set core_ly [microns [$core yMin]]
 set core_uy [microns [$core yMax]]
 
 # memory rows
-set snr_banks [instances_of $snr_master]
-set bits_banks [instances_of $bits_master]
-set prec_banks [instances_of $prec_master]
-if {[llength $snr_banks] != 4 || [llength $bits_banks] != 4 || [llength $prec_banks] != 1} {
-  error "expected 4 + 4 + 1 memories, found [llength $snr_banks] + [llength $bits_banks] + [llength $prec_banks]"
+set snr_banks [instances_of $snr_master $snr_pattern]
+set bits_banks [instances_of $bits_master $bits_pattern]
+set prec_banks [instances_of $prec_master $prec_pattern]
+set found [list [llength $snr_banks] [llength $bits_banks] [llength $prec_banks]]
+if {$found ne $memory_counts} {
+  error "expected [join $memory_counts { + }] memories, found [join $found { + }]"
 }
 
 proc snap {value step} {
@@ -114,8 +115,12 @@ foreach inst $snr_banks orient $north_orients channel [concat $north_channels 0]
 
 # south row: bit tables with the precoder memory in the middle, port 0 facing
 # the band, and the clock entry and register port in the west gap
-set south_order [list [lindex $bits_banks 0] [lindex $bits_banks 1] [lindex $prec_banks 0] [lindex $bits_banks 2] [lindex $bits_banks 3]]
-set south_orients {R180 MX MX R180 MX}
+set south_order {}
+set south_orients {}
+foreach {kind index orient} $south_slots {
+  lappend south_order [lindex [set ${kind}_banks] $index]
+  lappend south_orients $orient
+}
 set south_row_width [tcl::mathop::+ {*}$south_channels]
 foreach inst $south_order {
   set south_row_width [expr {$south_row_width + [microns [[$inst getMaster] getWidth]]}]
@@ -216,6 +221,18 @@ proc channels {insts} {
 set macro_channels [concat [channels $snr_banks] [channels $south_order]]
 foreach channel $macro_channels {
   create_blockage -region $channel -soft
+}
+
+# pin edges
+# Where the settings ask, a strip along the band side of each memory row is
+# kept free of logic, so that the wires into the port-0 pins there do not
+# compete with the pins of cells placed against the macros.
+lassign $pin_edge_keepout south_keepout north_keepout
+if {$south_keepout > 0} {
+  create_blockage -soft -region [list $south_lx $south_uy $south_ux [expr {$south_uy + $south_keepout}]]
+}
+if {$north_keepout > 0} {
+  create_blockage -soft -region [list $north_lx [expr {$north_ly - $north_keepout}] $north_ux $north_ly]
 }
 
 # taps

@@ -1,5 +1,61 @@
 source flow/setup.tcl
 
+# fanout of the gap tables
+# The cells within a few logic levels of the gap-table registers are padded,
+# so that the eight key units that select from the tables spread along their
+# fanout instead of crowding the routes over one spot. The block's settings
+# name no registers.
+set spread_cells {}
+set front {}
+foreach inst [$block getInsts] {
+  foreach pattern $spread_sources {
+    if {[string match $pattern [$inst getName]]} {
+      lappend front $inst
+      break
+    }
+  }
+}
+set seen [dict create]
+for {set level 0} {$level < $spread_depth} {incr level} {
+  set next {}
+  foreach inst $front {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach sink [$net getITerms] {
+        set target [$sink getInst]
+        set master [$target getMaster]
+        if {[$sink isOutputSignal] || [dict exists $seen [$target getName]] || [$master isBlock] || [$master isSequential]} {
+          continue
+        }
+        dict set seen [$target getName] 1
+        lappend next $target
+      }
+    }
+  }
+  set spread_cells [concat $spread_cells $next]
+  set front $next
+}
+if {[llength $spread_cells] > 0} {
+  set_placement_padding -instances $spread_cells -left $spread_padding -right $spread_padding
+}
+puts "placement: [llength $spread_cells] cells of the gap tables' fanout padded by $spread_padding sites"
+
+# The register file's flops, six or seven pins each, are padded as well
+# where the settings ask, for the routes between them.
+set register_cells {}
+foreach inst [$block getInsts] {
+  if {[string match $register_pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend register_cells $inst
+  }
+}
+if {$register_padding > 0 && [llength $register_cells] > 0} {
+  set_placement_padding -instances $register_cells -left $register_padding -right $register_padding
+  puts "placement: [llength $register_cells] register file flops padded by $register_padding sites"
+}
+
 # first global placement
 # Each unit keeps its cells together at about 60% density instead of
 # spreading them thin over the band, whose free area is six times theirs.

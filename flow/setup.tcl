@@ -170,8 +170,18 @@ set north_channels [lrepeat 3 $macro_channel]
 set south_channels [lrepeat 4 $macro_channel]
 set south_east_end $macro_channel
 set macro_halo 4.0
+set pin_edge_keepout {0 0}
+set route_needs_no_overflow 0
+set relief_rounds 0
+set global_route_options {}
 set west_gap_target 450.0
 set west_gap_min 400.0
+# memories by wrapper, and the south row from west to east
+set snr_pattern u_snr_*
+set bits_pattern u_bits*
+set prec_pattern u_prec*
+set memory_counts {4 4 1}
+set south_slots {bits 0 R180 bits 1 MX prec 0 MX bits 2 R180 bits 3 MX}
 # Memory top edges 0.8 to 1.5 um above a multiple of 6.9 um routed cleanly on
 # this kit, so each memory moves up to 6.9 um off its row offset, away from
 # the core edge, into that phase.
@@ -192,6 +202,11 @@ set supply_pin_length 4.0
 
 # placement settings
 set placement_density 0.60
+set spread_sources {}
+set spread_depth 0
+set spread_padding 0
+set register_pattern u_regs.*
+set register_padding 0
 set chain_count 9
 set core_chains 8
 set chain_balance 0.05

@@ -266,7 +266,17 @@ foreach {island clock patterns excluded} $spare_islands {
     lappend island_cells {*}$revision_ties
   }
 
-  set x [place_island $island $island_cells $x $y]
+  # A start whose rows are broken by blockages moves up five rows at a time.
+  set free_obstacles $obstacles
+  set moves 0
+  while {[catch {place_island $island $island_cells $x $y} placed_x]} {
+    if {![string match "*does not fit*" $placed_x] || [incr moves] > 4} {
+      error $placed_x
+    }
+    set obstacles $free_obstacles
+    set y [expr {$y + 5 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+  }
+  set x $placed_x
   foreach inst $island_cells {
     set master [$inst getMaster]
     set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
