@@ -217,7 +217,8 @@ signoff-checks: $(FINAL_DEF) $(NETLIST)
 model-check:
 	python3 model/test_model.py
 
-ci: model-check bench bench-fast early equiv-place floorplan_check floorplan_check_bad check-cells-fault reset-x scan-shift
+ci: model-check bench bench-fast early equiv-place floorplan_check floorplan_check_bad check-cells-fault reset-x scan-shift \
+	compare compare-bad tonemap-rate tonemap-rate-bad
 	$(MAKE) check-cells-layout CHECK_CELLS_DEF=$(PLACED_DEF)
 	$(MAKE) consolidated-ci
 

@@ -17,9 +17,10 @@ set south_channels {60.0 60.0}
 set south_east_end 25.0
 set west_gap_target 450.0
 
-# strips along the band side of the south and north rows left to the wires
-# into the macros' port-0 pins
-set pin_edge_keepout {20.0 10.0}
+# a strip along the band side of the south row left to the wires into the
+# bit tables' and the precoder's port-0 pins; none along the north row, whose
+# capture registers must stay next to the SNR banks' read data pins
+set pin_edge_keepout {20.0 0}
 
 # power grid: half the block's met4 straps, for the signal tracks beside
 # their via stacks
