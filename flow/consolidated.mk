@@ -11,7 +11,7 @@ CONSOLIDATED_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(CONSOLIDATED_JSON
 	FLOW_SDC="$(shell jq -r '.flow.sdc[]' $(CONSOLIDATED_JSON))" LAYOUT_SETTINGS=flow/consolidated.tcl \
 	LAYOUT_SDC_func="$(CONSOLIDATED_SDC_func)" FAST_CONFIG= HANDOFF_MODES="func shift" \
 	SIGNOFF_CONFIG=signoff/$(CONSOLIDATED).toml SIGNOFF_OUT=build/signoff/$(CONSOLIDATED) \
-	PIN_TABLE_LEVEL="--level $(CONSOLIDATED)"
+	PIN_TABLE_LEVEL="--level $(CONSOLIDATED)" DOC_PICTURE_PREFIX=consolidated_
 
 consolidated-%: FORCE
 	$(CONSOLIDATED_MAKE) $*

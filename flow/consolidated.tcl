@@ -54,8 +54,10 @@ set spread_depth 3
 set spread_padding 5
 set register_padding 2
 
-# routing: congestion relief after the repair on the global routes
+# routing: congestion relief after the repair on the global routes, and a
+# buffer on every SRAM output net routed longer than 100 um
 set relief_rounds 12
+set macro_wire_limit 100
 
 # spare grid: three rows about 300 um apart, 150 um inside the band's edges,
 # islands 290 um apart in line from 145 um inside the core's west edge, so

@@ -190,8 +190,34 @@ proc far_input_ports {} {
   return $nets
 }
 
+# An SRAM's read data pin may drive 27.56 fF, and sign-off read 27.62 fF on
+# a dout0 net of 107 um routed to its capture flop, where the flow's own
+# extraction found no violation (run 020). Where the settings give a limit,
+# every net from a macro output that is routed longer gets a buffer too.
+proc long_macro_outputs {} {
+  set nets {}
+  if {$::macro_wire_limit <= 0} {
+    return $nets
+  }
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getWire] eq "NULL"} {
+        continue
+      }
+      if {[[$net getWire] getLength] > $::macro_wire_limit * $::dbu} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  return $nets
+}
+
 set slew_round 0
-set slow_nets [lsort -unique [concat [open_slew_check] [far_input_ports]]]
+set slow_nets [lsort -unique [concat [open_slew_check] [far_input_ports] [long_macro_outputs]]]
 while {[llength $slow_nets] > 0 && $slew_round < 2} {
   incr slew_round
   set before_pins [net_pins]

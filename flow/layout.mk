@@ -125,9 +125,10 @@ gds: $(LAYOUT_DIR)/final/$(LAYOUT_DESIGN).gds
 picture: $(LAYOUT_DIR)/final/$(LAYOUT_DESIGN).png $(LAYOUT_DIR)/final/$(LAYOUT_DESIGN)_clock.png
 
 # The pictures of the documents: the final layout and its clock nets, cut to a palette so that they stay small.
+DOC_PICTURE_PREFIX ?=
 doc-pictures: picture
-	magick $(LAYOUT_DIR)/final/$(LAYOUT_DESIGN).png -colors 128 PNG8:doc/images/layout.png
-	magick $(LAYOUT_DIR)/final/$(LAYOUT_DESIGN)_clock.png -colors 64 PNG8:doc/images/clock_tree.png
+	magick $(LAYOUT_DIR)/final/$(LAYOUT_DESIGN).png -colors 128 PNG8:doc/images/$(DOC_PICTURE_PREFIX)layout.png
+	magick $(LAYOUT_DIR)/final/$(LAYOUT_DESIGN)_clock.png -colors 64 PNG8:doc/images/$(DOC_PICTURE_PREFIX)clock_tree.png
 
 # floorplan and scan check, on the floorplan and on the placed design
 floorplan_check: $(LAYOUT_DIR)/floorplan/$(LAYOUT_DESIGN).odb $(LAYOUT_DIR)/place/$(LAYOUT_DESIGN).odb

@@ -174,6 +174,7 @@ set pin_edge_keepout {0 0}
 set route_needs_no_overflow 0
 set relief_rounds 0
 set global_route_options {}
+set macro_wire_limit 0
 set west_gap_target 450.0
 set west_gap_min 400.0
 # memories by wrapper, and the south row from west to east
