@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 
 set banks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sky130_sram_2kbyte_1rw1r_32x512_8"} {
+  if {[[$inst getMaster] getName] eq "sky130_sram_2kbyte_1rw1r_32x512_8" && [string match u_snr_* [$inst getName]]} {
     lappend banks [list $inst [[$inst getBBox] xMin]]
   }
 }
