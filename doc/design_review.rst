@@ -888,3 +888,101 @@ insertion and skew at ss and the inside budgets of the ports.
      - low
      - Corrected.
      - sign-off power, ``power/instances.tsv``
+
+Release 3.1
+-----------
+
+The derivative ``martin_ble_consolidated`` was reviewed after its first
+trial layouts and before its layout was kept, by a reviewer who saw the
+requirements, the specification's greedy-step, memory, floorplan, clocking
+and spare sections and its new derivative section, and who worked each case
+through them, the wrapper's RTL and the placed database. Cases that passed
+were the outline (5,211,407 um2 of core at 45%, 662 rows by 6,295 sites, a
+die of 5,314,009 um2 at 1.6001), a step whose cycle-6 write and the next
+step's first read fall on one macro (the write is latched an edge before
+the read, so the read returns the new byte and no bypass is needed), a
+byte-masked write beside a read of the same word (only in neighbouring
+cycles), the packer's two rows a word at group size 1 (alternate macros,
+1,625 cycles for 4,096 carriers as in release 3.0), the write masks of every
+writer, the read data through the new byte multiplexer (+2.74 ns at ss, an
+estimate), the narrowest channel (40.02 um, 12 tie-offs against 87 met2 and
+about 38 free met4 tracks), the farthest macro clock pin (3.60 mm, 2.67 ns
+at ss), the drop with 4 mA a macro (about 7.4 mV, 0.41%) and the chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - The first spare grid (rows at 610, 910 and 1,210 um, islands 600 um
+       apart, the middle row shifted) left the band's northeast corner
+       497 um from a kit, 8.4% of the band and 1,509 placed cells beyond
+       300 um, and the west gap without an island (``u_reg_reset.meta``
+       632 um from one).
+     - medium
+     - Three rows 310 um apart and 150 um inside the band's edges with
+       islands 290 um apart in line, and two islands each in the west gap
+       and the free east end: every point of the band is within 299.5 um of
+       a kit; the notch above the precoder within 315 um and the outer
+       corners of the west gap and the east end within 351 and 355 um. The
+       ``regport`` island still starts at the mean place of the register
+       port's cells, which the placer splits between the west gap and the
+       held words above the west bit-table macro.
+     - the floorplan and scan check against the island table; the distances
+       on the placed database (specification, Spare islands of the
+       derivative). The check does not measure the 300 um reach itself.
+   * - J2
+     - The settings named two specification sections, the spare islands and
+       the scan chains of the derivative, that the draft did not have, so
+       the placed check missed every spare cell.
+     - medium
+     - Both sections written from the placed database.
+     - the floorplan and scan check on the placed and the final layout
+   * - J3
+     - ``make consolidated-level-signoff`` ran a drop configuration at
+       4 mA a macro that did not exist, and the plan's drop estimate spread
+       the macros' current over every strap (4.0 mV) where the north row's
+       16 mA comes through its own seven straps a net (7.4 mV).
+     - medium
+     - ``signoff/martin_ble_consolidated_ir.toml``; the estimate is made row
+       by row.
+     - ``make consolidated-ir-specified`` (run 020)
+   * - J4
+     - The plan's clock budget added up to the 3.5 ns limit with none of the
+       releases' 0.1 ns margin, and its distances were wrong (the top of the
+       tree is 1.97 mm from the pin, not 1.4 mm; ``u_snr_3``'s clock pin
+       3.60 mm, not 4.06 mm).
+     - medium
+     - The budget is 3.4 ns and the derivative is judged by its measured
+       tree; distances corrected.
+     - clock report on sign-off's parasitics (run 020)
+   * - J5
+     - Detailed routing starts with a gcell edge over its adjusted capacity,
+       though the plan said it would not, and the relief rounds repeated the
+       same padding without progress.
+     - low
+     - The rounds stop once their reach is spent or the count rises. The
+       global route still ends with a few edges over by one track each, all
+       with free tracks, and the plan says so; the finding stays open.
+     - route log (run 020)
+   * - J6
+     - The wrapper's assertion cannot see a loader request and a packer
+       request in one cycle, since the top level ORs their rows before the
+       wrapper.
+     - low
+     - ``martin_ble`` asserts, in the derivative, that the loader and the
+       packer never select the bit tables in the same cycle.
+     - every run of the bench on the derivative; ``make compare``
+   * - J7
+     - Figures in the draft disagreed with the layout: 1,897,939 um2 of
+       macros (1,897,943), 50.25 um pair channels (50.14 once snapped), 70
+       band-side pins (72 with two tie-offs), the packer over the east end
+       and the register port in the west gap.
+     - low
+     - Corrected.
+     - none beyond the database

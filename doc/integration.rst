@@ -10,8 +10,9 @@ resets and the scan ports. The ports, registers, streams and reset behaviour
 are described in the Martin-BLE interface document, and the design in the
 Martin-BLE specification.
 
-These notes describe release 3.0, one layout for two parts. As
-``martin_ble`` it is signed off with ``clk_core`` at 80 MHz against the
+These notes describe release 3.0, one layout for two parts, and their last
+section the derivative of release 3.1. As ``martin_ble`` release 3.0 is
+signed off with ``clk_core`` at 80 MHz against the
 block's limits, and as ``martin_ble_fast`` at 100 MHz against the speed
 grade's, for a modem whose AFE samples at 125 MS/s. Its function and
 register map are release 2.1's, so ``ID`` reads 0x424C_E022 (revision 2) on
@@ -490,3 +491,106 @@ Compact derivative
 ``martin_ble_compact`` (release 2.2), release 2.1's function in a die of
 2,946.30 x 1,387.20 um for a smaller slot, is built from commit 7ebe4bf,
 whose integration notes give its abstract, pin table and figures.
+
+Consolidated derivative
+-----------------------
+
+``martin_ble_consolidated`` (release 3.1) is the same module,
+``martin_ble``, with release 3.0's function and register map (``ID`` reads
+0x424C_E022), for a chip that wants two SRAM types and a smaller die. Its
+bit tables are two ``sky130_sram_2kbyte_1rw1r_32x512_8`` in place of four
+``sky130_sram_1kbyte_1rw1r_8x1024_8``, so it holds seven macros: four
+``sky130_sram_2kbyte_1rw1r_32x512_8`` for the SNR store, two more for the
+bit tables, and one ``sky130_sram_1kbyte_1rw1r_32x256_8``. It runs at
+80 MHz only; the 100 MHz grade is release 3.0's. Its ports, clocks,
+constraints, modes and port budgets are the block's at 80 MHz, and so is
+everything these notes say of resets, SRAM models, approved cells and the
+chip's duties. Its own abstract differs in size, pin places and supply
+pins. ``make consolidated-handoff`` builds its views in
+``build/martin_ble_consolidated/handoff`` under the same file names, for the
+functional mode at 80 MHz and for shift, and ``make
+consolidated-handoff-check`` reads them back.
+
+Its figures are from the derivative's sign-off run with ``--record``
+(run 020) and the project's checks on the same layout:
+
+=========================== ====================================================
+item                        derivative
+=========================== ====================================================
+die                         2,915.94 x 1,822.40 um (5,314,009 um2 against the
+                            limit of 5,400,000), core inset 10.12 um in x and
+                            10.88 um in y
+signal pins                 270: ``ch_*`` on met3 on the west edge at y 760 to
+                            1,020 um, ``tm_*`` on met3 on the east edge at y 760
+                            to 980 um, the rest on met2 on the south edge at
+                            x 20 to 390 um, under the macro-free west gap
+supply pins                 met5 strap ends of 4 x 3.2 um, 33 for each net on
+                            each of the west and east edges, ``VDD`` and ``VSS``
+                            alternating at 27.2 um
+``clk_core`` entry          south edge, met2, 20 um from the southwest corner
+insertion at ss / tt / ff   3.148 / 1.734 / 1.152 ns (``clk_core``), 1.767 /
+                            0.973 / 0.655 ns (``clk_reg``), on sign-off's
+                            parasitics
+skew at ss / tt / ff        0.529 / 0.264 / 0.169 ns (``clk_core``), 0.125 /
+                            0.072 / 0.050 ns (``clk_reg``)
+setup slack, func           +0.511 / +3.760 / +4.332 ns at ss / tt / ff
+setup slack, shift          +2.202 / +6.071 / +7.606 ns
+hold slack, func and shift  +0.406 / +0.155 / +0.079 ns
+hand-off views              func +0.086 / +3.743 / +4.324 ns setup and +0.419 /
+                            +0.172 / +0.090 ns hold, shift +2.007 / +6.021 /
+                            +7.586 ns setup, on the kit's extraction
+power, typical corner       38.16 mW with the workload's activity, 10.14 mW of it
+                            in the clock network, 14.92 mW in the SRAMs
+static IR drop              2.62 mV (0.145%) on the worse rail at the Liberty
+                            power and 5.53 mV (0.307%) with 4 mA a macro, from
+                            the supply pins, which leaves 48.5 mV of the 54 mV
+                            to the chip
+macros                      ``u_snr_0`` to ``u_snr_3`` and ``u_bits.u_macro_0``,
+                            ``u_bits.u_macro_1``
+                            (``sky130_sram_2kbyte_1rw1r_32x512_8``), ``u_prec``
+                            (``sky130_sram_1kbyte_1rw1r_32x256_8``)
+=========================== ====================================================
+
+Power, drop and every path at an SRAM rest on the SRAMs' typical-only
+Liberty and are estimates. The chip grid must join all 66 strap ends of each
+net, because the drop was analysed with all of them held at the supply.
+
+The table below is generated from the derivative's routed DEF by
+``flow/pin_table.py`` (``make consolidated-pin-table``), and
+``make consolidated-handoff-check`` fails when it no longer matches the DEF.
+
+.. pin table of martin_ble_consolidated, generated by flow/pin_table.py from the routed DEF
+
+=================== ========= ===== ===== ============================
+port                direction side  layer pin centres (um)
+=================== ========= ===== ===== ============================
+``VSS``             inout     west  met5  y 24.48 to 1,765.28, 33 pins
+``VDD``             inout     west  met5  y 51.68 to 1,792.48, 33 pins
+``ch_last``         in        west  met3  y 759.90
+``ch_ready``        out       west  met3  y 763.30
+``ch_valid``        in        west  met3  y 766.02
+``ch_data[95:0]``   in        west  met3  y 780.30 to 1,019.66
+``clk_core``        in        south met2  x 20.01
+``scan_in[8:0]``    in        south met2  x 60.03 to 91.77
+``scan_en``         in        south met2  x 100.05
+``scan_out[8:0]``   out       south met2  x 107.87 to 140.07
+``rst_core_n``      in        south met2  x 150.19
+``clk_reg``         in        south met2  x 159.85
+``test_mode``       in        south met2  x 169.97
+``rst_reg_n``       in        south met2  x 180.09
+``reg_ack``         out       south met2  x 190.21
+``reg_req``         in        south met2  x 193.89
+``reg_we``          in        south met2  x 198.03
+``reg_addr[11:0]``  in        south met2  x 205.85 to 250.01
+``reg_wdata[31:0]`` in        south met2  x 257.83 to 319.93
+``reg_rdata[31:0]`` out       south met2  x 328.21 to 389.85
+``VSS``             inout     east  met5  y 24.48 to 1,765.28, 33 pins
+``VDD``             inout     east  met5  y 51.68 to 1,792.48, 33 pins
+``tm_first``        out       east  met3  y 759.90
+``tm_last``         out       east  met3  y 762.62
+``tm_ready``        in        east  met3  y 765.34
+``tm_valid``        out       east  met3  y 768.06
+``tm_data[63:0]``   out       east  met3  y 780.30 to 980.22
+=================== ========= ===== ===== ============================
+
+.. end of pin table of martin_ble_consolidated

@@ -1118,9 +1118,11 @@ map still takes 36,919 cycles at either clock (the workload run), and the
 greedy step six. No path needs a third lane, and no multicycle path is
 added. The word taken a cycle later adds one cycle to each tone map. At a
 group size of 1 a load word is two bit-table rows, and with the open-word
-count a cycle late a map of 512 groups sends its words in 1,636 cycles
-against 1,295 before, with ``tm_ready`` held high; at sizes 2 to 16 the map
-takes one cycle more. The workload run's total rises from 135,291 to 136,310
+count a cycle late a map of 4,096 carriers (512 groups of eight) takes
+1,636 cycles from the packer's start against 1,295 before, with
+``tm_ready`` held high (1,625 against 1,284 from the header to the last
+word, the interface document's count); at sizes 2 to 16 the map takes one
+cycle more. The workload run's total rises from 135,291 to 136,310
 cycles (0.75%).
 
 Floorplan at 10 ns
@@ -1177,3 +1179,395 @@ Compact derivative
 4,087,107 um2, 69.9% of the block's, for a second chip. Its settings, make
 rules, limits and this section's derivation stay with commit 7ebe4bf, which
 rebuilds it.
+
+Consolidated derivative
+-----------------------
+
+``martin_ble_consolidated`` (release 3.1) is the engine for a second chip
+that wants two SRAM types instead of three and a smaller die. It keeps the
+four bit tables' contents on two ``sky130_sram_2kbyte_1rw1r_32x512_8``
+macros, the SNR store's type, with byte write masks, in place of the four
+``sky130_sram_1kbyte_1rw1r_8x1024_8``. It has seven macros (four SNR, two
+bit-table, one precoder) and 1,897,943 um2 of macro area against 2,141,959.
+Its function is release 3.0's cycle for cycle: the same ports, registers,
+ID (``0x424C_E022``), lanes, search and step cycles, tone-map words and
+timing. It is signed off at 80 MHz only, and release 3.0 stays the block's
+hand-off at both grades. The figures of this section come from the
+derivative's netlist and layout unless they name the block or a run.
+
+Bit-table memory map
+~~~~~~~~~~~~~~~~~~~~
+
+A group of eight carriers fills one 32-bit word of each macro. Carrier c of
+group g (c = 0 to 7) sits in macro c >> 2, word g, byte c mod 4, with its
+stream 0 load in the byte's low four bits and its stream 1 load in the high
+four, as before. Word g of macro 0 therefore holds what rows 2g of the four
+old banks held, and word g of macro 1 rows 2g + 1:
+
+=================== ========================== ====================
+old place           new place                  carriers
+=================== ========================== ====================
+bank b, row 2g      macro 0, word g, byte b    8g + b, b = 0 to 3
+bank b, row 2g + 1  macro 1, word g, byte b    8g + 4 + b
+=================== ========================== ====================
+
+The wrapper ``ble_sram_bits_pair`` takes the four banks' requests exactly as
+the four wrappers of the block did (``csb``, ``web``, a 10-bit row and a
+byte of data for each bank) and gives the four bytes of read data on the
+same 32-bit bus with the same timing. Bank b's row a becomes word a >> 1 of
+macro a mod 2 and byte b. A macro is selected when any bank is selected and
+the row's low bit names it. Its write mask has bit b set when bank b writes.
+The data of all four banks goes to both macros, and the mask keeps the other
+bytes. Every writer and reader of the bit tables drives one row to all the
+banks that it selects in a cycle:
+
+================================ ============== ============ ====== ================
+access                           banks          row          macro  write mask
+================================ ============== ============ ====== ================
+initial pass, write              all four       2g + h       h      1111
+add pass, read                   all four       2g + h       h      none
+greedy step cycles 1 and 2, read all four       2g, 2g + 1   0, 1   none
+greedy step cycle 6, write       bank c mod 4   2g + h       h      bit c mod 4
+packer, read                     all four       2g + h       h      none
+================================ ============== ============ ====== ================
+
+Here h is 0 for carriers 0 to 3 and 1 for carriers 4 to 7. A read returns
+the whole word, and the wrapper registers byte b of the selected macro's
+``dout0`` on the edge after the falling edge only where bank b was read, so
+the read data reaches the units two cycles after the request, as from the
+block's wrappers. A flag registered with the read names the macro whose data
+is taken.
+
+Two requests in one cycle that need different words of one macro cannot
+occur. Within a unit every access drives one row to the banks it selects
+(the table above), so the banks of one cycle always name one word of one
+macro. Between units, only the loader and the packer use the bit tables,
+and they never run in the same cycle: the packer starts after the loader has
+finished the map, and the next estimate, whose loading would follow, is not
+accepted until the last tone-map word has left (``ch_ready`` is low
+meanwhile). A step that writes its word in cycle 6 and the next step that
+reads it in its cycle 1 fall on different cycles, even where they use one
+macro, so there is still no bypass. Each simulation of the wrapper asserts
+that the selected banks name one row and one direction in every cycle, and
+every run of the testbench passes with those assertions on.
+
+A read and a byte-masked write of the same word never fall in one cycle,
+since a macro takes one request a cycle. A masked write leaves the other
+three bytes as they were, which matches the block, where a step wrote one
+bank and left the others.
+
+Sources
+~~~~~~~
+
+The derivative's sources are the block's, with ``rtl/ble_sram_bits_pair.sv``
+in place of ``rtl/ble_sram_bits.sv`` and the define ``BIT_TABLES_PAIR``, which
+``design_consolidated.json`` gives. In ``martin_ble`` the define selects one
+``ble_sram_bits_pair`` (``u_bits``) in place of the four ``ble_sram_bits``
+(``u_bits_0`` to ``u_bits_3``). Without it the preprocessed source is
+release 3.0's, so release 3.0's netlist, and with it the layout, does not
+change. A parameter would have put the four wrappers into a generate block,
+whose scope renames every instance and net under them in the flattened
+netlist, and with them the layout's names. Synthesis of the block's sources
+after the change gave the netlist of release 3.0 byte for byte.
+
+Outline
+~~~~~~~
+
+The outline follows the block's rule from the derivative's synthesized
+netlist. Counted as in the block (scan twins in, taps, tree and repair out),
+its cells take 447,190 um2 and its seven macros 1,897,943 um2, so 45%
+starting utilization asks for a core of 5,211,407 um2. With the die at
+1.6:1 and the block's margins of 10.12 um in x and 10.88 um in y, the core
+height comes to 1,800.2 um, which rounds to 662 rows of 2.72 um (1,800.64
+um), and the width to 1.6 times the die height less the margins, 6,295 sites
+of 0.46 um (2,895.70 um):
+
+============ =================== ==============
+item         size (um)           area (mm2)
+============ =================== ==============
+die          2,915.94 x 1,822.40 5.314
+core         2,895.70 x 1,800.64 5.214
+band         2,895.70 x 922.06   2.670
+============ =================== ==============
+
+The die is 5,314,009 um2 against the limit of 5,400,000, at an aspect ratio
+of 1.6001, and the starting utilization is 44.98%. The outline is fixed
+with the derivative's RTL at commit 766e13c.
+
+Memory rows
+~~~~~~~~~~~
+
+The north row is the block's: the four SNR macros in MY and R0 pairs, each
+pair facing its port-0 side pins into the channel between them. At 1.6:1 the
+core is 2,895.70 um wide and the four macros take 2,732.4 um, so the
+channels are sized from their pins rather than the block's 60 um. A 2 KB
+macro has ten port-0 side pins (seven address bits, ``csb0``, ``web0``,
+``clk0``) on its west edge in R0 and six port-1 tie-offs on its east edge.
+The two pair channels carry 20 port-0 pins each and are set to 50.25 um,
+which comes to 50.14 um once the macros snap to whole sites, and the channel
+between the pairs carries 12 tie-offs and is 40.02 um wide. The row is
+2,872.9 um long and stands 11.5 um from each core edge.
+
+The south row holds the two bit-table macros with the precoder macro between
+them, west to east ``u_bits.u_macro_0`` (R180), ``u_prec`` (MX) and
+``u_bits.u_macro_1`` (MX), with the block's west gap of 450 um for the clock
+entry, the register port and the reset synchronizers. In R180 and MX the
+macros' port-0 data pins (32 ``din0``, 32 ``dout0``, four ``wmask0``, two
+address bits) and two port-1 tie-offs, 72 pins, face the band, and the side pins of the bit-table macros face
+the precoder, whose own address pins in MX face west. Both channels are
+60 um, as in the block, because each holds the side pins of two macros. The
+row ends at x 2,425.6 um, and the 480 um east of it are band.
+
+The arrangement follows the data. The loader reads the SNR row of a step
+from the north and the bit-table words and precoder words from the south,
+so it stands in the middle of the band over the precoder, with a bit-table
+macro on either side. The wrapper's selects and capture registers stand
+over the precoder too, between the two macros that share its address, data
+and mask. The packer, which reads the bit tables and the precoder macro,
+stands east of the loader toward the ``tm_*`` pins, over the east bit-table
+macro. The front end stands at the ``ch_*`` pins and the search with the
+history under the SNR banks that it writes. The register port's handshake
+and the reset synchronizers stand in the west gap, and the placer puts its
+held words and the register file above the west bit-table macro, between
+the gap and the loader.
+
+============================ ====== ======== ======== ===========
+macro                        orient x (um)   y (um)   row offset
+============================ ====== ======== ======== ===========
+``u_snr_0.u_macro``          MY     21.62    1,371.71 23.33
+``u_snr_1.u_macro``          R0     754.86   1,371.71 23.33
+``u_snr_2.u_macro``          MY     1,477.98 1,371.71 23.33
+``u_snr_3.u_macro``          R0     2,211.22 1,371.71 23.33
+``u_bits.u_macro_0``         R180   460.00   33.11    22.23
+``u_prec.u_macro``           MX     1,202.90 31.45    20.57
+``u_bits.u_macro_1``         MX     1,742.48 33.11    22.23
+============================ ====== ======== ======== ===========
+
+Places are lower-left corners. Keep-out strips between the rows and the core
+edge, the channel-mouth blockages, the halos and the alignment of each
+macro's band-side edge to the met4 pitch are the block's.
+
+Routing demand
+~~~~~~~~~~~~~~
+
+The block's global route ends with about 230 tracks over the adjusted
+capacity where the register file's gap tables (288 bits) fan out to the
+eight key units of the loader, each of which selects two 9-bit entries from
+16 by the load of its carrier. Every gap-table bit goes to a first-level
+multiplexer in each of the eight units, and the placer packs the units into
+one spot beside the registers. With the block's settings the derivative's
+first global route left 286 tracks over on 265 gcell edges, 188 of them
+horizontal, in 0.1% of the die around the loader at (1,300 to 1,450,
+900 to 1,100) um.
+
+The placement spreads those units along the fanout instead. The cells that
+the gap-table registers (``u_regs.active_inc*``, ``u_regs.active_req*``)
+reach through up to three logic levels, 4,392 cells and 26,649 um2, get five
+sites of padding on each side during global placement, so that the units
+spread over about twice the area and the 288 nets run past them as a bus.
+That took the first global route to 24 tracks. The rest stood where wires
+run along the band-side edges of the macros to their port-0 pins and in the
+register file's flops:
+
+- A strip of 20 um along the band side of the south row carries a soft
+  blockage, so that the pins of cells placed against a macro leave the edge
+  to the wires into its data pins. A 2 KB macro has 72 pins on that edge,
+  and the two bit-table macros share every address, data and mask net from
+  one wrapper, so their wires run along both macros' edges. The north row
+  has no such strip: with 10 um there, the SNR banks' capture registers
+  stood far enough from the read data pins that sign-off read 29.07 fF on
+  ``u_snr_3``'s ``dout0[3]`` against the macro's limit of 27.56 fF.
+- The register file's 1,969 flops, with six or seven pins each, get two
+  sites of padding.
+- The met4 straps of the core grid stand at a pitch of 55.2 um instead of
+  the block's 27.6 um. Each strap's via stacks down to the rails block the
+  met2 and met3 tracks beside them, and the drop of the derivative (below)
+  leaves room for half as many straps.
+- Placement runs at a density of 0.55 instead of 0.60.
+
+After the route stage's repair, cells within a gcell of any edge still over
+its adjusted capacity get a site of padding, two from the second round, and
+are legalized again, and their nets are routed again, the reach growing by
+a gcell while the count stays, until the count rises or the reach is spent.
+
+Together these took the first global route from 286 tracks over on 265
+edges to 6 tracks on 6 edges, and the repair on the global routes left 4 on
+3, each edge with free tracks beside it. The relief left 2 edges over by
+one track each at the north row's middle, (1,477 to 1,511, 1,325 to 1,346)
+um, where the history's and the loader's wires run along the row to the
+east pair of SNR banks (run 020). Detailed routing ends with no violation.
+The finding that detailed routing starts only with no edge over therefore
+stays open for the derivative, as for the block (design review row J5).
+Trials that did not reach zero are in run 020: the precoder west of both
+bit tables (106 tracks), the bit tables side by side with the precoder east
+(19 to 36), routability-driven placement, a lower placement density alone,
+and more router rounds, which the router does not take.
+
+Pins
+~~~~
+
+The channel and tone-map ports face the band on the west and east edges, and
+the rest stand on the south edge under the west gap, with ``clk_core`` 20 um
+from the southwest corner. A group's ports are spread evenly from its first
+to its last place, in name order and bus bits by index, each on the nearest
+free track of its layer. Places run from the south end of the west and east
+edges and from the west end of the south edge:
+
+========================================================= ===== ================== =====
+ports                                                     edge  place (um)         layer
+========================================================= ===== ================== =====
+``ch_last``, ``ch_ready``, ``ch_valid``                   west  760 to 766         met3
+``ch_data[0]`` to ``ch_data[95]``                         west  780 to 1,020       met3
+``tm_first``, ``tm_last``, ``tm_ready``, ``tm_valid``     east  760 to 768         met3
+``tm_data[0]`` to ``tm_data[63]``                         east  780 to 980         met3
+``clk_core``                                              south 20                 met2
+``scan_in[0]`` to ``scan_in[8]``                          south 60 to 92           met2
+``scan_en``                                               south 100                met2
+``scan_out[0]`` to ``scan_out[8]``                        south 108 to 140         met2
+``rst_core_n``, ``clk_reg``, ``test_mode``, ``rst_reg_n`` south 150, 160, 170, 180 met2
+``reg_ack``, ``reg_req``, ``reg_we``                      south 190 to 198         met2
+``reg_addr[0]`` to ``reg_addr[11]``                       south 206 to 250         met2
+``reg_wdata[0]`` to ``reg_wdata[31]``                     south 258 to 320         met2
+``reg_rdata[0]`` to ``reg_rdata[31]``                     south 328 to 390         met2
+========================================================= ===== ================== =====
+
+The ``ch_*`` and ``tm_*`` groups sit at the middle of the band's height
+(449.7 to 1,371.7 um), so that the front end and the packer's output
+registers can stand at the band's middle next to them.
+
+Power grid and drop
+~~~~~~~~~~~~~~~~~~~
+
+The grid is the block's (met1 rails, met5 straps of 3.2 um at 54.4 um over
+the whole die, a macro grid joining met5 to each SRAM's met4 ring), with the
+band's met4 straps of 1.6 um at 55.2 um instead of 27.6 um. The die has 33
+met5 straps on each net, and their 66 ends on the west and east edges are
+the net's supply pins, where sign-off feeds the analysis.
+
+By the block's formula, the drop of a met5 strap fed at both ends peaks at
+its middle at I R / 8 with R = 0.0285 ohm/sq x L / w, which is 26.0 ohm for
+L = 2.916 mm and w = 3.2 um. The current is not spread evenly over the 33
+straps of a net, because each macro takes its current from the straps over
+it. At the specification's 4 mA a macro, the north row's 16 mA comes through
+the seven straps of each net over it (y 1,411.7 to 1,738.1 um), 2.29 mA a
+strap and 7.4 mV (0.41%) at the middle of the width. The south row's 12 mA
+over its eight straps a net gives 1.5 mA and 4.9 mV, and the logic's 13 mA
+(release 3.0's 22.9 mW less its SRAMs, at 1.8 V) over the band's 17 straps
+0.8 mA and 2.5 mV. Between met4 straps 55.2 um apart, a met1 rail of
+0.48 um carries a row's current over at most 27.6 um, about 0.1 mV more.
+The worst point, at the middle of the north row, thus drops about 7.5 mV
+(0.42%) of the 54 mV that 3% allows, which leaves room for half the block's
+met4 straps and for the chip's share. ``signoff/martin_ble_consolidated_ir.toml``
+runs sign-off's drop analysis at 4 mA a macro (``make consolidated-ir-specified``).
+The figures rest on the SRAMs' typical-only model and are estimates.
+
+Clock entry and insertion
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk_core`` enters on met2 at (20, 0) um, and the tree is the block's
+design. The farthest macro clock pin, ``clk0`` of ``u_snr_3`` at
+(2,211.2, 1,413.4) um, is 3.60 mm from the pin by Manhattan distance,
+against 3.78 mm for the block's farthest SNR clock pin. Every path runs
+through the top of the tree at the centre of the sinks, about 2.0 mm from
+the pin on the placed database (``clock_tree_3`` at (1,114.6, 873.1) um),
+as in the block. The limit is 3.5 ns and the releases keep 0.1 ns of it, so
+the budget is 3.4 ns. The block's stages (0.85 ns from the pin to the top,
+1.45 ns over three levels, 0.3 ns at the leaf inverter, 0.5 ns at a gate
+copy and 0.4 ns at a bank buffer) add up to 3.5 ns and leave no margin, so
+the derivative is judged by its measured tree: the latest sink of the
+placed tree read 3.21 ns at ss with 0.46 ns of skew, and a tree judged on
+the placed database read about 0.07 ns more on sign-off's parasitics in
+release 2.2. On sign-off's parasitics the derivative's tree has 3.148 ns of
+insertion and 0.529 ns of skew at ss, 1.734 and 0.264 ns at tt and 1.152 and
+0.169 ns at ff (run 020), inside 3.4 and 0.6 ns at every corner.
+
+Spare islands of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's kit stands in its nine unit islands, placed by the names of the
+cells they serve, and in grid islands that keep every point of the band
+within 300 um (width plus height) of a kit, release 2.0's rule. The band is
+922 um tall, so the grid has three rows 310 um apart and 150 um inside its
+edges (y 600, 910 and 1,220 um) with islands 290 um apart in line, from
+145 um inside the core's west edge to 141 um inside its east edge. A point
+midway between two rows and two columns is then 155 + 145 = 300 um from a
+kit, and a point on a band edge 150 + 145 = 295 um. Two islands stand in the
+west gap and two in the free east end of the south row, where the block
+had none. On the placed database every point of the band is within 299.5 um
+of a kit. The notch of 480 x 21 um above the precoder lies up to 315 um from
+one, and the outer corners of the west gap and of the east end, which hold
+the pins and the tie cells but no logic, up to 351 and 355 um.
+
+=============== ================================ ================================
+island          cells it serves, or its place    clock of its flops
+=============== ================================ ================================
+``frontend``    ``u_frontend.*``                 ``clk_core``
+``lane0``       ``u_search.g_lane[0].*``         ``clk_core``
+``lane1``       ``u_search.g_lane[1].*``         ``clk_core``
+``search``      ``u_search.*`` but the lanes     ``clk_core``
+                (search control and history)
+``loader``      ``u_loader.*`` but the tree      ``clk_core``
+``loader_tree`` ``u_loader.u_tree.*``            ``clk_core``
+``packer``      ``u_packer.*``                   ``clk_core``
+``registers``   ``u_regs.cross_rdata*``, with    ``clk_core``
+                the four revision tie cells
+``regport``     ``u_regport.*``                  ``clk_reg``
+``grid0_0``     band grid, x 155, y 600          ``clk_core``
+``grid0_1``     band grid, x 445, y 600          ``clk_core``
+``grid0_2``     band grid, x 735, y 600          ``clk_core``
+``grid0_3``     band grid, x 1025, y 600         ``clk_core``
+``grid0_4``     band grid, x 1315, y 600         ``clk_core``
+``grid0_5``     band grid, x 1605, y 600         ``clk_core``
+``grid0_6``     band grid, x 1895, y 600         ``clk_core``
+``grid0_7``     band grid, x 2185, y 600         ``clk_core``
+``grid0_8``     band grid, x 2475, y 600         ``clk_core``
+``grid0_9``     band grid, x 2765, y 600         ``clk_core``
+``grid1_0``     band grid, x 155, y 910          ``clk_core``
+``grid1_1``     band grid, x 445, y 910          ``clk_core``
+``grid1_2``     band grid, x 735, y 910          ``clk_core``
+``grid1_3``     band grid, x 1025, y 910         ``clk_core``
+``grid1_4``     band grid, x 1315, y 910         ``clk_core``
+``grid1_5``     band grid, x 1605, y 910         ``clk_core``
+``grid1_6``     band grid, x 1895, y 910         ``clk_core``
+``grid1_7``     band grid, x 2185, y 910         ``clk_core``
+``grid1_8``     band grid, x 2475, y 910         ``clk_core``
+``grid1_9``     band grid, x 2765, y 910         ``clk_core``
+``grid2_0``     band grid, x 155, y 1220         ``clk_core``
+``grid2_1``     band grid, x 445, y 1220         ``clk_core``
+``grid2_2``     band grid, x 735, y 1220         ``clk_core``
+``grid2_3``     band grid, x 1025, y 1220        ``clk_core``
+``grid2_4``     band grid, x 1315, y 1220        ``clk_core``
+``grid2_5``     band grid, x 1605, y 1220        ``clk_core``
+``grid2_6``     band grid, x 1895, y 1220        ``clk_core``
+``grid2_7``     band grid, x 2185, y 1220        ``clk_core``
+``grid2_8``     band grid, x 2475, y 1220        ``clk_core``
+``grid2_9``     band grid, x 2765, y 1220        ``clk_core``
+``grid3_0``     band grid, x 120, y 150          ``clk_core``
+``grid3_1``     band grid, x 350, y 150          ``clk_core``
+``grid3_2``     band grid, x 2545, y 150         ``clk_core``
+``grid3_3``     band grid, x 2785, y 150         ``clk_core``
+=============== ================================ ================================
+
+The 43 islands hold 1,219 cells and 8,599 um2 with the four revision ties,
+1.9% of the standard-cell area.
+
+Scan chains of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Chains 0 to 7 hold 1,175 or 1,176 ``clk_core`` flops, a spread of 0.09%,
+and chain 8 the 85 ``clk_reg`` flops. Each chain is stitched by place after
+the first global placement, as in the block, and the chains are timed at
+20 MHz in the shift mode.
+
+Floorplan and scan check
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check holds the derivative to the targets of its settings: utilization
+at the floorplan 45% +- 0.5 (44.98%), aspect ratio 1.6 +- 0.005, a die area
+of at most 5,400,000 um2, channels of at least 40 um, a west gap of at least
+400 um, row offsets of 20 to 27 um, four SNR, two bit-table and one
+precoder macro with the orientations above and the precoder in the middle of
+the south row, the block's pin sides with every south pin under the west gap
+and ``clk_core`` within 40 um of the southwest corner, nine chains with the
+core chains within 5%, signal routing on met1 to met4, and the spare cells by
+island and kind against the tables above.

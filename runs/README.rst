@@ -242,8 +242,46 @@ the slow corner (ss_100C_1v60) unless a column says otherwise.
      - 0
      - die 5,850,178, cells 531,839
 
+   * - 020 release 3.1 derivative, floorplan trials
+     - 766e13c to 7340675
+     - placement, tree and global route of each trial (run 020's table)
+     - placed +0.55 to +1.18
+     - 0
+     - 
+     - 286 tracks with the block's settings, 3 to 323 in the trials
+     - 
+     - die 5,314,009
+   * - 020 release 3.1 derivative, sign-off runs 1 and 2
+     - 7340675
+     - sign-off, whole; FAIL on electrical (SRAM output capacitance 29.07 and 27.62 fF against 27.56)
+     - func +0.511, shift +2.202
+     - 0
+     - func +0.079 (ff), shift +0.079 (ff)
+     - 2 edges over the adjusted capacity by one track, 0 short, 0 router violations
+     - 0 (run 2)
+     - die 5,314,009
+   * - 020 release 3.1 derivative
+     - 49a1c9e
+     - sign-off, whole, SIGNOFF PASS with --record for martin_ble_consolidated; every project check PASS; hand-off read-back PASS
+     - func +0.511, shift +2.202
+     - 0
+     - func +0.079 (ff), shift +0.079 (ff)
+     - 2 edges over the adjusted capacity by one track, 0 short, 0 router violations
+     - 0
+     - die 5,314,009, cells 532,882
+
 Releases
 --------
+
+Release 3.1 (run 020) adds the derivative ``martin_ble_consolidated``:
+release 3.0's function with the bit tables on two
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, selected by the define
+``BIT_TABLES_PAIR`` so that release 3.0's sources and layout stay as they
+were, in a die of 2,915.94 x 1,822.40 um at 80 MHz. Its sign-off run with
+``--record`` gave SIGNOFF PASS on the layout of commit 49a1c9e, and the side
+by side simulation with release 3.0 found no difference at any output in
+any cycle of the bench's runs. Release 3.0 stays the block's hand-off at
+both grades.
 
 Release 3.0 (runs 018 and 019) is a new base of the block with release
 2.1's function re-timed for a 100 MHz ``clk_core``, in release 2.0's die

@@ -17,6 +17,24 @@ martin_ble,setup_slack_ns,0.45382
 martin_ble,synth_cells,42908
 martin_ble,timed_endpoints,54566
 martin_ble,wire_length_um,2.38354e+06
+martin_ble_consolidated,bench_cycles,136313
+martin_ble_consolidated,bench_search_cycles,36919
+martin_ble_consolidated,bench_step_cycles,6
+martin_ble_consolidated,bench_workload_end_ns,508245
+martin_ble_consolidated,bench_workload_start_ns,358
+martin_ble_consolidated,cell_area_um2,532882
+martin_ble_consolidated,core_area_um2,5.21411e+06
+martin_ble_consolidated,die_area_um2,5.31401e+06
+martin_ble_consolidated,excepted_endpoints,8518
+martin_ble_consolidated,exceptions,15
+martin_ble_consolidated,hold_slack_ns,0.079133
+martin_ble_consolidated,max_delays_ns,47.5
+martin_ble_consolidated,period_ns,12.5
+martin_ble_consolidated,power_mw,38.1632
+martin_ble_consolidated,setup_slack_ns,0.510834
+martin_ble_consolidated,synth_cells,39626
+martin_ble_consolidated,timed_endpoints,54793
+martin_ble_consolidated,wire_length_um,2.501e+06
 martin_ble_fast,bench_cycles,136492
 martin_ble_fast,bench_search_cycles,36919
 martin_ble_fast,bench_step_cycles,6
