@@ -218,7 +218,7 @@ model-check:
 	python3 model/test_model.py
 
 ci: model-check bench bench-fast early equiv-place floorplan_check floorplan_check_bad check-cells-fault reset-x scan-shift \
-	compare compare-bad tonemap-rate tonemap-rate-bad
+	compare compare-bad assertions-bad tonemap-rate tonemap-rate-bad
 	$(MAKE) check-cells-layout CHECK_CELLS_DEF=$(PLACED_DEF)
 	$(MAKE) consolidated-ci
 

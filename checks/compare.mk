@@ -1,6 +1,6 @@
 # Release 3.0 and the derivative with the bit tables on two macros, simulated side by side under the derivative's
 # bench runs. The bench sees release 3.0, and every output of the two is compared at each edge of both clocks.
-.PHONY: compare compare-bad
+.PHONY: compare compare-bad assertions-bad
 
 COMPARE_DIR := $(BUILD)/checks/compare
 COMPARE_BENCH := design_consolidated.json
@@ -82,3 +82,32 @@ compare-bad: $(COMPARE_DIR)/runs/$(COMPARE_BAD_RUN).args $(COMPARE_SOURCES)
 	$(call compare_fault,swap)
 	$(call compare_fault,mask)
 	@echo "the comparison refused both faults of the derivative and the copier the narrowed port"
+
+# The derivative's assertions must fire on two faults of its copy, each on the same short run: the packer reading the
+# bit tables in every cycle, so that it meets the loader's requests, and one bank of the loader's requests on a row of
+# its own. The bench sees release 3.0 and passes, so the assertions alone fail the run.
+ASSERT_BAD_DIR := $(COMPARE_DIR)/assertions_bad
+assert_file_meet := ble_packer.sv
+assert_edit_meet := s/bits_csb_reg  <= !issue_load;/bits_csb_reg  <= 1'b0;/
+assert_where_meet := rtl/pair/martin_ble.sv:
+assert_file_row := ble_loader.sv
+assert_edit_row := s/? bits_word : 10'd0;/? bits_word ^ 10'(bank == 1) : 10'd0;/
+assert_where_row := rtl/pair/ble_sram_bits_pair.sv:
+
+# $(1) fault name
+define assert_fault
+	sed "$(assert_edit_$(1))" $(COMPARE_DIR)/rtl/pair/$(assert_file_$(1)) > $(ASSERT_BAD_DIR)/$(assert_file_$(1))
+	@if cmp -s $(COMPARE_DIR)/rtl/pair/$(assert_file_$(1)) $(ASSERT_BAD_DIR)/$(assert_file_$(1)); then \
+		echo "the $(1) fault was not put in"; exit 1; fi
+	@if $(call simulate,$(filter-out $(COMPARE_DIR)/rtl/pair/$(assert_file_$(1)),$(COMPARE_SOURCES)) \
+		$(ASSERT_BAD_DIR)/$(assert_file_$(1)),$(COMPARE_TOP),$(ASSERT_BAD_DIR)/$(1).log,$<); then \
+		echo "the assertions passed the derivative with the $(1) fault"; exit 1; fi
+	@grep -q '$(assert_where_$(1))' $(ASSERT_BAD_DIR)/$(1).log || { echo "the $(1) fault failed the run elsewhere"; exit 1; }
+	@grep -m 1 '$(assert_where_$(1))' $(ASSERT_BAD_DIR)/$(1).log
+endef
+
+assertions-bad: $(COMPARE_DIR)/runs/$(COMPARE_BAD_RUN).args $(COMPARE_SOURCES)
+	@mkdir -p $(ASSERT_BAD_DIR)
+	$(call assert_fault,meet)
+	$(call assert_fault,row)
+	@echo "the derivative's assertions fired on both faults"

@@ -977,7 +977,10 @@ at ss), the drop with 4 mA a macro (about 7.4 mV, 0.41%) and the chains.
      - low
      - ``martin_ble`` asserts, in the derivative, that the loader and the
        packer never select the bit tables in the same cycle.
-     - every run of the bench on the derivative; ``make compare``
+     - every run of the bench on the derivative; ``make compare``;
+       ``make assertions-bad`` shows this assertion and the wrapper's firing
+       on a packer that reads in every cycle and on a loader request with
+       one bank on a row of its own
    * - J7
      - Figures in the draft disagreed with the layout: 1,897,939 um2 of
        macros (1,897,943), 50.25 um pair channels (50.14 once snapped), 70

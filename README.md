@@ -102,7 +102,7 @@ signed off.
 | `make floorplan place cts final gds picture` | the layout stages, each saving its database |
 | `make signoff` | everything from a clean checkout: the block's layout to GDS, sign-off of `martin_ble` and `martin_ble_fast`, the drop at the specified SRAM current (`make ir-specified`), and the project's own checks (clock report on the sign-off parasitics, power groups at both clocks, scan shift of the routed netlist, reset X on the RTL, the synthesized and the routed netlist with its refusal of damaged copies, approved-list check, floorplan and scan check); then the same for the derivative (`make consolidated-level-signoff`); `SIGNOFF_JOBS` sets the sign-off runs' jobs |
 | `make consolidated-TARGET` | any target of the block for the derivative, in `build/martin_ble_consolidated` with `design_consolidated.json` and `flow/consolidated.tcl` (`consolidated-final`, `consolidated-handoff`, `consolidated-handoff-check`, ...) |
-| `make compare`, `make tonemap-rate` | release 3.0 and the derivative simulated side by side under every bench run, every output compared in every cycle; a tone map's send time by group size against the interface document |
+| `make compare`, `make tonemap-rate` | release 3.0 and the derivative simulated side by side under every bench run, every output compared in every cycle (`make compare-bad` and `make assertions-bad` give it and the derivative's assertions damaged copies); a tone map's send time by group size against the interface document |
 | `make handoff`, `make handoff-check` | the hand-off views (GDS, abstract LEF, DEF, routed netlist with and without supplies, Liberty and SPEF per corner, SDC by corner for each grade's functional mode and for shift), and their read-back |
 | `make power-groups`, `make clock-power` | power by cell group and clock part from a sign-off run, and the clock network's power estimated on a placed database |
 | `make mutant-proofs`, `make mutant-miter` | proofs of the surviving mutants with the equivalence checker and with the open formal tools (each fails while any is open) |
