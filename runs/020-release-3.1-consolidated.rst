@@ -160,3 +160,14 @@ The derivative's power, 38.16 mW against release 3.0's 39.38 mW at
 each macro's model charges its clock pin on every edge (2.23 mW for a 2 KB
 macro, 1.51 mW for a bit table of release 3.0). These figures rest on the
 SRAMs' typical-only model and are estimates.
+
+Continuous integration
+----------------------
+
+``.ci/run`` from a clean clone of commit da9ee35 passed in 1,044 s (17.4
+minutes), with the derivative's bench (``--only lock,design,bench``), its
+flow through placement with the floorplan and scan check and its bad input,
+the equivalence proof of its placed netlist, ``--early`` on its placed DEF
+and the approved-list check added to the block's, and the side-by-side
+comparison and the tone-map rate check with their bad inputs. Commit 0c7fc24
+adds ``make assertions-bad`` to it (two short simulations).
