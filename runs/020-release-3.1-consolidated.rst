@@ -171,3 +171,27 @@ the equivalence proof of its placed netlist, ``--early`` on its placed DEF
 and the approved-list check added to the block's, and the side-by-side
 comparison and the tone-map rate check with their bad inputs. Commit 0c7fc24
 adds ``make assertions-bad`` to it (two short simulations).
+
+Release run
+-----------
+
+``make signoff SIGNOFF_JOBS=10`` ran in a fresh clone of commit da9ee35 with
+an empty build folder. Release 3.0's part passed: its layout came out byte
+for byte (DEF ``22639caf...``, GDS ``8f5b4bfa...``), both sign-off runs
+passed with the record compared,
+
+::
+
+  SIGNOFF PASS martin_ble: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS martin_ble_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+and the drop at the specified SRAM current and every project check passed.
+The derivative's layout, built in the same clone by ``make
+consolidated-final consolidated-gds`` while the block's sign-off ran, came
+out byte for byte as the layout of run 3 (DEF ``c9b615b3...``, GDS
+``2234b7f6...``), and ``make handoff handoff-check`` and ``make
+consolidated-handoff consolidated-handoff-check`` gave HANDOFF CHECK PASS
+for both. The derivative's sign-off run in ``make signoff`` then failed
+when the machine's disk filled up (``No space left on device`` in nine
+checks), with no finding on the design; the space was freed and ``make
+consolidated-level-signoff`` runs again in the same clone.
