@@ -193,5 +193,18 @@ out byte for byte as the layout of run 3 (DEF ``c9b615b3...``, GDS
 consolidated-handoff consolidated-handoff-check`` gave HANDOFF CHECK PASS
 for both. The derivative's sign-off run in ``make signoff`` then failed
 when the machine's disk filled up (``No space left on device`` in nine
-checks), with no finding on the design; the space was freed and ``make
-consolidated-level-signoff`` runs again in the same clone.
+checks), with no finding on the design. With the space freed, ``make
+consolidated-level-signoff SIGNOFF_JOBS=10``, the derivative's part of
+``make signoff``, ran again in the same clone and passed, exit 0 in 1,960 s:
+
+::
+
+  SIGNOFF PASS martin_ble_consolidated: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with the record compared, the drop at 4 mA a macro (0.307% on VDD, 0.279%
+on VSS) and every project check on its layout (clock report 3.148 / 1.734 /
+1.152 ns and 0.529 / 0.264 / 0.169 ns, scan shift of nine chains, reset X
+with its refusal of both damaged netlists, the approved-list check and the
+floorplan and scan check). Release 3.0's part took 85.5 minutes from the
+empty build folder, the derivative's layout 9.6 minutes beside it and the
+derivative's part 32.7 minutes, about two hours of wall time in all.

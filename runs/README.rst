@@ -272,7 +272,7 @@ the slow corner (ss_100C_1v60) unless a column says otherwise.
 
    * - 020 release 3.1, clean checkout
      - da9ee35
-     - make signoff: martin_ble and martin_ble_fast SIGNOFF PASS with the record compared, layout byte for byte, every project check PASS; the derivative's layout byte for byte and both hand-off read-backs PASS; the derivative's sign-off run failed on a full disk (run again)
+     - make signoff: martin_ble and martin_ble_fast SIGNOFF PASS with the record compared, layout byte for byte, every project check PASS; the derivative's layout byte for byte and both hand-off read-backs PASS; the derivative's sign-off run failed on a full disk, and make consolidated-level-signoff in the same clone gave SIGNOFF PASS with the record compared and every project check PASS
      - as run 019 and run 020
      - 0
      - as run 019 and run 020

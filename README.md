@@ -21,13 +21,12 @@ layout (run 020).
 
 **Status.** Release 3.0 is signed off at both clocks and stays the block's
 hand-off (run 019, commits 6da482a and dfda6e0). Release 3.1's derivative
-`martin_ble_consolidated` gave SIGNOFF PASS with `--record` (29 passed) on
-the layout of commit 49a1c9e, and every project check and its hand-off
-read-back passed on it (run 020). In `make signoff` from a fresh clone of
-da9ee35, release 3.0 passed again byte for byte and the derivative's layout
-came out byte for byte, but the derivative's sign-off run failed on a full
-disk and is being run again; until it passes, release 3.1's clean-run step
-stays open (run 020).
+`martin_ble_consolidated` is signed off at 80 MHz: SIGNOFF PASS with
+`--record` on the layout of commit 49a1c9e, every project check and its
+hand-off read-back passed (run 020). From a fresh clone of da9ee35, `make
+signoff` rebuilt both layouts byte for byte and passed release 3.0, and the
+derivative's part, rerun in that clone after a full disk stopped it, gave
+SIGNOFF PASS with the record compared and every project check (run 020).
 
 ## Targets and results
 
@@ -68,7 +67,7 @@ their typical-only Liberty and is an estimate.
 
 ## What is open
 
-- `make signoff` from a fresh clone of da9ee35 passed release 3.0's part and rebuilt the derivative's layout byte for byte, but the derivative's sign-off run in it failed when the disk filled up; it is being run again in the same clone (run 020).
+- In the clean run, the derivative's part of `make signoff` was stopped by a full disk and passed when run again in the same clone (`make consolidated-level-signoff`), not in one uninterrupted `make signoff` (run 020).
 - The global route of release 3.0 leaves 225 tracks over the adjusted capacity where the gap tables fan out to the loader's key units (run 019, specification "Floorplan at 10 ns"). The derivative's floorplan spreads those units along the fanout and takes its first global route from 286 tracks to 6, but after the repair and the relief rounds 2 edges stay over by one track each, at the north row's middle, and detailed routing starts from there (run 020, specification "Routing demand", review row J5). Detailed routing clears both.
 - Mutants 3, 20, 92, 94 and 101 survive without a proof, in both designs: `make mutant-proofs` leaves 3, 92, 94 and 101 undecided and finds 20 different at the precoder SRAM's data pins (`tb/README.rst` argues each).
 - At a group size of 1 a tone map of 4,096 carriers takes 1,625 cycles from header to last word against release 2.1's 1,284, from the open-word count taken a cycle late; the interface document gives the rate by group size.
