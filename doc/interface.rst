@@ -75,8 +75,9 @@ Tone-map stream
 ~~~~~~~~~~~~~~~
 
 A word is transferred on a rising edge of ``clk_core`` with ``tm_valid`` and
-``tm_ready`` both high. ``tm_data``, ``tm_first`` and ``tm_last`` are held
-while ``tm_valid`` is high and ``tm_ready`` is low. A map is:
+``tm_ready`` both high. Once ``tm_valid`` is high, it stays high and
+``tm_data``, ``tm_first`` and ``tm_last`` stay unchanged until the word is
+transferred. Only a ``clk_core`` reset drops ``tm_valid`` earlier. A map is:
 
 1. the header word, with ``tm_first`` high;
 2. ceil(N/128) precoder words, 16 group indices of four bits each, group 16w
@@ -98,7 +99,8 @@ bits   header field
 39:37  zero
 47:40  status: [40] history used, [41] bits were removed to meet the
        budget, [42] the step limit ended the adding phase, [43] a
-       framing error occurred since the previous map was sent,
+       framing error occurred after the transfer of the previous
+       map's header and after the last ``clk_core`` reset,
        [47:44] zero
 60:48  carrier count N
 63:61  zero
@@ -143,26 +145,42 @@ Addresses are word addresses.
 The request crosses into ``clk_core`` through a two-flop synchronizer, and
 the acknowledge crosses back the same way. The address, write flag, write
 data and read data are held in registers that are not reset, so a reset of
-one side never changes them while the other side samples them. An access
-takes about four ``clk_reg`` and four ``clk_core`` cycles from ``reg_req`` to
-``reg_ack``.
+one side never changes them while the other side samples them.
+
+The port takes a request at the first ``clk_reg`` edge that sees ``reg_req``
+high once the acknowledge of the previous access has been low in the port for
+two ``clk_reg`` cycles. That acknowledge falls in the core only after the
+falling request has crossed, and it then crosses back. With ``clk_reg`` at
+50 MHz and ``clk_core`` at 80 or 100 MHz, the first edge that can take a
+request is therefore the sixth or seventh ``clk_reg`` edge after the edge at
+which the previous ``reg_ack`` rose. A request that the port sees earlier
+waits for that edge.
+
+An access takes effect at the third or fourth ``clk_core`` edge after the
+``clk_reg`` edge at which the port takes the request. A read takes its data
+at that edge, and a write lands in its register there. ``reg_ack`` rises at
+the fourth or fifth ``clk_reg`` edge after the edge that takes the request,
+so successive rises of ``reg_ack`` are at least ten ``clk_reg`` cycles apart.
 
 Register map
 ~~~~~~~~~~~~
 
 Configuration registers are written to the pending copy and read back from
-it. The active copy is loaded from the pending copy when the first carrier of
-an estimate is accepted while ``COMMIT`` is set, and ``COMMIT`` then clears.
-Any write to a pending configuration register clears ``COMMIT``, so that a
-half-written configuration never loads. A read of an unlisted address returns
-0, and a write to it or to a read-only field has no effect.
+it. The active copy is loaded from the pending copy at the ``clk_core`` edge
+after the one that transfers the first carrier of an estimate, if ``COMMIT``
+is set in the cycle that ends with that edge (the cycle of the load), and
+``COMMIT`` clears at the same edge. Any write to a pending configuration
+register clears ``COMMIT``, so that a half-written configuration never loads.
+A read of an unlisted address returns 0, and a write to it or to a read-only
+field has no effect.
 
 ============= ================= ====== ============ =====================================
 address       name              access reset        fields
 ============= ================= ====== ============ =====================================
 0x000         ``ID``            RO     see below    [31:0] block identifier
-0x001         ``CTRL``          RW     0            [0] COMMIT: write 1 to set; reads
-                                                    1 while a commit is pending
+0x001         ``CTRL``          RW     0            [0] COMMIT: write 1 to set; a write
+                                                    of 0 leaves it unchanged; reads 1
+                                                    while a commit is pending
 0x002         ``STATUS``        RW     0            [0] framing error, sticky, write 1
                                                     to clear; [1] history valid, RO;
                                                     [2] busy, RO; [3] step limit ended
@@ -173,21 +191,26 @@ address       name              access reset        fields
                                                     write 1 to clear (from release 2.1)
 0x010         ``CARRIERS``      RW     4096         [12:0] carrier count N
 0x011         ``GROUP_SIZE``    RW     1            [4:0] tone-map group size S
-0x012         ``MARGIN``        RW     0            [7:0] target margin m, 1/16 log2
+0x012         ``MARGIN``        RW     0            [7:0] target margin m, unsigned,
+                                                    1/16 log2
 0x013         ``BUDGET``        RW     2,097,152    [31:0] power budget, 1/256 of one
                                                     stream's nominal power
 0x014         ``STEP_LIMIT``    RW     0xFFFF       [15:0] adding steps at most
 0x015         ``SMOOTH``        RW     3            [2:0] smoothing shift k
-0x020 - 0x02F ``REQ[b]``        RW     see below    [8:0] REQ[b]; b = 0 is unused and
-                                                    reads 0
-0x030 - 0x03F ``INC[b]``        RW     16b + 56     [8:0] INC[b]; b = 15 is unused and
-                                                    reads 0
+0x020 - 0x02F ``REQ[b]``        RW     see below    [8:0] REQ[b]; ``REQ[0]`` reads 0,
+                                                    and a write to it changes
+                                                    nothing, ``COMMIT`` included
+0x030 - 0x03F ``INC[b]``        RW     16b + 56     [8:0] INC[b]; ``INC[15]`` reads 0,
+                                                    and a write to it changes
+                                                    nothing, ``COMMIT`` included
 0x040 - 0x04F ``MASK[4w..]``    RW     0            four 8-bit signed mask levels, segment
                                                     4w in [7:0]; -128 notches a segment
 0x080         ``SEQ``           RO     0            [15:0] sequence number of the last map
 0x081         ``STEPS``         RO     0            [31:0] loader steps of the last map
-0x082         ``LOOP_CYCLES``   RO     0            [31:0] cycles spent in steps
-0x083         ``LONGEST``       RO     0            [7:0] longest step in cycles
+                                                    that moved a bit
+0x082         ``LOOP_CYCLES``   RO     0            [31:0] cycles spent in those steps
+0x083         ``LONGEST``       RO     0            [7:0] longest of those steps in
+                                                    cycles, 0 if there was none
 0x084         ``SEARCH_CYCLES`` RO     0            [31:0] first carrier accepted to the
                                                     last group written
 0x085         ``POWER``         RO     0            [31:0] final power sum P
@@ -210,7 +233,16 @@ min(max(N - N mod 8, 8), 4,096), and S as min(max(S, 1), 16).
 
 ``STEPS``, ``LOOP_CYCLES``, ``LONGEST`` and ``POWER`` are written at the end
 of each loading phase, ``SEARCH_CYCLES`` at the end of each search, and
-``SEQ`` when a header is sent.
+``SEQ`` at the ``clk_core`` edge after the transfer of each header. The check
+that ends the removal or the adding phase moves no bit, so ``STEPS`` does not
+count it. ``LOOP_CYCLES`` equals 6 x ``STEPS`` when every step takes six
+cycles.
+
+``STATUS`` bit 2 (busy) is set at the ``clk_core`` edge after the transfer of
+an estimate's first carrier, the edge at which the active copy loads when
+``COMMIT`` is set. It clears at the edge after the transfer of the word with
+``tm_last``, and at the edge after a beat that raises a framing error, even
+when that beat is a first carrier.
 
 ``STATUS`` bits 3 and 4 are also written at the end of each loading phase, so
 they describe the last map only. Maps can follow each other before the MAC
@@ -229,14 +261,9 @@ carriers but the last, which has N - S x (G - 1). The largest value is
 4,096 x 30 = 122,880. Bits [31:17] read 0. ``MAP_BITS`` takes its new value
 at the third rising edge of ``clk_core`` after the edge that transfers the
 word with ``tm_last``, two cycles after ``STATUS`` busy clears. A read of
-the register port takes its data at the third or fourth ``clk_core`` edge
-after the ``clk_reg`` edge at which the port first sees ``reg_req`` high
-(the request crosses a two-flop synchronizer). A read of ``MAP_BITS`` that
-follows a read that saw busy clear therefore returns the new value, since
-its request can only cross after the first read's acknowledge has crossed
-back and fallen. ``LOOP_CYCLES`` counts the cycles of the steps
-that moved a bit, so it equals 6 x ``STEPS`` when every step takes six
-cycles.
+``MAP_BITS`` that follows a read that saw busy clear therefore returns the
+new value, since the port takes its request only after the first read's
+acknowledge has crossed back and fallen.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -260,9 +287,9 @@ access while ``rst_core_n`` is held         waits unacknowledged, and completes
 access while ``rst_reg_n`` is held          ``reg_ack`` is low; a request already in
                                             the core completes there, and its
                                             acknowledge is dropped
-first access after ``rst_reg_n`` ends       accepted once the synchronized
-                                            acknowledge has been low for two
-                                            ``clk_reg`` cycles
+first access after ``rst_reg_n`` ends       taken by the rule of "Register port",
+                                            with the reset counting as a raised
+                                            acknowledge
 ``clk_core`` reset during a tone map        ``tm_valid`` falls at once; the map ends
                                             without ``tm_last``; ``MAP_BITS`` reads 0
                                             until the next map is sent in full, and

@@ -186,13 +186,14 @@ stored value is::
   new    = smooth ? old + ((snr - old) >>> k) : snr        k = SMOOTH_SHIFT
 
 with the difference taken as a 9-bit signed value. k = 0 stores the new
-value unchanged. ``history_valid`` is the value that the flag had when the
-first carrier of the estimate was accepted. The flag is set when a map's last
-group has been written without a framing error, and cleared by a
-``clk_core`` reset, by a framing error, and by a load of the active
-configuration that changes the carrier count. A group whose precoder changed
-is stored unsmoothed, because the stream SNRs of two precoders are not
-comparable.
+value unchanged. The flag ``history_valid`` is set when a map's last group
+has been written without a framing error, and cleared by a ``clk_core``
+reset, by a framing error, and by a load of the active configuration that
+changes the carrier count. Its value for an estimate is taken after any load
+at the estimate's first carrier, so a load that changes the carrier count
+clears it first and that estimate is stored unsmoothed. A group whose
+precoder changed is stored unsmoothed, because the stream SNRs of two
+precoders are not comparable.
 
 Bit loading
 ~~~~~~~~~~~

@@ -50,7 +50,7 @@ their typical-only Liberty and is an estimate.
 | clock skew | <= 0.7 ns at every corner, 0.1 ns inside | 0.523 / 0.268 / 0.168 ns | the same layout | 0.529 / 0.264 / 0.169 ns | clock report on the sign-off parasitics |
 | `clk_reg` insertion, skew | as above | 1.363 / 0.740 / 0.497 ns, 0.057 / 0.024 / 0.016 ns | the same layout | 1.767 / 0.973 / 0.655 ns, 0.125 / 0.072 / 0.050 ns | clock report |
 | power, typical corner, workload activity | 80 MHz: <= 40.0 mW (the releases' own goal); 100 MHz: <= 50.0 mW | 39.38 mW, estimate | 49.16 mW, estimate | 38.16 mW, estimate (<= 40.0 mW, locked) | sign-off, workload run |
-| clock network power | | 9.75 mW | 12.17 mW | 9.76 mW | 10.14 mW
+| clock network power | no limit | 9.75 mW | 12.17 mW | 10.14 mW | power groups on the sign-off run |
 | static IR drop, Liberty power | <= 3% each rail | 0.129% (2.32 mV) on VDD and VSS, estimate | 0.161% (2.90 mV) on VDD and VSS, estimate | 0.145% (2.62 mV) on VDD, 0.136% (2.45 mV) on VSS, estimate | sign-off |
 | static IR drop, SRAMs at 4 mA (80 MHz) and 5 mA (100 MHz) | <= 3% each rail | 0.367% (6.61 mV) on VDD, 0.353% (6.36 mV) on VSS, estimate | 0.459% (8.26 mV) on VDD, 0.441% (7.94 mV) on VSS, estimate | 0.307% (5.53 mV) on VDD, 0.279% (5.03 mV) on VSS at 4 mA, estimate (`make consolidated-ir-specified`) | `make ir-specified` |
 | removed cells in the routed netlist | 0 | 0 | the same netlist | 0 | approved-list check on the final DEF |
