@@ -37,12 +37,10 @@ set_max_delay 20.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 
 # register port crossing
-# The functional crossing stays bounded at the fast grade's clk_core period, which serves both grades: the request
-# and acknowledge cross through two-flop synchronizers, and the held words are sampled only after the synchronized
-# handshake, at least one cycle later.
+# The tester pulses both clocks from one timebase, so a capture edge reaches the clk_reg and clk_core flops
+# together and the paths between them get their hold check like any other path. The bound of the functional
+# crossing stays in place, tighter than the shift period.
 # The bounds start at registers only. scan_en has an input delay against each clock, and a bound from a clock
 # would also catch its path into the other clock's flops, which the tester drives against that clock itself.
 set_max_delay 10.0 -ignore_clock_latency -from [all_registers -clock clk_reg] -to [all_registers -clock clk_core]
 set_max_delay 10.0 -ignore_clock_latency -from [all_registers -clock clk_core] -to [all_registers -clock clk_reg]
-set_false_path -hold -from [all_registers -clock clk_reg] -to [all_registers -clock clk_core]
-set_false_path -hold -from [all_registers -clock clk_core] -to [all_registers -clock clk_reg]

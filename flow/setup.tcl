@@ -105,18 +105,20 @@ proc read_constraints {} {
 }
 read_constraints
 
-# setup at the slow corner and hold at the fast and typical ones, a line for
-# each mode
+# setup at the slow corner and hold at every corner, a line for each mode
 proc report_modes {label} {
   foreach mode $::modes {
     lassign [lmap corner [list $::slow_corner $::fast_corner $::typical_corner] {mode_scene $mode $corner}] slow fast typical
-    puts [format "timing %s %s: setup wns %+.3f tns %.3f (%s), hold wns %+.3f (%s) %+.3f (%s)" $mode $label \
+    puts [format "timing %s %s: setup wns %+.3f tns %.3f (%s), hold wns %+.3f (%s) %+.3f (%s) %+.3f (%s)" $mode $label \
       [worst_slack -max -scene $slow] [total_negative_slack -max -scene $slow] $::slow_corner \
-      [worst_slack -min -scene $fast] $::fast_corner [worst_slack -min -scene $typical] $::typical_corner]
+      [worst_slack -min -scene $fast] $::fast_corner [worst_slack -min -scene $typical] $::typical_corner \
+      [worst_slack -min -scene $slow] $::slow_corner]
   }
 }
 
-# setup missed at the slow corner or hold at the fast or typical one, in any mode
+# setup missed at the slow corner or hold at any corner, in any mode
+# The shift mode's paths from clk_reg to clk_core flops are tightest for hold at the slow corner, where the two
+# trees differ most.
 proc timing_missed {} {
   set setup 0
   set hold 0
@@ -124,7 +126,7 @@ proc timing_missed {} {
     if {[worst_slack -max -scene [mode_scene $mode $::slow_corner]] < 0} {
       set setup 1
     }
-    foreach corner [list $::fast_corner $::typical_corner] {
+    foreach corner [list $::fast_corner $::typical_corner $::slow_corner] {
       if {[worst_slack -min -scene [mode_scene $mode $corner]] < 0} {
         set hold 1
       }
