@@ -212,6 +212,7 @@ signoff-checks: $(FINAL_DEF) $(NETLIST)
 	$(MAKE) reset-x reset-x-routed reset-x-routed-bad || status=1; \
 	$(MAKE) check-cells-layout CHECK_CELLS_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) floorplan-check-final || status=1; \
+	$(MAKE) crossing-hold crossing-hold-bad || status=1; \
 	exit $$status
 
 model-check:

@@ -268,3 +268,44 @@ mutant-miter-bad: $(MITER_DIR)/bad/verdict.txt
 	@grep -q '^exit 2 .*DONE (FAIL, rc=2)' $< && grep -q '^failed in step [0-9]*: .*ch_ready' $< \
 		|| { echo "the miter did not refuse a patch that changes ch_ready"; exit 1; }
 	@echo "the miter refused the bad patch"
+
+# Hold between the clk_reg and clk_core registers in the shift mode, at each corner, on the routed netlist with the
+# hand-off parasitics. The bad run adds the two hold exceptions that once stood in the shift constraints, and must
+# fail with no timed path.
+CROSSING_DIR := $(CHECKS_DIR)/crossing_hold
+CROSSING_NETLIST ?= $(HANDOFF_NAME).v
+CROSSING_SPEF ?= $(HANDOFF_NAME)_%.spef
+CROSSING_SDC := $(HANDOFF_SDC_shift)
+CROSSING_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+# $(1) output folder, $(2) constraints
+define crossing_hold
+	@mkdir -p $(1)
+	@rm -f $(1)/paths_*.txt
+	@status=0; for corner in $(CROSSING_CORNERS); do \
+		CORNER=$$corner LIBERTY="$(call handoff_liberty,$$corner) $(HANDOFF_SRAM_LIBS)" NETLIST=$(CROSSING_NETLIST) \
+		SPEF=$(subst %,$$corner,$(CROSSING_SPEF)) SDC_FILES="$(2)" REPORT=$(1)/paths_$$corner.txt \
+		sta -no_init -exit checks/crossing_hold.tcl > $(1)/$$corner.log 2>&1 || status=1; \
+		grep '^crossing hold ' $(1)/$$corner.log || { tail -20 $(1)/$$corner.log; status=1; }; \
+		if grep -E '^(Warning|Error)' $(1)/$$corner.log; then status=1; fi; \
+	done; exit $$status
+endef
+
+.PHONY: crossing-hold crossing-hold-bad
+crossing-hold: $(CROSSING_NETLIST) $(CROSSING_CORNERS:%=$(CROSSING_SPEF)) checks/crossing_hold.tcl
+	$(call crossing_hold,$(CROSSING_DIR),$(CROSSING_SDC))
+
+crossing-hold-bad: $(CROSSING_NETLIST) $(CROSSING_CORNERS:%=$(CROSSING_SPEF)) checks/crossing_hold.tcl
+	@mkdir -p $(CROSSING_DIR)/bad
+	{ cat constraints/ports_shift.sdc; \
+	  echo 'set_false_path -hold -from [all_registers -clock clk_reg] -to [all_registers -clock clk_core]'; \
+	  echo 'set_false_path -hold -from [all_registers -clock clk_core] -to [all_registers -clock clk_reg]'; } \
+		> $(CROSSING_DIR)/bad/ports_shift.sdc
+	@if $(MAKE) --no-print-directory crossing-hold CROSSING_DIR=$(CROSSING_DIR)/bad \
+		CROSSING_SDC="$(filter-out constraints/ports_shift.sdc,$(CROSSING_SDC)) $(CROSSING_DIR)/bad/ports_shift.sdc" \
+		> $(CROSSING_DIR)/bad/make.log 2>&1; then \
+		cat $(CROSSING_DIR)/bad/make.log; echo "the crossing hold report passed with the paths excepted"; exit 1; fi
+	@grep -q 'FAIL no timed path' $(CROSSING_DIR)/bad/make.log || { cat $(CROSSING_DIR)/bad/make.log; \
+		echo "the crossing hold report failed without saying the paths were missing"; exit 1; }
+	@grep -m 2 'FAIL no timed path' $(CROSSING_DIR)/bad/make.log
+	@echo "the crossing hold report refused the constraints with the hold exceptions"
