@@ -285,6 +285,7 @@ define crossing_hold
 	@status=0; for corner in $(CROSSING_CORNERS); do \
 		CORNER=$$corner LIBERTY="$(call handoff_liberty,$$corner) $(HANDOFF_SRAM_LIBS)" NETLIST=$(CROSSING_NETLIST) \
 		SPEF=$(subst %,$$corner,$(CROSSING_SPEF)) SDC_FILES="$(2)" REPORT=$(1)/paths_$$corner.txt \
+		REPAIR_CORNER=$(firstword $(CROSSING_CORNERS)) \
 		sta -no_init -exit checks/crossing_hold.tcl > $(1)/$$corner.log 2>&1 || status=1; \
 		grep '^crossing hold ' $(1)/$$corner.log || { tail -20 $(1)/$$corner.log; status=1; }; \
 		if grep -E '^(Warning|Error)' $(1)/$$corner.log; then status=1; fi; \

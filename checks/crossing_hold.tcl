@@ -45,7 +45,10 @@ foreach {launch capture} {clk_reg clk_core clk_core clk_reg} {
   }
 }
 
-# hold repair cells (named hold*) on the paths from clk_reg to clk_core registers
+# hold repair cells (named hold*) on the paths from clk_reg to clk_core registers, counted at one corner
+if {$corner ne $::env(REPAIR_CORNER)} {
+  exit $failed
+}
 set from [all_registers -clock clk_reg]
 set to [all_registers -clock clk_core]
 set repair {}
