@@ -267,9 +267,11 @@ figures were its own estimates, not read from the kit's Liberty.
        so paths from ``clk_reg`` flops (about 1.8 ns of insertion) to
        ``clk_core`` flops (about 3.3 ns) are timed and could fail hold.
      - medium
-     - These paths are timed as stated, and the flow's hold repair covers
-       them in the shift mode.
-     - sign-off slack check, shift hold at every corner, run 009
+     - The shift constraints time these paths for hold like any other
+       path, and the flow's hold repair covers them at every corner, ss
+       included, where the two trees differ most.
+     - sign-off slack check, shift hold at every corner, and
+       ``make crossing-hold`` (895 endpoints), run 021
    * - D5
      - The gate copies are tool-inserted cells on the clock network that are
        neither clock buffers nor clock inverters.

@@ -10,8 +10,8 @@ resets and the scan ports. The ports, registers, streams and reset behaviour
 are described in the Martin-BLE interface document, and the design in the
 Martin-BLE specification.
 
-These notes describe release 3.0, one layout for two parts, and their last
-section the derivative of release 3.1. As ``martin_ble`` release 3.0 is
+These notes describe release 3.2: the block, one layout for two parts, and
+in the last section the derivative. As ``martin_ble`` the block is
 signed off with ``clk_core`` at 80 MHz against the
 block's limits, and as ``martin_ble_fast`` at 100 MHz against the speed
 grade's, for a modem whose AFE samples at 125 MS/s. Its function and
@@ -19,7 +19,7 @@ register map are release 2.1's, so ``ID`` reads 0x424C_E022 (revision 2) on
 both parts, and ``STATUS[5]``, the sticky step-limit flag, is ordinary logic
 in the RTL. The speed grade is a property of the part and is not readable.
 
-At the boundary release 3.0 is release 2.0: the same outline, the same 272
+At the boundary the block is release 2.0: the same outline, the same 272
 pins with the same layers and shapes (the hand-off read-back compares the
 routed DEF's pins with the pin table below), the same supply pins and macro
 places, and the same port budgets in ns. The abstract is therefore release
@@ -171,7 +171,7 @@ Power
 -----
 
 At the typical corner, with the activity of the workload run (a 4,096-carrier
-map at full rate), release 3.0 draws the power below (sign-off's power check
+map at full rate), release 3.2 draws the power below (sign-off's power check
 and the project's power groups). The figures are estimates, because the SRAM
 Liberty is typical-only. The SRAMs' model charges every edge of their clock
 pin whether the macro is selected or not, so their share follows the clock.
@@ -180,11 +180,11 @@ pin whether the macro is selected or not, so their share follows the clock.
 part        total     SRAMs     clock    flops   other  goal
             (mW)      (mW)      network  (mW)    (mW)   (mW)
 =========== ========= ========= ======== ======= ====== =============
-80 MHz      39.38     16.51     9.75     7.84    5.28   40.0
-100 MHz     49.16     20.61     12.17    9.78    6.60   50.0
+80 MHz      39.40     16.51     9.77     7.83    5.28   40.0
+100 MHz     49.19     20.61     12.19    9.78    6.60   50.0
 =========== ========= ========= ======== ======= ====== =============
 
-Release 2.1 drew 39.34 mW at 80 MHz, release 1.2 38.55 mW, and release 1.1
+Release 3.0 drew 39.38 mW at 80 MHz, release 2.1 39.34 mW, release 1.2 38.55 mW, and release 1.1
 46.98 mW, 17.47 mW of it in the clock network.
 
 The clock network of ``clk_core`` is one designed tree of clock inverters
@@ -192,7 +192,7 @@ from the pin to the clock gates and their copies and to the free-running
 bank buffers. Its cells in the routed netlist, with those of ``clk_reg``,
 are ``clkinv_1`` 830 (delay pairs), ``clkinv_2`` 170, ``clkinv_4`` 47,
 ``clkinv_8`` 119, ``clkbuf_2`` 1,332, ``clkbuf_4`` 565, ``clkbuf_8`` 154,
-``sdlclkp_2`` 400 and ``sdlclkp_4`` 175, with 9 antenna diodes on its nets,
+``sdlclkp_2`` 400 and ``sdlclkp_4`` 175, with 13 antenna diodes on its nets,
 counted by the approved-list check.
 
 Clocks
@@ -214,6 +214,13 @@ assume ``sky130_fd_sc_hd__clkbuf_8`` as the driver, a setup uncertainty of
 0.375 ns and a hold uncertainty of 0.05 ns. The only crossing between the two
 clocks is the register handshake, which is synchronized inside the block.
 
+In the shift mode the tester drives both clocks from one timebase, and the
+paths between the ``clk_reg`` and ``clk_core`` registers are timed for hold
+with both clock pins switching together. At the block's pins ``clk_core``
+may then trail ``clk_reg`` by at most 0.20 ns and lead it by at most
+0.51 ns, the smallest hold slacks of those paths in either part (ff, on
+sign-off's parasitics).
+
 The chip clock tree balances the block against the estimator and the MAC with
 the insertion delays below, taken from the clock pin to the flop and SRAM
 clock pins with the late derate of 1.05. The skew is the spread of those
@@ -225,16 +232,16 @@ same clock tree as minimum and maximum clock tree paths.
 clock        corner         insertion skew     reference arrival source
                             (ns)      (ns)     early / late (ns)
 ============ ============== ========= ======== ================= =============
-``clk_core`` ss_100C_1v60   3.308     0.523    2.751 / 3.040     release 3.0
-``clk_core`` tt_025C_1v80   1.813     0.268    1.502 / 1.660     release 3.0
-``clk_core`` ff_n40C_1v95   1.201     0.168    0.996 / 1.101     release 3.0
-``clk_reg``  ss_100C_1v60   1.363     0.057    1.221 / 1.349     release 3.0
-``clk_reg``  tt_025C_1v80   0.740     0.024    0.658 / 0.727     release 3.0
-``clk_reg``  ff_n40C_1v95   0.497     0.016    0.441 / 0.487     release 3.0
+``clk_core`` ss_100C_1v60   3.325     0.520    2.768 / 3.059     release 3.2
+``clk_core`` tt_025C_1v80   1.821     0.265    1.513 / 1.673     release 3.2
+``clk_core`` ff_n40C_1v95   1.206     0.169    1.004 / 1.109     release 3.2
+``clk_reg``  ss_100C_1v60   1.370     0.043    1.219 / 1.347     release 3.2
+``clk_reg``  tt_025C_1v80   0.744     0.027    0.655 / 0.724     release 3.2
+``clk_reg``  ff_n40C_1v95   0.499     0.018    0.440 / 0.486     release 3.2
 ============ ============== ========= ======== ================= =============
 
 The insertion and skew are the block's clock report on the routed DEF and
-the sign-off parasitics of the release 3.0 runs, and the reference arrivals
+the sign-off parasitics of the release 3.2 runs, and the reference arrivals
 are those written into the hand-off constraints. The specification asks for
 at most 3.5 ns of insertion delay and 0.7 ns of skew at every corner, and
 both clocks stay at least 0.1 ns inside them, which leaves room for the loads
@@ -311,20 +318,20 @@ is bounded to one ``clk_core`` period, 10 ns.
 The block meets these budgets with the worst slacks below, timed on the routed
 netlist with the parasitics of the hand-off views and one corner loaded at a
 time. The mode ``fast`` is the functional mode at 100 MHz. Sign-off's own
-extraction reads the fast grade's setup at ss as +0.223 ns.
+extraction reads the fast grade's setup at ss as +0.209 ns.
 
 ====== ============== ============ ===========
 mode   corner         setup (ns)   hold (ns)
 ====== ============== ============ ===========
-func   ss_100C_1v60   +2.516       +0.467
-func   tt_025C_1v80   +3.955       +0.219
-func   ff_n40C_1v95   +4.419       +0.106
-fast   ss_100C_1v60   +0.016       +0.467
-fast   tt_025C_1v80   +1.455       +0.219
-fast   ff_n40C_1v95   +1.919       +0.106
-shift  ss_100C_1v60   +0.231       +0.467
-shift  tt_025C_1v80   +5.111       +0.219
-shift  ff_n40C_1v95   +7.073       +0.106
+func   ss_100C_1v60   +2.510       +0.471
+func   tt_025C_1v80   +3.978       +0.216
+func   ff_n40C_1v95   +4.441       +0.105
+fast   ss_100C_1v60   +0.010       +0.471
+fast   tt_025C_1v80   +1.478       +0.216
+fast   ff_n40C_1v95   +1.941       +0.105
+shift  ss_100C_1v60   +0.062       +0.471
+shift  tt_025C_1v80   +4.998       +0.216
+shift  ff_n40C_1v95   +7.019       +0.105
 ====== ============== ============ ===========
 
 Every path into or out of an SRAM at ss and ff rests on the SRAMs' typical
@@ -502,7 +509,7 @@ bit tables are two ``sky130_sram_2kbyte_1rw1r_32x512_8`` in place of four
 ``sky130_sram_1kbyte_1rw1r_8x1024_8``, so it holds seven macros: four
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` for the SNR store, two more for the
 bit tables, and one ``sky130_sram_1kbyte_1rw1r_32x256_8``. It runs at
-80 MHz only; the 100 MHz grade is release 3.0's. Its ports, clocks,
+80 MHz only; the 100 MHz grade is the block's. Its ports, clocks,
 constraints, modes and port budgets are the block's at 80 MHz, and so is
 everything these notes say of resets, SRAM models, approved cells and the
 chip's duties. Its own abstract differs in size, pin places and supply
@@ -512,7 +519,7 @@ functional mode at 80 MHz and for shift, and ``make
 consolidated-handoff-check`` reads them back.
 
 Its figures are from the derivative's sign-off run with ``--record``
-(run 020) and the project's checks on the same layout:
+(run 021) and the project's checks on the same layout:
 
 =========================== ====================================================
 item                        derivative
@@ -528,18 +535,21 @@ supply pins                 met5 strap ends of 4 x 3.2 um, 33 for each net on
                             each of the west and east edges, ``VDD`` and ``VSS``
                             alternating at 27.2 um
 ``clk_core`` entry          south edge, met2, 20 um from the southwest corner
-insertion at ss / tt / ff   3.148 / 1.734 / 1.152 ns (``clk_core``), 1.767 /
-                            0.973 / 0.655 ns (``clk_reg``), on sign-off's
+insertion at ss / tt / ff   3.138 / 1.733 / 1.157 ns (``clk_core``), 1.740 /
+                            0.958 / 0.647 ns (``clk_reg``), on sign-off's
                             parasitics
-skew at ss / tt / ff        0.529 / 0.264 / 0.169 ns (``clk_core``), 0.125 /
-                            0.072 / 0.050 ns (``clk_reg``)
-setup slack, func           +0.511 / +3.760 / +4.332 ns at ss / tt / ff
-setup slack, shift          +2.202 / +6.071 / +7.606 ns
-hold slack, func and shift  +0.406 / +0.155 / +0.079 ns
-hand-off views              func +0.086 / +3.743 / +4.324 ns setup and +0.419 /
-                            +0.172 / +0.090 ns hold, shift +2.007 / +6.021 /
-                            +7.586 ns setup, on the kit's extraction
-power, typical corner       38.16 mW with the workload's activity, 10.14 mW of it
+skew at ss / tt / ff        0.522 / 0.261 / 0.171 ns (``clk_core``), 0.096 /
+                            0.053 / 0.036 ns (``clk_reg``)
+setup slack, func           +0.873 / +3.578 / +4.218 ns at ss / tt / ff
+setup slack, shift          +2.147 / +5.995 / +7.544 ns
+hold slack, func            +0.425 / +0.168 / +0.087 ns
+hold slack, shift           +0.434 / +0.168 / +0.087 ns, of which +0.802 /
+                            +0.370 / +0.220 ns from ``clk_reg`` to ``clk_core``
+                            registers
+hand-off views              func +0.590 / +3.565 / +4.221 ns setup and +0.443 /
+                            +0.182 / +0.096 ns hold, shift +1.913 / +5.937 /
+                            +7.517 ns setup, on the kit's extraction
+power, typical corner       38.16 mW with the workload's activity, 10.15 mW of it
                             in the clock network, 14.92 mW in the SRAMs
 static IR drop              2.62 mV (0.145%) on the worse rail at the Liberty
                             power and 5.53 mV (0.307%) with 4 mA a macro, from

@@ -1135,10 +1135,10 @@ region at the east edge (x 2,650 to 3,030 um), the ``tm_*`` budgets gained
 0.8 ns at placement, but the clock tree reached those sinks at 3.908 ns at
 ss, over the 3.5 ns limit. The packer therefore stays beside the loader,
 over the bit tables and the precoder memory it reads, and the ``tm_*``
-ports cross the band. Release 3.0 has 3.308 ns of insertion and 0.523 ns of
+ports cross the band. Release 3.2 has 3.325 ns of insertion and 0.520 ns of
 skew at ss, 0.1 ns inside both limits.
 
-Global routing leaves about 230 tracks over the adjusted capacity, on about
+Global routing leaves about 260 tracks over the adjusted capacity, on about
 0.1% of the die and with free tracks on every edge, in the loader's west
 part where the register file's gap tables (288 bits) fan out to the eight key
 units. A density cap of 45% over that area moved the peak 400 um east and
@@ -1150,9 +1150,9 @@ ends with no violation.
 Power
 ~~~~~
 
-Sign-off's power check gives 49.16 mW at 100 MHz (an estimate, since the
+Sign-off's power check gives 49.19 mW at 100 MHz (an estimate, since the
 SRAMs' share rests on their typical-only model) against the goal of
-50.0 mW, and 39.38 mW at 80 MHz against 40.0 mW. The macros' model charges
+50.0 mW, and 39.40 mW at 80 MHz against 40.0 mW. The macros' model charges
 each edge of the clock pin whether the macro is selected or not: 13.81 pJ for
 an SNR bank, 9.39 pJ for a bit table and 9.59 pJ for the precoder memory,
 20.5 mW in all at 100 MHz. A clock gate at each macro's clock pin would cut
@@ -1478,9 +1478,9 @@ copy and 0.4 ns at a bank buffer) add up to 3.5 ns and leave no margin, so
 the derivative is judged by its measured tree: the latest sink of the
 placed tree read 3.21 ns at ss with 0.46 ns of skew, and a tree judged on
 the placed database read about 0.07 ns more on sign-off's parasitics in
-release 2.2. On sign-off's parasitics the derivative's tree has 3.148 ns of
-insertion and 0.529 ns of skew at ss, 1.734 and 0.264 ns at tt and 1.152 and
-0.169 ns at ff (run 020), inside 3.4 and 0.6 ns at every corner.
+release 2.2. On sign-off's parasitics the derivative's tree has 3.138 ns of
+insertion and 0.522 ns of skew at ss, 1.733 and 0.261 ns at tt and 1.157 and
+0.171 ns at ff (run 021), inside 3.4 and 0.6 ns at every corner.
 
 Spare islands of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -280,8 +280,44 @@ the slow corner (ss_100C_1v60) unless a column says otherwise.
      - 0 (release 3.0)
      - as run 019 and run 020
 
+   * - 021 releases 3.0 and 3.1 rebuilt, shift hold between the clocks timed
+     - 8b54264 (layouts), a29f278 (report)
+     - make crossing-hold on the routed databases with the new shift constraints: FAIL, 895 clk_reg to clk_core endpoints timed, none before
+     - as run 019 and run 020
+     - 0
+     - clk_reg to clk_core -0.662 (ss) and -0.342 (ff) in the block, -0.620 (ss) and -0.316 (ff) in the derivative
+     - as run 019 and run 020
+     - 0
+     - layouts byte for byte
+   * - 021 release 3.2 block
+     - 4434995
+     - sign-off, whole, SIGNOFF PASS with --record for martin_ble and martin_ble_fast; every project check PASS; hand-off read-back PASS
+     - func +2.709 (80 MHz), +0.209 (100 MHz), shift +0.265
+     - 0
+     - func +0.093 (ff), shift +0.093 (ff); clk_reg to clk_core +0.201 (ff)
+     - 261 tracks on 243 edges over the adjusted capacity, 0 short, 0 router violations
+     - 0
+     - die 5,850,177, cells 535,535
+   * - 021 release 3.2 derivative
+     - 4434995
+     - sign-off, whole, SIGNOFF PASS with --record for martin_ble_consolidated; every project check PASS; hand-off read-back PASS
+     - func +0.873, shift +2.147
+     - 0
+     - func +0.087 (ff), shift +0.087 (ff); clk_reg to clk_core +0.220 (ff)
+     - 2 edges over the adjusted capacity by one track, 0 short, 0 router violations
+     - 0
+     - die 5,314,009, cells 535,195
+
 Releases
 --------
+
+Release 3.2 (run 021) lays out release 3.0's block and release 3.1's
+derivative again, from the same netlists, with hold timed and repaired
+between the ``clk_reg`` and ``clk_core`` registers in the shift mode. Its
+three sign-off runs with ``--record`` passed on the layouts of commit
+4434995, and it is the hand-off of both. Releases 3.0 and 3.1 stay
+reproducible at commit 8b54264, whose layouts came out byte for byte in
+run 021.
 
 Release 3.1 (run 020) adds the derivative ``martin_ble_consolidated``:
 release 3.0's function with the bit tables on two

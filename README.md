@@ -14,61 +14,59 @@ in a smaller die, at 80 MHz.
 
 ![routed layout](doc/images/layout.png)
 
-The routed layout of release 3.0 (run 019), without fill and supply straps,
+The routed layout of release 3.2 (run 021), without fill and supply straps,
 with the spare cell islands highlighted. `doc/images/clock_tree.png` shows its
 clock nets alone, and `doc/images/consolidated_layout.png` the derivative's
-layout (run 020).
+layout (run 021).
 
-**Status.** Release 3.0 is signed off at both clocks and stays the block's
-hand-off (run 019, commits 6da482a and dfda6e0). Release 3.1's derivative
-`martin_ble_consolidated` is signed off at 80 MHz: SIGNOFF PASS with
-`--record` on the layout of commit 49a1c9e, every project check and its
-hand-off read-back passed (run 020). From a fresh clone of da9ee35, `make
-signoff` rebuilt both layouts byte for byte and passed release 3.0, and the
-derivative's part, rerun in that clone after a full disk stopped it, gave
-SIGNOFF PASS with the record compared and every project check (run 020).
+**Status.** Release 3.2 is the block's hand-off: release 3.0's block at both
+clocks and release 3.1's derivative `martin_ble_consolidated`, laid out again
+with the shift mode's hold checks between the `clk_reg` and `clk_core`
+registers in place. Its sign-off runs with `--record` on the layouts of
+commit 4434995 gave SIGNOFF PASS for `martin_ble`, `martin_ble_fast` and
+`martin_ble_consolidated`, and every project check and both hand-off
+read-backs passed (run 021). `make signoff` from a clean checkout of
+release 3.2 was started at commit 78ecc68 and had not ended when this was
+written.
 
 ## Targets and results
 
-Release 3.0's figures are from its two sign-off runs with `--record` (10 jobs
-each, on the layout of commits 6da482a and dfda6e0, recorded in
-`runs/signoff.csv`, run 019) and the project's own checks on the same layout.
-The derivative's are from its sign-off run with `--record` (10 jobs, on the
-layout of commit 49a1c9e, recorded in `runs/signoff.csv`, run 020) and the
-project's checks on the same layout. Slacks are the sign-off
+The figures are from release 3.2's three sign-off runs with `--record` (10
+jobs each, on the layouts of commit 4434995, recorded in `runs/signoff.csv`,
+run 021) and the project's own checks on the same layouts. Slacks are the sign-off
 report's `setup_slack_MODE_CORNER_ns` and `hold_slack_MODE_CORNER_ns`. Every
 path into or out of an SRAM, and the SRAMs' share of power and drop, rests on
 their typical-only Liberty and is an estimate.
 
-| target | limit | release 3.0 at 80 MHz (`martin_ble`) | release 3.0 at 100 MHz (`martin_ble_fast`) | release 3.1 derivative at 80 MHz (`martin_ble_consolidated`) | source |
+| target | limit | release 3.2 at 80 MHz (`martin_ble`) | release 3.2 at 100 MHz (`martin_ble_fast`) | release 3.2 derivative at 80 MHz (`martin_ble_consolidated`) | source |
 |---|---|---|---|---|---|
-| setup, func | slack >= 0 at ss, tt, ff | +2.723 / +3.958 / +4.421 ns | +0.223 / +1.458 / +1.921 ns | +0.511 / +3.760 / +4.332 ns | sign-off |
-| hold, func | slack >= 0 at ss, tt, ff | +0.446 / +0.201 / +0.094 ns | +0.446 / +0.201 / +0.094 ns | +0.406 / +0.155 / +0.079 ns | sign-off |
-| setup, shift (20 MHz) | slack >= 0 at ss, tt, ff | +0.454 / +5.154 / +7.093 ns | +0.454 / +5.154 / +7.093 ns | +2.202 / +6.071 / +7.606 ns | sign-off |
-| hold, shift | slack >= 0 at ss, tt, ff | +0.446 / +0.201 / +0.094 ns | +0.446 / +0.201 / +0.094 ns | +0.406 / +0.155 / +0.079 ns | sign-off |
-| clock insertion delay | <= 3.5 ns at every corner, 0.1 ns inside since release 2.0 | 3.308 / 1.813 / 1.201 ns (ss / tt / ff) | the same layout | 3.148 / 1.734 / 1.152 ns | clock report on the sign-off parasitics |
-| clock skew | <= 0.7 ns at every corner, 0.1 ns inside | 0.523 / 0.268 / 0.168 ns | the same layout | 0.529 / 0.264 / 0.169 ns | clock report on the sign-off parasitics |
-| `clk_reg` insertion, skew | as above | 1.363 / 0.740 / 0.497 ns, 0.057 / 0.024 / 0.016 ns | the same layout | 1.767 / 0.973 / 0.655 ns, 0.125 / 0.072 / 0.050 ns | clock report |
-| power, typical corner, workload activity | 80 MHz: <= 40.0 mW (the releases' own goal); 100 MHz: <= 50.0 mW | 39.38 mW, estimate | 49.16 mW, estimate | 38.16 mW, estimate (<= 40.0 mW, locked) | sign-off, workload run |
-| clock network power | no limit | 9.75 mW | 12.17 mW | 10.14 mW | power groups on the sign-off run |
+| setup, func | slack >= 0 at ss, tt, ff | +2.709 / +3.972 / +4.451 ns | +0.209 / +1.472 / +1.951 ns | +0.873 / +3.578 / +4.218 ns | sign-off |
+| hold, func | slack >= 0 at ss, tt, ff | +0.472 / +0.200 / +0.093 ns | +0.472 / +0.200 / +0.093 ns | +0.425 / +0.168 / +0.087 ns | sign-off |
+| setup, shift (20 MHz) | slack >= 0 at ss, tt, ff | +0.265 / +5.034 / +7.009 ns | +0.265 / +5.034 / +7.009 ns | +2.147 / +5.995 / +7.544 ns | sign-off |
+| hold, shift | slack >= 0 at ss, tt, ff | +0.491 / +0.200 / +0.093 ns; `clk_reg` to `clk_core` registers +0.831 / +0.364 / +0.201 ns | +0.491 / +0.200 / +0.093 ns | +0.434 / +0.168 / +0.087 ns; `clk_reg` to `clk_core` registers +0.802 / +0.370 / +0.220 ns | sign-off; `make crossing-hold` on sign-off's parasitics |
+| clock insertion delay | <= 3.5 ns at every corner, 0.1 ns inside since release 2.0 | 3.325 / 1.821 / 1.206 ns (ss / tt / ff) | the same layout | 3.138 / 1.733 / 1.157 ns | clock report on the sign-off parasitics |
+| clock skew | <= 0.7 ns at every corner, 0.1 ns inside | 0.520 / 0.265 / 0.169 ns | the same layout | 0.522 / 0.261 / 0.171 ns | clock report on the sign-off parasitics |
+| `clk_reg` insertion, skew | as above | 1.370 / 0.744 / 0.499 ns, 0.043 / 0.027 / 0.018 ns | the same layout | 1.740 / 0.958 / 0.647 ns, 0.096 / 0.053 / 0.036 ns | clock report |
+| power, typical corner, workload activity | 80 MHz: <= 40.0 mW (the releases' own goal); 100 MHz: <= 50.0 mW | 39.40 mW, estimate | 49.19 mW, estimate | 38.16 mW, estimate (<= 40.0 mW, locked) | sign-off, workload run |
+| clock network power | no limit | 9.77 mW | 12.19 mW | 10.15 mW | power groups on the sign-off run |
 | static IR drop, Liberty power | <= 3% each rail | 0.129% (2.32 mV) on VDD and VSS, estimate | 0.161% (2.90 mV) on VDD and VSS, estimate | 0.145% (2.62 mV) on VDD, 0.136% (2.45 mV) on VSS, estimate | sign-off |
-| static IR drop, SRAMs at 4 mA (80 MHz) and 5 mA (100 MHz) | <= 3% each rail | 0.367% (6.61 mV) on VDD, 0.353% (6.36 mV) on VSS, estimate | 0.459% (8.26 mV) on VDD, 0.441% (7.94 mV) on VSS, estimate | 0.307% (5.53 mV) on VDD, 0.279% (5.03 mV) on VSS at 4 mA, estimate (`make consolidated-ir-specified`) | `make ir-specified` |
+| static IR drop, SRAMs at 4 mA (80 MHz) and 5 mA (100 MHz) | <= 3% each rail | 0.367% (6.61 mV) on VDD, 0.353% (6.36 mV) on VSS, estimate | 0.459% (8.26 mV) on VDD, 0.441% (7.95 mV) on VSS, estimate | 0.307% (5.53 mV) on VDD, 0.279% (5.03 mV) on VSS at 4 mA, estimate (`make consolidated-ir-specified`) | `make ir-specified` |
 | removed cells in the routed netlist | 0 | 0 | the same netlist | 0 | approved-list check on the final DEF |
-| clock network cells | clock buffers, inverters and gates only | `clkinv_1` 830, `clkinv_2` 170, `clkinv_4` 47, `clkinv_8` 119, `clkbuf_2` 1,332, `clkbuf_4` 565, `clkbuf_8` 154, `sdlclkp_2` 400, `sdlclkp_4` 175, 9 antenna diodes | the same layout | `clkinv_1` 1,062, `clkinv_2` 196, `clkinv_4` 53, `clkinv_8` 126, `clkbuf_2` 1,573, `clkbuf_4` 489, `clkbuf_8` 120, `sdlclkp_2` 514, `sdlclkp_4` 127, 8 antenna diodes | approved-list check on the final DEF |
+| clock network cells | clock buffers, inverters and gates only | `clkinv_1` 830, `clkinv_2` 170, `clkinv_4` 47, `clkinv_8` 119, `clkbuf_2` 1,332, `clkbuf_4` 565, `clkbuf_8` 154, `sdlclkp_2` 400, `sdlclkp_4` 175, 13 antenna diodes | the same layout | `clkinv_1` 1,062, `clkinv_2` 196, `clkinv_4` 62, `clkinv_8` 125, `clkbuf_2` 1,573, `clkbuf_4` 489, `clkbuf_8` 120, `sdlclkp_2` 514, `sdlclkp_4` 127, 8 antenna diodes | approved-list check on the final DEF |
 | cells | within the locked ceiling of 74,000; about 37,000 asked | 42,908 synthesized, 702 spares in 24 islands, none used | the same netlist | 39,626 synthesized, 1,219 spares in 43 islands, none used | synthesis, floorplan and scan check |
-| utilization | 45% at the start | 45.4% at the floorplan, 47.5% routed | the same layout | 44.98% at the floorplan, 47.6% routed | floorplan log, sign-off |
+| utilization | 45% at the start | 45.4% at the floorplan, 47.6% routed | the same layout | 44.98% at the floorplan, 47.7% routed | floorplan log, sign-off |
 | outline, die area, pins | release 2.0's, 1.6:1; derivative 1.6:1 at 45% from its netlist | 3,059.46 x 1,912.16 um, 272 pins as release 2.0's pin table | the same layout | 2,915.94 x 1,822.40 um, 5,314,009 um2 (<= 5,400,000, locked), 272 pins | sign-off, hand-off pin check |
 | search of a 4,096-carrier map | <= 36,999 cycles | 36,919 | 36,919 | 36,919 | testbench, workload run |
 | greedy step | <= 6 cycles | 6 | 6 | 6 | testbench, workload run |
 | scan | 9 chains, eight balanced within 5% | 1,175 to 1,176 flops (0.09%), 85 on `clk_reg`; every chain shifts | the same netlist | 1,175 to 1,176 flops (0.09%), 85 on `clk_reg`; every chain shifts | scan shift simulation of the routed netlist, floorplan and scan check |
 | DRC, LVS, antennas | clean | 0 markers, 12 of 12, 0 | the same layout | 0 markers, 11 of 11, 0 | sign-off |
-| global route | no overflow | 225 tracks over the adjusted capacity on 0.1% of the die, 0 edges short of tracks; detailed routing 0 violations | the same layout | 2 edges over the adjusted capacity by one track each (286 tracks with the block's settings), 0 edges short of tracks; detailed routing 0 violations | route log |
+| global route | no overflow | 261 tracks over the adjusted capacity on 243 gcell edges, 0 edges short of tracks; detailed routing 0 violations | the same layout | 2 edges over the adjusted capacity by one track each (286 tracks with the block's settings), 0 edges short of tracks; detailed routing 0 violations | route log |
 | coverage, mutants | 90% lines and branches; bars | 99.3% / 99.1%; 28 of 30 and 17 of 20 caught | the same RTL | 99.3% / 99.1%; 28 of 30 and 17 of 20 caught | sign-off |
 
 ## What is open
 
-- In the clean run, the derivative's part of `make signoff` was stopped by a full disk and passed when run again in the same clone (`make consolidated-level-signoff`), not in one uninterrupted `make signoff` (run 020).
-- The global route of release 3.0 leaves 225 tracks over the adjusted capacity where the gap tables fan out to the loader's key units (run 019, specification "Floorplan at 10 ns"). The derivative's floorplan spreads those units along the fanout and takes its first global route from 286 tracks to 6, but after the repair and the relief rounds 2 edges stay over by one track each, at the north row's middle, and detailed routing starts from there (run 020, specification "Routing demand", review row J5). Detailed routing clears both.
+- `make signoff` has not yet been run to its end from a clean checkout of release 3.2, so the figures come from the runs in the working tree (run 021).
+- The global route of the block leaves 261 tracks over the adjusted capacity where the gap tables fan out to the loader's key units (run 021, specification "Floorplan at 10 ns"). The derivative's floorplan spreads those units along the fanout and takes its first global route from 286 tracks to 6, but after the repair and the relief rounds 2 edges stay over by one track each, at the north row's middle, and detailed routing starts from there (runs 020 and 021, specification "Routing demand", review row J5). Detailed routing clears both.
 - Mutants 3, 20, 92, 94 and 101 survive without a proof, in both designs: `make mutant-proofs` leaves 3, 92, 94 and 101 undecided and finds 20 different at the precoder SRAM's data pins (`tb/README.rst` argues each).
 - At a group size of 1 a tone map of 4,096 carriers takes 1,625 cycles from header to last word against release 2.1's 1,284, from the open-word count taken a cycle late; the interface document gives the rate by group size.
 - The packer stays beside the loader, not at the `tm_*` pins as the plan has it, because the tree reached the east edge at 3.908 ns.
@@ -79,6 +77,7 @@ their typical-only Liberty and is an estimate.
 
 | release | what | commit | rebuild |
 |---|---|---|---|
+| 3.2 | release 3.0's block and release 3.1's derivative laid out again with hold timed and repaired between the `clk_reg` and `clk_core` registers in the shift mode | 4434995 | `make signoff` |
 | 3.1 | derivative `martin_ble_consolidated`: the bit tables on two 2 KB macros, 5,314,009 um2 at 80 MHz; release 3.0 unchanged | 49a1c9e | `make signoff` (both), `make consolidated-level-signoff` (the derivative) |
 | 3.0 | the block at 80 MHz and the fast grade at 100 MHz on one layout, release 2.1's function | 6da482a, dfda6e0 | `make signoff` |
 | 2.2 | derivative `martin_ble_compact` in 70% of the die | 7ebe4bf | `make compact-level-signoff` at that commit |
@@ -101,7 +100,7 @@ signed off.
 | `make ci` | the test command: model self-check, `signoff run --only lock,design,bench,mutants,coverage` at 80 MHz and `--only lock,design,bench` at 100 MHz, synthesis, the flow through placement with its checks, the equivalence proof, `signoff run --early` on the placed DEF for both configurations, the floorplan and scan check and its refusal of a damaged copy, the approved-list check, the reset X check, the scan shift simulation, the side-by-side comparison and the tone-map rate check with their bad inputs; then the same for the derivative (`make consolidated-ci`: `--only lock,design,bench`, its flow through placement, the floorplan and scan check with its bad input, the equivalence proof, `--early` and the approved-list check) |
 | `make synth`, `make lanes` | synthesis, and the per-unit cell count at two and three lanes |
 | `make floorplan place cts final gds picture` | the layout stages, each saving its database |
-| `make signoff` | everything from a clean checkout: the block's layout to GDS, sign-off of `martin_ble` and `martin_ble_fast`, the drop at the specified SRAM current (`make ir-specified`), and the project's own checks (clock report on the sign-off parasitics, power groups at both clocks, scan shift of the routed netlist, reset X on the RTL, the synthesized and the routed netlist with its refusal of damaged copies, approved-list check, floorplan and scan check); then the same for the derivative (`make consolidated-level-signoff`); `SIGNOFF_JOBS` sets the sign-off runs' jobs |
+| `make signoff` | everything from a clean checkout: the block's layout to GDS, sign-off of `martin_ble` and `martin_ble_fast`, the drop at the specified SRAM current (`make ir-specified`), and the project's own checks (clock report on the sign-off parasitics, power groups at both clocks, scan shift of the routed netlist, reset X on the RTL, the synthesized and the routed netlist with its refusal of damaged copies, approved-list check, floorplan and scan check, shift-mode hold between the two clocks' registers with its bad input); then the same for the derivative (`make consolidated-level-signoff`); `SIGNOFF_JOBS` sets the sign-off runs' jobs |
 | `make consolidated-TARGET` | any target of the block for the derivative, in `build/martin_ble_consolidated` with `design_consolidated.json` and `flow/consolidated.tcl` (`consolidated-final`, `consolidated-handoff`, `consolidated-handoff-check`, ...) |
 | `make compare`, `make tonemap-rate` | release 3.0 and the derivative simulated side by side under every bench run, every output compared in every cycle (`make compare-bad` and `make assertions-bad` give it and the derivative's assertions damaged copies); a tone map's send time by group size against the interface document |
 | `make handoff`, `make handoff-check` | the hand-off views (GDS, abstract LEF, DEF, routed netlist with and without supplies, Liberty and SPEF per corner, SDC by corner for each grade's functional mode and for shift), and their read-back |
@@ -120,7 +119,7 @@ signed off.
 | `tb/`, `tests/cases/` | the testbench and its generated case scripts |
 | `constraints/` | SDC by mode, clock and interface; `clocks_func_fast.sdc` for 100 MHz |
 | `flow/` | floorplan, pin table, power grid, placement, scan, spare cells, clock, routing, hand-off and GDS scripts; `consolidated.tcl` and `consolidated.mk` for the derivative |
-| `checks/` | the project's own checks: clock report, scan shift, reset X, hand-off read-back, power breakdown, side-by-side comparison, tone-map rate |
+| `checks/` | the project's own checks: clock report, scan shift, reset X, hand-off read-back, power breakdown, side-by-side comparison, tone-map rate, hold between the two clocks in the shift mode |
 | `tools/` | the tool layer (see `tools/README.rst`) |
 | `signoff/` | the sign-off configurations of both grades and of the derivative, the drop configurations, the locked limits and the pending list |
 | `runs/` | the runs table, the release history and a record of each run that decided something |
