@@ -134,5 +134,18 @@ longer carry the two exceptions, and gave HANDOFF CHECK PASS.
 The rebuild of release 3.0's layout on this machine also showed the flow
 repeating release 3.0 byte for byte at 4 threads.
 
-``make signoff`` from a clean checkout of commit 78ecc68 was started
-after these runs and had not ended when this record was written.
+``make signoff SIGNOFF_JOBS=12`` from a clean checkout of commit 78ecc68,
+with an empty build folder, rebuilt both layouts byte for byte (block DEF
+``c13e94ca...``, GDS ``7030f765...``; derivative DEF ``6d4004ed...``, GDS
+``9aa24d5e...``; the derivative's built beside the block's sign-off by
+``make consolidated-final consolidated-gds``) and passed the block's two
+runs with the record compared:
+
+::
+
+  SIGNOFF PASS martin_ble: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS martin_ble_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The rest of that run (the block's drop at the specified current, its
+project checks and the derivative's part) had not ended when this record
+was written.
