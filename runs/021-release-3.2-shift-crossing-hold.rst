@@ -138,14 +138,18 @@ repeating release 3.0 byte for byte at 4 threads.
 with an empty build folder, rebuilt both layouts byte for byte (block DEF
 ``c13e94ca...``, GDS ``7030f765...``; derivative DEF ``6d4004ed...``, GDS
 ``9aa24d5e...``; the derivative's built beside the block's sign-off by
-``make consolidated-final consolidated-gds``) and passed the block's two
-runs with the record compared:
+``make consolidated-final consolidated-gds``) and passed every level with the record compared:
 
 ::
 
   SIGNOFF PASS martin_ble: 30 passed; not applicable: frozen, rebuilt, levels, faults
   SIGNOFF PASS martin_ble_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS martin_ble_consolidated: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The rest of that run (the block's drop at the specified current, its
-project checks and the derivative's part) had not ended when this record
-was written.
+The drop at the specified SRAM current passed for all three, and every
+project check passed on both layouts, crossing hold and the bad inputs
+included. The run ended with exit 0 after 162 minutes, with the machine
+shared by a run of ``.ci/run``.
+
+``.ci/run`` from a clean clone of commit 4f001f9 with an empty HOME passed
+(exit 0) in 19.9 minutes.

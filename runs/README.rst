@@ -307,6 +307,15 @@ the slow corner (ss_100C_1v60) unless a column says otherwise.
      - 2 edges over the adjusted capacity by one track, 0 short, 0 router violations
      - 0
      - die 5,314,009, cells 535,195
+   * - 021 release 3.2, clean checkout
+     - 78ecc68
+     - make signoff: both layouts byte for byte; martin_ble, martin_ble_fast and martin_ble_consolidated SIGNOFF PASS with the record compared; the drop at the specified current and every project check PASS; exit 0 in 162 minutes
+     - as run 021
+     - 0
+     - as run 021
+     - as run 021
+     - 0
+     - as run 021
 
 Releases
 --------

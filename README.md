@@ -25,10 +25,9 @@ with the shift mode's hold checks between the `clk_reg` and `clk_core`
 registers in place. Its sign-off runs with `--record` on the layouts of
 commit 4434995 gave SIGNOFF PASS for `martin_ble`, `martin_ble_fast` and
 `martin_ble_consolidated`, and every project check and both hand-off
-read-backs passed (run 021). In `make signoff` from a clean checkout of
-commit 78ecc68, both layouts came out byte for byte and `martin_ble` and
-`martin_ble_fast` passed again with the record compared; the rest of that
-run had not ended when this was written (run 021).
+read-backs passed (run 021). `make signoff` from a clean checkout of
+commit 78ecc68 rebuilt both layouts byte for byte and passed every level
+again with the record compared, with every project check (exit 0, run 021).
 
 ## Targets and results
 
@@ -66,7 +65,6 @@ their typical-only Liberty and is an estimate.
 
 ## What is open
 
-- `make signoff` from a clean checkout of release 3.2 had not run to its end when this was written: the block's two sign-off runs and both layouts are repeated there, the block's drop, project checks and the derivative's part are not yet (run 021).
 - The global route of the block leaves 261 tracks over the adjusted capacity where the gap tables fan out to the loader's key units (run 021, specification "Floorplan at 10 ns"). The derivative's floorplan spreads those units along the fanout and takes its first global route from 286 tracks to 6, but after the repair and the relief rounds 2 edges stay over by one track each, at the north row's middle, and detailed routing starts from there (runs 020 and 021, specification "Routing demand", review row J5). Detailed routing clears both.
 - Mutants 3, 20, 92, 94 and 101 survive without a proof, in both designs: `make mutant-proofs` leaves 3, 92, 94 and 101 undecided and finds 20 different at the precoder SRAM's data pins (`tb/README.rst` argues each).
 - At a group size of 1 a tone map of 4,096 carriers takes 1,625 cycles from header to last word against release 2.1's 1,284, from the open-word count taken a cycle late; the interface document gives the rate by group size.
@@ -79,8 +77,8 @@ their typical-only Liberty and is an estimate.
 | release | what | commit | rebuild |
 |---|---|---|---|
 | 3.2 | release 3.0's block and release 3.1's derivative laid out again with hold timed and repaired between the `clk_reg` and `clk_core` registers in the shift mode | 4434995 | `make signoff` |
-| 3.1 | derivative `martin_ble_consolidated`: the bit tables on two 2 KB macros, 5,314,009 um2 at 80 MHz; release 3.0 unchanged | 49a1c9e | `make signoff` (both), `make consolidated-level-signoff` (the derivative) |
-| 3.0 | the block at 80 MHz and the fast grade at 100 MHz on one layout, release 2.1's function | 6da482a, dfda6e0 | `make signoff` |
+| 3.1 | derivative `martin_ble_consolidated`: the bit tables on two 2 KB macros, 5,314,009 um2 at 80 MHz; release 3.0 unchanged | 49a1c9e | `make signoff` at 8b54264 |
+| 3.0 | the block at 80 MHz and the fast grade at 100 MHz on one layout, release 2.1's function | 6da482a, dfda6e0 | `make signoff` at 8b54264 |
 | 2.2 | derivative `martin_ble_compact` in 70% of the die | 7ebe4bf | `make compact-level-signoff` at that commit |
 | 2.1 | metal-only ECO on 2.0: `STATUS[5]`, revision 2 | 7ebe4bf | `make eco-signoff` at that commit |
 | 2.0 | base layout with spare cells and revision ties | 7ebe4bf | `make level-signoff` at that commit |
