@@ -152,15 +152,20 @@ high once the acknowledge of the previous access has been low in the port for
 two ``clk_reg`` cycles. That acknowledge falls in the core only after the
 falling request has crossed, and it then crosses back. With ``clk_reg`` at
 50 MHz and ``clk_core`` at 80 or 100 MHz, the first edge that can take a
-request is therefore the sixth or seventh ``clk_reg`` edge after the edge at
-which the previous ``reg_ack`` rose. A request that the port sees earlier
-waits for that edge.
+request is therefore the fifth, sixth or seventh ``clk_reg`` edge after the
+edge at which the previous ``reg_ack`` rose. A request that the port sees
+earlier waits for that edge.
 
 An access takes effect at the third or fourth ``clk_core`` edge after the
 ``clk_reg`` edge at which the port takes the request. A read takes its data
 at that edge, and a write lands in its register there. ``reg_ack`` rises at
-the fourth or fifth ``clk_reg`` edge after the edge that takes the request,
-so successive rises of ``reg_ack`` are at least ten ``clk_reg`` cycles apart.
+the third, fourth or fifth ``clk_reg`` edge after the edge that takes the
+request, so successive rises of ``reg_ack`` are at least eight ``clk_reg``
+cycles apart.
+
+The earliest edge of each count occurs only when a ``clk_reg`` period is
+longer than two ``clk_core`` periods, as with ``clk_core`` at 100 MHz and a
+``clk_reg`` slightly slower than 50 MHz or with cycle jitter.
 
 Register map
 ~~~~~~~~~~~~
